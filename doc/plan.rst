@@ -1,0 +1,1035 @@
+============================
+Collioure-IECC specification
+============================
+
+Collioure-IECC is the in-band ECC engine of an eight-channel LPDDR5-6400 controller. It sits between
+the SoC fabric and the eight channel schedulers and protects every channel with a SEC-DED (72,64)
+code. The check bytes live in the same DRAM as the data, in a carve-out at the top of each channel
+that takes one byte for every eight bytes of data, so no extra DRAM devices are needed. The block is
+signed off in ASAP7 at 850 MHz (SS, 0.63 V, 100 C, 5% OCV, and hold at FF as well) with
+OpenROAD-flow-scripts.
+
+Each channel has its own partition, ``iecc_chan``, which is hardened once and placed eight times. A
+partition queues the fabric's 16-byte beats, finds each line's check bytes, encodes writes, decodes
+and corrects reads and performs the read-modify-write of partial writes. The top, ``iecc``, holds a
+cache of check bytes with one bank per channel, the APB3 register block and the clock control. Reads
+that hit the cache leave at the full rate of one beat per channel per cycle, and the cache is what
+keeps the carve-out traffic off the DRAM for ordinary streams.
+
+This document is the specification with its floorplan and clocking. What is seen at the ports and
+registers is specified in the interface specification, and the integration notes give the rules
+for the SoC around the block. It is written from the requirements and the architecture plan. Where
+it settles a question that the plan left open it says so, and where it changes the plan it points
+to the row of the design review that gives the failing case.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 12 40
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - contents
+   * - partition
+     - ``iecc_chan``
+     - ``u_chan0`` to ``u_chan7``
+     - 22,000 each
+     - edge registers, request queue, classify and encode, operation former, issue, read tracker,
+       decode and correction, RMW unit, sleep and flush control
+   * - top
+     - ``iecc``
+     - one
+     - 17,000 of its own
+     - eight cache banks (``iecc_bank``, ``u_bank0`` to ``u_bank7``) with 16 SRAM macros, register
+       file (``u_regs``), APB slave (``u_apb``), clock control (``u_clock_ctrl``), reset
+       synchronizers, port buffers
+
+The partitions are instantiated one by one, without a generate loop, so their instance names are
+exactly ``u_chan0`` to ``u_chan7``. The RTL is SystemVerilog with one module per file under
+``rtl/``, named after its module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 52
+
+   * - clock
+     - source port
+     - period
+     - used by
+   * - ``mclk``
+     - ``mclk``
+     - 1.176 ns (850 MHz)
+     - every flop and SRAM except the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to mclk
+     - the APB slave and its half of the crossing
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns, shift only
+     - every flop, in mode ``shift``
+
+There are two modes, ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). The resets are
+``mrst_n`` for the mclk domain and ``presetn`` for the pclk domain. Both are active low, assert
+asynchronously and are released through a synchronizer (``u_mrst_sync``, ``u_prst_sync``). Every
+other flop has a synchronous active-low reset, because ASAP7 has no scan flop with an asynchronous
+reset, and flops that only carry data (queue payload, pipeline payload) have no reset at all. The
+partition sees its clock as ``clk`` and its reset as ``rst_n``, already synchronized and pipelined
+by the top. Its SDC names that clock ``mclk`` in ``func`` and ``scan_clk`` in ``shift``.
+
+The sizing parameter is ``QUEUE_DEPTH`` of ``iecc_chan``. It is planned at 16 and accepted from 8 to
+24, and it is set once after the first synthesis to bring the total nearest 193,000 cells. It is
+never overridden at instantiation. Queue depth changes only how many misses a channel hides behind
+its queue, never the function.
+
+The names that constraints and scripts look for are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - object
+     - name
+   * - root clock muxes
+     - ``u_mclk_mux`` (mclk or scan_clk), ``u_pclk_mux`` (pclk or scan_clk)
+   * - regional clock gates
+     - ``u_gate_chan0`` to ``u_gate_chan7``, ``u_gate_cache`` (module ``iecc_clock_gate``, kit cell
+       inside as ``u_icg``)
+   * - gate enable flops
+     - ``en_chan_q[c]`` and ``en_cache_q`` in ``iecc_clock_ctrl`` (``u_clock_ctrl``)
+   * - SRAM macros
+     - ``u_tag_ram/u_ram`` and ``u_data_ram/u_ram`` inside each of ``u_bank0`` to ``u_bank7``
+   * - reset synchronizers
+     - ``u_mrst_sync`` (mclk), ``u_prst_sync`` (pclk)
+
+
+Address map and code
+====================
+
+Addresses
+---------
+
+Every address in this block is a byte address local to one channel. A beat is 16 bytes, and bits 3:0
+of a request address are ignored. A data line is the 64 bytes of four beats (A[5:4] is the beat in
+the line). The carve-out base is held in units of 4 KiB, so ``carve_base = {cfg_base, 12'b0}`` for
+the 28-bit register value ``cfg_base``.
+
+The data region is ``[0, carve_base)`` and the carve-out is ``[carve_base, carve_base +
+carve_base/8)``. One base register places both regions, and they can never overlap. A request with
+A at or above ``carve_base`` is an address error and is never issued to the controller.
+
+A (72,64) code gives two check bytes per beat and eight per data line. One 64-byte ECC line of the
+carve-out holds the check bytes of eight data lines (512 data bytes) and fills four macro words of
+the cache. For a data address A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - field
+     - value
+   * - ECC line address
+     - ``carve_base + (A[39:9] << 6)``
+   * - cache set
+     - A[13:9]
+   * - tag
+     - A[36:14] (23 bits)
+   * - macro word
+     - A[8:7], and the beat of the ECC line at ``ecc_addr + 16*w`` is macro word w
+   * - half of the macro word
+     - A[6], the data line's eight check bytes are bytes ``[8*half +: 8]`` of the word
+   * - the beat's two check bytes
+     - bytes ``8*half + 2*b`` (data bits 63:0, strobes 7:0) and ``8*half + 2*b + 1`` (data bits
+       127:64, strobes 15:8) of the word, with b = A[5:4]
+
+Byte k of a 128-bit word is bits ``[8k+7:8k]``. The tag covers A[36:14], so every data address must
+lie below 2^37 (128 GiB). A base is therefore legal when ``cfg_base`` is not zero and the carve-out
+ends within 128 GiB:
+
+.. math::
+
+   4096 \cdot \mathrm{cfg\_base} \cdot \tfrac{9}{8} \le 2^{37}
+   \quad\Rightarrow\quad
+   \mathrm{cfg\_base} \le \lfloor 29826161.8 \rfloor = 29826161 = \mathtt{0x1C71C71}
+
+The architecture plan stated the range only as a rule. The number above is the one the register
+file checks.
+
+Worked example
+--------------
+
+Take a channel with 2 GiB of DRAM. The largest base whose carve-out fits is
+``floor(2^31 * 8/9 / 4096) = 466033``, so we program ``cfg_base = 0x71C71``. Then ``carve_base =
+0x71C7_1000``, the data region is the first 1,908,871,168 bytes and the carve-out ends at
+``0x7FFF_F200``, which leaves 3,584 bytes of the channel unused.
+
+A read of ``A = 0x5ABC_DE70`` is below the base, so it is legal. Its fields are set 15, tag
+``0x16AF3``, macro word 0, half 1 and beat 3. The ECC line is at ``0x7D1E_ABC0`` (``0x7C71_1000 +
+(0x5ABC_DE70 >> 3)`` with the low six bits cleared), and the beat's check bytes are bytes 14 (low
+64-bit word) and 15 (high word) of macro word 0 of that line. If the line is not cached, the bank
+fetches it with four reads at ``0x7D1E_ABC0``, ``0x7D1E_ABD0``, ``0x7D1E_ABE0`` and
+``0x7D1E_ABF0``.
+
+The address-error rule is what stops the overlap of the review's case R4. With ``carve_base =
+0x1C_0000_0000`` (``cfg_base = 0x1C00000``, legal because 126 GiB fits), the beat at
+``0x1F_FFFF_FFC0`` lies inside the carve-out and gets an address error instead of being written over
+check bytes.
+
+Hsiao (72,64) code
+------------------
+
+Each 64-bit half of a beat is coded on its own. Data bit i has an 8-bit column H[i]:
+
+* for i from 0 to 55, H[i] is the i-th value, counting from 0 in increasing order, among the 56
+  byte values with exactly three bits set (``0x07, 0x0B, 0x0D, 0x0E, 0x13, 0x15, 0x16, 0x19``, and so
+  on up to ``0xE0``).
+* for i from 56 to 63, H[i] is the (i-56)-th value with exactly five bits set (``0x1F, 0x2F, 0x37,
+  0x3B, 0x3D, 0x3E, 0x4F, 0x57``).
+
+Check bit j is the XOR of the data bits i whose column has bit j set. The check bits are their own
+columns, so every column of the full (72,64) matrix has odd weight, and the rows carry between 21
+and 28 data bits each. The syndrome is the stored check byte XOR the check byte recomputed from the
+data read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - syndrome
+     - outcome
+     - data passed on
+   * - 0
+     - OK
+     - as read
+   * - equal to H[i]
+     - corrected
+     - bit i flipped
+   * - exactly one bit set
+     - corrected (a check bit flipped)
+     - as read
+   * - anything else
+     - uncorrectable
+     - as read (raw)
+
+Some values for checking an encoder: data ``0x0000_0000_0000_0001`` has check byte ``0x07``,
+``0x0123_4567_89AB_CDEF`` has ``0x42``, ``0xFFFF_FFFF_FFFF_FFFF`` has ``0xD8`` and
+``0xDEAD_BEEF_CAFE_F00D`` has ``0xD2``. With ``0x0123_4567_89AB_CDEF`` stored under ``0x42``, a flip
+of data bit 5 gives syndrome ``0x15`` (H[5]) and is corrected, flips of bits 5 and 9 give ``0x09``
+and are uncorrectable, and a flip of check bit 4 gives ``0x10`` and is reported as corrected.
+
+Statuses and poison
+-------------------
+
+A read beat leaves with a two-bit status: 0 OK, 1 corrected, 2 uncorrectable, 3 address error. A
+beat's status is the worse of its two words (uncorrectable over corrected over OK). An address-error
+read returns data 0.
+
+A partial write needs its old beat. When a word h of the old beat is uncorrectable and the new
+strobes of half h are not all set, the old bytes that survive the merge cannot be trusted. The check
+byte written for word h is then the encoded check byte XOR ``0x03``, so every later read of that
+word sees an even-weight syndrome and reports uncorrectable. When the new strobes of half h are all
+set, the half is written whole and is not poisoned. Note that poison holds only while the stored
+word takes no further error. The poison syndrome has weight two, so one more flipped bit gives an
+odd syndrome that decodes as a single error, and the word is then reported as corrected.
+
+
+Channel partition
+=================
+
+Ports
+-----
+
+The partition has the fabric and controller ports of its own channel, as at the top but without
+``ctl_wake``, and these inside interfaces. Every output of the partition comes straight from a
+flop. Every input goes into a flop or into logic that ends in a flop inside the partition, and the
+``fab_`` and ``ctl_`` inputs go straight into edge registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - prefix
+     - direction
+     - signals
+   * - ``cb_op_``
+     - to the bank
+     - ``valid``, ``ready`` (in), ``kind`` (0 lookup, 1 merge), ``set[4:0]``, ``tag[22:0]``,
+       ``word[1:0]``, ``half``, ``check[63:0]``, ``mask[7:0]``, ``id[4:0]``
+   * - ``cb_res_``
+     - from the bank
+     - ``valid``, ``id[4:0]``, ``hit``, ``check[63:0]`` (no ready)
+   * - ``cb_fill_``
+     - to the bank
+     - ``valid``, ``data[127:0]`` (no ready)
+   * - ``cb_mem_``
+     - from the bank
+     - ``valid``, ``ready`` (out), ``write``, ``set[4:0]``, ``tag[22:0]``, ``word[1:0]``,
+       ``wdata[127:0]``, ``busy``
+   * - ``cfg_``
+     - from the register file
+     - ``enable``, ``base[27:0]`` (address bits 39:12)
+   * - ``err_``
+     - to the register file
+     - one-cycle pulses ``corr``, ``uncorr``, ``addr``, ``fail_valid``, ``spurious``, with
+       ``fail_kind[1:0]`` and ``fail_addr[39:0]``
+   * - ``pm_``
+     - clock control
+     - ``sleep_req`` and ``flush_req`` in, ``idle`` and ``drained`` out
+   * - clock, reset, scan
+     - in, scan out
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+
+Pipeline
+--------
+
+A beat passes these stages. Operations on the cache run ahead of issue through the queue, so a hit
+costs no bubble at full rate.
+
+1. **Ingress.** The fabric request enters an edge register with a two-entry skid buffer, so that
+   ``fab_req_ready`` comes from a flop. Ready is low while ``cfg_enable`` is 0, while
+   ``pm_sleep_req`` or ``pm_flush_req`` is 1, while the queue or the operation FIFO cannot take a
+   beat, while a partial write finds no free RMW slot, and in reset.
+2. **Classify and encode.** One stage compares the address with ``carve_base``, sorts the beat into
+   full or partial, and forms the two write check bytes with two Hsiao encoders. A half whose eight
+   strobes are all 1 or all 0 is full. A beat with both halves full is a full write, and that
+   includes ``wstrb = 0``, which is still issued and touches nothing. A beat with a mixed half is a
+   partial write.
+3. **Operation former.** Cache operations are formed in request order into a four-entry operation
+   FIFO. A read beat makes a lookup unless the previous accepted beat was a read of the same data
+   line (A[39:6]) without an address error, in which case it shares that lookup (flag ``shares`` in
+   its queue entry). Full write beats make a merge that carries their two check bytes in the line's
+   8-byte slot, with mask bits 2b and 2b+1 for the halves they touch. Consecutive full write beats of
+   one data line with increasing beat index are combined into one merge, which is closed at beat 3,
+   at a beat that cannot be combined, or in a cycle with no accepted beat. A partial write makes a
+   lookup and takes an RMW slot, and its masked merge follows later from the RMW unit. Address-error
+   beats make no operation. Each lookup takes a result slot, ``0`` to ``QUEUE_DEPTH-1``, allocated
+   as a ring in order and carried on ``cb_op_id``.
+4. **Operation send.** The head of the operation FIFO is sent on ``cb_op`` unless an RMW slot whose
+   merge has not been sent holds the same data line, in which case it waits until that merge is
+   sent. RMW merges are sent ahead of the FIFO head. This is the per-line form of the hazard check
+   (design review, row S2).
+5. **Queue.** ``QUEUE_DEPTH`` entries in request order hold address, write, partial, address error,
+   shares, data, strobes and result slot.
+6. **Issue.** One beat per cycle goes to ``ctl_req``, with priority to (a) the bank's memory
+   requests on ``cb_mem``, (b) RMW merged writes, (c) the queue head. The head waits while its beat
+   (A[39:4]) matches an RMW slot whose merged write has not issued or whose merge has not been sent,
+   while it needs a lookup result that has not arrived, and while the tracker is full. A read takes
+   its result (its own slot, or the previous read's when ``shares`` is set), records a DATA tracker
+   entry with the beat's two check bytes and is issued. A full write is issued with its data and
+   strobes. A partial write takes its result, records an RMW tracker entry, issues a read of the old
+   beat and copies its new data and strobes into its RMW slot. An address-error read records a
+   LOCAL entry and is not issued. An address-error write is dropped with an ``err_addr`` pulse and a
+   fail-log event.
+7. **Read tracker.** A 64-entry FIFO in issue order holds the kind of each outstanding controller
+   read: DATA (two check bytes), RMW (slot and two check bytes), FILL, or LOCAL. Each ``ctl_rsp``
+   beat is matched to the head. FILL beats go to ``cb_fill`` one cycle after the input register and
+   are never blocked. LOCAL entries make a status-3 response in their place in read order. A
+   ``ctl_rsp`` beat that arrives with the tracker empty is accepted and dropped with an
+   ``err_spurious`` pulse.
+8. **Decode and correction.** DATA and RMW beats pass an input register, a syndrome register, a
+   correction register and an output register, so a read beat whose check bytes were cached leaves on
+   ``fab_rsp`` four cycles after its ``ctl_rsp`` handshake. RMW results go to their slot.
+   Backpressure on ``fab_rsp`` stalls these stages, and FILL beats still pass.
+9. **RMW unit.** Two slots. Once the old beat is decoded, the new bytes are merged by strobe, the
+   beat is re-encoded with two encoders and poisoned where the rule above says so, and then the
+   merged write is issued (priority b) with all 16 strobes and the masked merge (mask bits 2b, 2b+1)
+   is sent to the bank. The slot frees when both are done. Errors in the old beat are counted as for
+   reads.
+
+The architecture plan let a data read that waits on a fill take its check bytes from the fill beats
+as they pass. That is wrong when a write to the same beat was merged after the fill was requested,
+because DRAM's old check bytes reach the tracker before the merge reaches the bank (design review,
+row S1). In this specification the check bytes come only from ``cb_res``, which is answered after the
+fill and after every merge sent before the lookup, and the data read is issued only after the result
+has arrived.
+
+Error events
+------------
+
+Every decoded beat (DATA or RMW) with status 1 or 2 gives one ``err_corr`` or ``err_uncorr``
+pulse, and every address-error beat, read or write, gives one ``err_addr`` pulse. The first-error
+log takes ``err_fail_valid`` with the kind (1 corrected, 2 uncorrectable, 3 address error) and the
+beat's address with bits 3:0 cleared. When the decode path and an address error meet in one cycle,
+the log takes the decode event and both are counted. The events reach the register file through one
+pipeline register in the macro channel.
+
+Sleep and flush control
+-----------------------
+
+On ``pm_sleep_req`` the partition closes ``fab_req_ready`` only and keeps everything else running,
+with ``ctl_rsp_ready`` still up, until the queue, operation FIFO, RMW slots and tracker are empty,
+``cb_mem_busy`` is 0 and ``fab_rsp_valid``, ``ctl_req_valid``, ``cb_op_valid`` and
+``cb_fill_valid`` are low. It then lowers ``ctl_rsp_ready`` and raises ``pm_idle``. ``pm_idle``
+falls as soon as ``pm_sleep_req`` falls, and the ports reopen with it. The architecture plan closed
+``ctl_rsp_ready`` at the start of sleep entry, which stops the tracker from draining through
+``ctl_rsp`` and so the channel never reaches idle (design review, row S3).
+
+On ``pm_flush_req`` the partition closes ``fab_req_ready``, keeps its controller ports open and
+keeps issuing the bank's memory requests. ``pm_drained`` is a registered output that rises when
+``pm_flush_req`` is 1, the queue, operation FIFO and RMW slots are empty, no merge is waiting, the
+``ctl_req`` output register is empty and no ``cb_mem`` beat has been accepted without being issued.
+Reads may still be outstanding at that point.
+
+Read tracker depth
+------------------
+
+The architecture plan left the controller latency to this specification and sized the tracker at
+32 entries. We size it at 64. A tracker entry lives from the cycle its read enters the ``ctl_req``
+output register until its response leaves the ``ctl_rsp`` input register, which is the controller's
+loaded read latency L plus the partition's own cycles. We allow 8 cycles for those (output register,
+input register, head match and the registered full flag, with margin). At one read per cycle the
+tracker sustains full rate while
+
+.. math::
+
+   L \le 64 - 8 = 56 \text{ cycles} = 65.9 \text{ ns at 850 MHz}.
+
+LPDDR5-6400 needs about 39 ns for activation and read latency alone, and about 60 ns (51 cycles)
+under load, so 32 entries (24 cycles by the same count, about 28 in the plan's count) would lose
+rate on every page miss (design review, row S5). The throughput run of the testbench holds its
+controller latency at 56 cycles.
+
+
+Cache bank
+==========
+
+Organization
+------------
+
+Each bank has one tag macro ``fakeram_32x46``, whose word holds the two 23-bit tags of a set as
+``{way1, way0}``, and one data macro ``fakeram_256x128`` of 64 lines of 64 bytes, addressed by
+``{set[4:0], way, word[1:0]}``. The valid, dirty and filling bits (64 each) and the LRU bits (32, the
+way to replace next) are flops, so a reset clears the cache in one cycle and marking a line dirty
+needs no tag write. The macros have no write mask, so every write is a whole 128-bit word and a merge
+is a read and a write of that word.
+
+Operation pipeline
+------------------
+
+The bank takes one operation at a time. With nothing else using the macros, an operation starts
+every three cycles, which is within the four cycles that a line takes at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - operation A
+     - operation B
+   * - E0
+     - accepted from ``cb_op`` into the operation register
+     -
+   * - E1
+     - tag macro read of the set
+     -
+   * - E2
+     - decision registered
+     -
+   * - E3
+     - data macro read of ``{set, way, word}`` (hit), or later when the macro is busy
+     - accepted
+   * - E4
+     - lookup: ``cb_res`` registered (``hit`` = 1, check = bytes ``[8*half +: 8]``).
+       Merge: merged word written (old bytes where mask is 0, new where it is 1)
+     - tag read
+   * - E5
+     -
+     - decision registered
+   * - E6
+     -
+     - data access
+
+``cb_op_ready`` is low while an operation is in the bank before its data access, while all eight
+miss-buffer entries are busy, and while the flush walk runs. The next operation is accepted at the
+edge of the current operation's data access. An operation without a data access (a lookup that
+joins a miss-buffer entry, or a miss allocation) ends once its tag write and any writeback reads are
+done. Because the next operation's data access always comes after the previous merge's write, a
+lookup sees every merge sent before it without the merge-register bypass of the architecture plan.
+
+The decision at E2 is formed from the tag macro's output, the valid, filling, dirty and LRU flops
+and the miss-buffer match. The match is computed from the registered operation in parallel with the
+tag read, so only the tag compare and a few gates follow the macro. It is one of three outcomes:
+
+* HIT, the way is valid, not filling and its tag is equal. A hit merge sets dirty, and every hit
+  sets the LRU bit to the other way.
+* WAIT, a filling way has the equal tag, so the operation belongs to that miss-buffer entry.
+* MISS, otherwise. The victim is an invalid way that is not filling, else the LRU way if it is not
+  filling, else the other way if it is not filling. When both ways are filling, the operation stalls
+  and the decision is retried after a fill of that set completes.
+
+A miss allocates a miss-buffer entry. At E3 the tag pair is rewritten with the new tag in the victim
+way, and the victim is marked filling and not valid. A second miss in the same set therefore reads
+the new pair and picks the other way (design review, row R6). If the victim was valid and dirty, its
+four words are read into the bank's writeback buffer and a writeback is queued. There is one
+writeback buffer per bank, and an allocation that needs it waits while it is occupied.
+
+The architecture plan sent the hit-or-miss decision into the partition in the cycle after the tag
+read. In this specification the decision is registered in the bank at E2 and the result leaves
+``cb_res`` from a register, tagged with the lookup's id and possibly out of order with other results.
+The tag path then ends inside the bank, and the partition matches results by id (design review, row
+P1).
+
+Miss buffer, writeback and fill
+-------------------------------
+
+The bank has eight miss-buffer entries. A missed lookup becomes the first waiter of its new entry,
+and a missed merge becomes the entry's overlay. An operation that finds WAIT joins the entry:
+
+* A lookup joins the entry's waiting list of up to four. Beyond four it stalls until the entry
+  completes.
+* A merge is absorbed into the entry's overlay (one data line, that is word, half, eight bytes and an
+  8-bit mask) when the overlay is empty or holds the same data line and no waiting lookup of the
+  entry is for that data line. Otherwise it stalls until the entry completes and then proceeds as a
+  hit.
+
+Memory requests leave on ``cb_mem`` in allocation order. For each entry the writeback comes first, if
+there is one (four write beats of words 0 to 3 from the writeback buffer), and then the fill (four
+read beats of words 0 to 3). The partition forms the address as ``carve_base + ({tag, set} << 6) +
+(word << 4)``, with all strobes set for a writeback. A miss to a line whose writeback is still
+queued is a new entry behind it, so its fill is issued after that writeback and the controller's
+order per address returns the written-back bytes.
+
+Fill beats on ``cb_fill`` arrive in the order the fill reads were issued, so the k-th fill beat
+belongs to the entry of the k-th issued fill read. Each beat (macro word w) is written into the data
+macro with the overlay applied when the overlay is for word w. Every waiting lookup of word w takes
+its eight bytes from that merged beat and responds with ``hit`` = 0. After the fourth beat the line
+is valid and not filling, it is dirty if the overlay was used, the LRU bit is updated and the entry
+is free. ``cb_res`` gives exactly one response per lookup.
+
+The data macro serves fill writes first, then merge writes, then writeback reads, then operation
+reads. ``cb_mem_busy`` is high while any entry is busy, a writeback is pending or an operation is in
+the bank.
+
+Macro bandwidth at full rate is four slots per line on each macro. A read line takes one tag read and
+one data read, and a written line one tag read, one data read and one data write. A fill takes four
+data writes and the tag write at allocation, and a writeback four data reads. Partial writes send a
+lookup and a merge for every beat, so they run below full rate.
+
+The ordering rules of the queue and the bank are model-checked in Murphi (``make model``).
+
+Flush
+-----
+
+A flush writes every dirty line of a channel's bank back to DRAM and leaves the bank empty. It is
+started by writing 1 to CTRL.FLUSH and runs in the register file as this sequence:
+
+1. ``flush_pending`` is set. It shows as CTRL.FLUSH and STATUS bit 2, drives ``pm_flush_req`` and is
+   a wake event for the channel's clock.
+2. The partition closes ``fab_req_ready`` and drains until ``pm_drained`` rises.
+3. The register file pulses ``flush_start``.
+4. The bank raises ``flush_busy`` in the next cycle and waits until every miss-buffer entry is free.
+   It then walks sets 0 to 31, both ways. A dirty line has its four words read into the writeback
+   buffer and written back on ``cb_mem``, and its dirty bit is cleared. After the walk every valid
+   bit is cleared. ``flush_busy`` falls when the walk has ended, the writeback buffer is empty and no
+   line is valid.
+5. The register file waits two more cycles and then for ``pm_drained`` again, which holds until the
+   last writeback beat has been accepted on ``ctl_req``.
+6. ``flush_pending`` clears, and CTRL.FLUSH reads 0.
+
+Step 2 makes every posted write that the fabric port has accepted reach the cache before the walk,
+which the architecture plan did not ensure (design review, row S6). The wait for a free miss buffer
+in step 4 is a rule of this specification. Without it, a full write whose merge missed just before
+the flush has its fill complete after the walk has passed the set, and the line is then either
+invalidated with its new check bytes or left valid so that ``flush_busy`` never falls (design
+review, row P2). The bank also has ``any_valid``, the OR of its valid flops, which the register file
+shows as STATUS bit 4.
+
+
+Memories and wrappers
+=====================
+
+Kit cells and memories are instantiated only inside these wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - wrapper
+     - contains
+     - ports
+   * - ``iecc_clock_gate``
+     - ``ICGx1_ASAP7_75t_R`` (CLK, ENA, SE, GCLK)
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``iecc_clock_mux``
+     - ``assign clk_out = select ? clk_b : clk_a``, one cell after synthesis
+     - ``clk_a``, ``clk_b``, ``select``, ``clk_out``
+   * - ``iecc_sync``
+     - two plain flops per bit without reset, parameter ``WIDTH``
+     - ``clk``, ``d``, ``q``
+   * - ``iecc_reset_sync``
+     - two flops with asynchronous clear, output forced high by ``test_mode``
+     - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+   * - ``iecc_tag_ram``
+     - ``fakeram_32x46``
+     - ``clk``, ``ce``, ``we``, ``addr[4:0]``, ``wdata[45:0]``, ``rdata[45:0]``
+   * - ``iecc_data_ram``
+     - ``fakeram_256x128``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
+
+The macros have the pins ``rd_out``, ``addr_in``, ``we_in``, ``wd_in``, ``clk`` and ``ce_in`` on M4
+along their left edge. Read data appears after the rising edge that samples ``ce_in`` = 1, and a
+write stores ``wd_in`` at that edge. The kit's simulation model ORs written data into the old word,
+so the wrappers always write whole words and never depend on it. Access time is 218 ps, setup and
+hold 50 ps, from a typical-only view that takes a 10% derate, so every figure that rests on it is an
+estimate. The data macro is 16.72 by 84.0 um and the tag macro 6.08 by 11.2 um.
+
+The reset synchronizer's flops have an asynchronous clear (``DFFASRHQNx1_ASAP7_75t_R`` in the kit),
+and its output is ``sync_q | test_mode``, so that a reset cannot disturb scan shift.
+
+
+Register block and crossing
+===========================
+
+The APB3 slave ``u_apb`` runs on pclk and the register file ``u_regs`` on the ungated mclk branch in
+the west strip. Each access crosses by one four-phase request and acknowledge handshake. The pclk
+side holds address, write flag and write data in flops while the request is high, the mclk side
+performs the access and returns the acknowledge with read data and an error flag, and PREADY stays
+low until the acknowledge is back. This is the wait-state pattern of the APB3 reference (APB Slave
+Verilog Code with Read/Write Testbench, section Adding a wait state with PREADY), with the wait
+stretched across the crossing. The request and acknowledge pass ``iecc_sync``, and the held payload
+is bounded by ``set_max_delay`` in both directions.
+
+The pclk side sees the mclk reset through a synchronizer with asynchronous assertion. While the mclk
+domain is in reset, an access completes with PSLVERR without crossing, and an access that has
+already crossed when the reset asserts is completed the same way. The architecture plan left that
+access waiting for an acknowledge that the reset had discarded (design review, row R13). After
+either reset the pclk side waits until it sees the acknowledge low before it raises a new request.
+
+The register map, access types and PSLVERR cases are given in the interface specification. The
+carve-out base and the enable reach the partitions through one pipeline register in each macro
+channel, and the error events come back the same way.
+
+
+Sleep and wake
+==============
+
+A channel goes to sleep only through a handshake between the clock control and its partition. The
+clock control runs on the ungated branch and registers
+
+.. code-block:: text
+
+   pm_sleep_req[c] = ~ctl_wake[c] & ~fab_req_valid[c] & ~flush_pending[c] & ~reset
+
+where ``reset`` is the synchronized mclk reset. The partition then closes its fabric port, drains,
+and raises ``pm_idle`` as described for the partition. The enable flop of the channel's gate is
+
+.. code-block:: text
+
+   en_d = reset | ctl_wake[c] | fab_req_valid[c] | flush_pending[c]
+        | (en_q & ~(pm_sleep_req_q[c] & pm_idle[c]))
+
+so the clock stops only after the partition has reported idle with the request still up. At that
+point every port of the channel shows valid and ready low, which is what stops a held output valid
+from being copied at every edge (design review, row R3). Rules 1, 3 and 6 of Sleep and Wake, section
+The Rules, are what this follows. The request only asks, the wake detector is on a clock that sleep
+does not stop, and it listens during the whole way into sleep, so a wake event during entry cancels
+it.
+
+A fabric request to a sleeping channel is itself a wake event (design review, row R1). The channel
+wakes, accepts the request and presents it on ``ctl_req``, which is the scheduler's cue to leave
+self-refresh. A pending flush is a wake event too and holds ``pm_sleep_req`` low, so the flush of a
+sleeping channel runs to completion (design review, row S4).
+
+The cache gate closes only when every partition enable is 0 or going to 0 and every bank's
+``cb_mem_busy`` is 0. It opens in the same cycle as any partition gate.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - reset
+     - what it clears
+     - what it keeps
+     - minimum low time
+   * - ``mrst_n``
+     - every mclk flop: partitions, banks (valid, dirty, filling, LRU, miss buffer, without
+       writeback), register file (bases, enables, counters, logs), clock control. Gate enables are
+       forced to 1 for the whole reset.
+     - SRAM contents (unused until refilled), the pclk domain
+     - 40 ns (34 mclk cycles, 4 pclk periods)
+   * - ``presetn``
+     - the APB slave and its half of the crossing
+     - everything on mclk, registers included
+     - 40 ns (4 pclk periods)
+
+Every outbound valid and ready of channel c at the top ports is ANDed with the output of
+``u_mrst_sync``, which falls as soon as ``mrst_n`` asserts. No fabric or controller port can
+therefore accept or offer a transfer at any edge during an mclk reset, even though the flops behind
+it reset synchronously (design review, row R2). The schedulers are reset with ``mrst_n``, so their
+outstanding reads are discarded with the tracker. A dirty line's check bytes are lost on an mclk
+reset, so a warm reset that keeps DRAM contents must be preceded by a flush (design review, row R5).
+
+The minimum length of ``mrst_n`` is set by the crossing. When ``mrst_n`` asserts while an access has
+crossed, the pclk side sees the reset at once, ends the access with PSLVERR and drops its request at
+a registered pclk edge, which takes up to two pclk periods (20 ns). The fall of the request must
+then pass the two-flop synchronizer on the mclk side before that side leaves reset. Otherwise it
+would see a stale request with its acknowledge cleared and perform the access a second time. That
+takes three mclk edges (3.5 ns). In parallel the mclk regions need about five edges (synchronizer,
+enable flops, first gated edge, the partition's reset pipeline register and one edge in reset), or
+5.9 ns. The sum is 23.5 ns, and we specify 40 ns, four pclk periods, for margin.
+
+For ``presetn`` the synchronous-reset flops of the pclk domain need one pclk edge while the
+synchronized reset is low, and the request that the reset drops is settled by the rule that a new
+request waits for the acknowledge to be low. Two pclk periods would be enough. We specify the same
+40 ns as for ``mrst_n``, so that at least three pclk edges fall inside the pulse at any phase and one
+minimum serves both resets.
+
+In ``shift`` both synchronizer outputs are forced high by ``scan_en``, and the gate enables do not
+matter because ``test_enable`` holds every gate open.
+
+
+Sizes and margins
+=================
+
+The figures in this section are planning estimates. Cell figures are replaced by the first
+synthesis, and the SRAM figures rest on a typical-only model.
+
+Partition area
+--------------
+
+We take about 0.14 um2 per ASAP7 cell as an estimate, to be replaced by the first synthesis.
+
+.. math::
+
+   22{,}000 \times 0.14 = 3{,}080~\mu m^2 \text{ of cells}, \qquad
+   3{,}080 / 0.62 = 4{,}968~\mu m^2 \text{ at 62\% starting utilization}
+
+The partition is as tall as the core between the two port strips, 180 um, so it is 4,968 / 180 =
+27.6 um wide. The architecture plan's 29 um used a larger cell estimate. The partitions' cells
+(24,600 um2), the top's own 17,000 cells (2,400 um2) and the 16 macros (11,800 um2) together fill 51%
+of the 76,200 um2 outline, so the top is set by the partitions and macro channels, not by its own
+logic.
+
+Pin density
+-----------
+
+The pin counts follow from the partition's port list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 10 20
+
+   * - edge
+     - signals
+     - pins
+     - placement
+   * - north (fabric)
+     - ``fab_req`` 187 (valid, ready, addr 40, write, wdata 128, wstrb 16) and ``fab_rsp`` 132 (valid,
+       ready, rdata 128, status 2)
+     - 319
+     - M3 and M5 alternating
+   * - south (controller)
+     - ``ctl_req`` 187 and ``ctl_rsp`` 130 (valid, ready, rdata 128)
+     - 317
+     - M3 and M5 alternating
+   * - cache side
+     - ``cb_op`` 111, ``cb_res`` 71, ``cb_fill`` 129, ``cb_mem`` 162, ``cfg`` 29, ``err`` 47,
+       ``pm`` 4, clk, rst_n, scan_en, scan 8
+     - 564
+     - M4
+   * - outer side
+     - none
+     - 0
+     -
+
+On the north edge, 319 pins in the 25.6 um left after 1 um at each corner give 0.08 um per pin.
+Alternating layers puts 160 pins on each, at 0.16 um, which is one pin in 4.4 M3 tracks (36 nm)
+and in 3.3 M5 tracks (48 nm). One layer alone would leave less than 2.5 tracks per pin, which is why
+the pins alternate. The south edge is the same within two pins.
+
+The cache side carries 564 pins. At three M4 tracks (0.144 um) per pin they take 81 um, placed from
+about 47 um to 128 um of the 180 um edge, with the clock pin at the middle (90 um). At the top, channel c's
+319 fabric pins sit on the north edge above partition c and its 317 controller pins on the south
+edge below it, on the same layers and in the same x positions. The west edge carries the other 159
+top pins (clocks and resets 5, ``scan_en``, 72 scan, 81 APB) over 190 um on M4.
+
+Clock insertion and skew
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - segment (SS, mclk)
+     - plan
+     - limit
+   * - ``mclk`` pin, root mux and trunk to each of the nine gates
+     - 230 ps
+     -
+   * - gate cell, CLK to GCLK
+     - 30 ps
+     -
+   * - gate to partition flops, and gate to cache flops and SRAMs
+     - 230 ps
+     -
+   * - insertion to any flop or SRAM
+     - 490 ps
+     - 590 ps
+   * - trunk arrivals at the nine gates
+     - within 15 ps
+     - 25 ps
+   * - mean insertion of each region (eight partitions, cache, ungated)
+     - within 25 ps of each other
+     -
+   * - every sink against its own region's mean
+     - within 25 ps
+     -
+   * - flat skew, any two sinks
+     - 75 ps
+     - 100 ps
+   * - skew inside the top (cache and ungated regions)
+     - 75 ps
+     - 80 ps
+   * - skew inside a partition
+     - 50 ps
+     - 80 ps
+
+The worst pair of sinks lies in two regions whose means are 25 ps apart, each 25 ps from its own
+mean on the far side, which gives 25 + 25 + 25 = 75 ps. The trunk's 15 ps is part of the difference
+between region means and is not added again. Adding it, and allowing 30 ps per region on both sides,
+is how the first allocation reached 115 ps (design review, row R10). The architecture plan gave the
+rule inside a region as a spread of 50 ps. We state it as every sink within 25 ps of its region's
+mean, because a spread of 50 ps with the mean near one end would put a sink 50 ps from the mean and
+break the sum.
+
+The 590 ps insertion limit leaves 100 ps of margin at the planned 490 ps. The ungated branch,
+which carries the register file, the clock control and the enable flops, is delayed to the same mean
+as the gated regions.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers on port paths, so insertion is not
+charged to them (design review, row R11). The top gives the partition what is left of the period
+after the outside delay, the top's buffer and hop, and an allowance for the partition's mean against
+the top's mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item (SS)
+     - fabric
+     - controller
+   * - period
+     - 1,176 ps
+     - 1,176 ps
+   * - setup uncertainty
+     - 35 ps
+     - 35 ps
+   * - outside the block, from the top's budget
+     - 590 ps
+     - 470 ps
+   * - top port buffer, or the reset AND on outbound valids and readies
+     - 25 ps
+     - 25 ps
+   * - port strip wire, at most 10 um
+     - 5 ps
+     - 5 ps
+   * - partition mean against top mean
+     - 25 ps
+     - 25 ps
+   * - spare
+     - 5 ps
+     - 5 ps
+   * - partition input and output delay in its SDC
+     - 650 ps
+     - 530 ps
+   * - left inside the partition
+     - 491 ps
+     - 611 ps
+
+Inside the partition a port path is a clock-to-output or a setup into an edge register at the edge,
+with a few microns of wire, so both budgets keep over 350 ps. At the top level the registers on port
+paths must lie within 30 ps of the top's mean at every corner. Most of them are partition edge
+registers, whose region means differ only by the trunk (15 ps), so we hold each partition's port
+registers within 15 ps of its own mean. The others are the enable flops, which are tuned on the
+ungated branch to within 15 ps of the partitions' mean.
+
+Two top-level paths start at the ports without a partition in between. ``fab_req_valid`` and
+``ctl_wake`` also go to their channel's enable flop in the macro channel at mid-height, about 95 um
+from the edge, with 551 ps and 671 ps after the outside delay and uncertainty. At about 0.7 ps per um
+of buffered top-level wire at SS (the figure behind the trunk's 230 ps over 355 um), the wire takes
+about 70 ps and the OR of the enable logic about 60 ps. The release of ``u_mrst_sync`` reaches the
+port AND gates of the farthest channel over about 475 um, about 330 ps plus 75 ps of flop and gate,
+against the same 551 ps. That path has the least margin at the top and is watched from the first
+placement.
+
+Tag read to decision
+--------------------
+
+The decision is registered in the bank at E2, so the tag path is one cycle inside the cache region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item (SS)
+     - estimate
+   * - tag macro access, 218 ps with 10% derate
+     - 240 ps
+   * - 23-bit tag compare on both ways
+     - 120 ps
+   * - HIT, WAIT or MISS and victim choice, with the miss-buffer match already computed
+     - 100 ps
+   * - wire inside the bank's strip, about 20 um
+     - 20 ps
+   * - flop setup
+     - 30 ps
+   * - setup uncertainty
+     - 35 ps
+   * - total against the 1,176 ps period
+     - 545 ps
+
+That leaves about 630 ps. The architecture plan's path added 40 um of wire into a partition's input
+register and the skew between two regions, and the result then still had to be used in the
+partition.
+
+Gate enable path
+----------------
+
+The enable flops sit beside their gates but on the ungated branch, at the mean insertion of about
+490 ps, because their D inputs are port paths and must be timed from the mean. The gates' clock pins
+are near the root, at about 230 ps. A clock-gating check therefore loses the difference.
+
+.. math::
+
+   1176 + 230 - 490 - 35 = 881 \text{ ps}
+
+remains for the enable flop's clock-to-output (about 50 ps), at most 5 um of wire and the gate's
+setup (about 40 ps), so the setup check keeps about 790 ps at SS. The hold check is the other way
+round. The enable launched by edge k arrives about 310 ps after the gate has seen edge k, so hold at
+FF keeps well over 100 ps. The ICG's latch lets the enable through only while its clock is low (Sleep
+and Wake, section The Rules, rule 2), so neither sleep nor wake can cut a pulse.
+
+Throughput
+----------
+
+.. math::
+
+   8 \times 16\ \mathrm{B} \times 0.85\ \mathrm{GHz} = 108.8\ \mathrm{GB/s}
+
+against the channels' 8 x 6.4 GT/s x 2 B = 102.4 GB/s, a margin of 6%. It holds for full-line
+traffic that hits the cache, with every ready high and a controller read latency up to 56 cycles.
+
+IR drop
+-------
+
+The 3% static drop is split as 1.0% inside the partition and 2.0% at the top, because the drops of
+the two levels add. The macros are taken at 3.0 mW per data macro and 0.6 mW per tag macro, 28.8 mW
+for the 16.
+
+
+Floorplan
+=========
+
+The outline is 400.8 by 190 um, about twice as wide as it is tall. From west to east it holds the
+west strip, then four groups of a partition, a macro channel and a mirrored partition, with a plain
+channel between groups. Thin port strips of 5 um along the north and south edges hold the top's
+port buffers, and the partitions and channels fill the 180 um between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - region
+     - x (um)
+     - width (um)
+   * - west strip
+     - 0 to 10
+     - 10
+   * - partition 0, macro channel 0, partition 1
+     - 10 to 100.2
+     - 27.6, 35, 27.6
+   * - plain channel
+     - 100.2 to 110.2
+     - 10
+   * - partition 2, macro channel 1, partition 3
+     - 110.2 to 200.4
+     - 27.6, 35, 27.6
+   * - plain channel (centre)
+     - 200.4 to 210.4
+     - 10
+   * - partition 4, macro channel 2, partition 5
+     - 210.4 to 300.6
+     - 27.6, 35, 27.6
+   * - plain channel
+     - 300.6 to 310.6
+     - 10
+   * - partition 6, macro channel 3, partition 7
+     - 310.6 to 400.8
+     - 27.6, 35, 27.6
+
+The width adds up as 10 + 4 x (2 x 27.6 + 35) + 3 x 10 = 400.8 um. The west strip holds the APB
+slave, the clock root muxes, the reset synchronizers, the register file and the scan pins. It is at
+most 10 um wide, like a plain channel (design review, row R12).
+
+Odd partitions are mirrored about the vertical axis (MY), so every partition's cache-side edge faces
+its macro channel. A macro channel holds two data macros stacked north and south. Bank 2k is in the
+north half, placed at the east side of the channel in R0 so that its pins face west to partition
+2k. Bank 2k+1 is in the south half, placed at the west side in MY so that its pins face east to
+partition 2k+1. Each bank's tag macro and logic sit in the strip on its data macro's pin side, near
+mid-height where the partition's cache pins are, with the tag macro's pins facing the bank logic.
+
+Halos are about 2 um and are set in the floorplan script, because the kit's default of 10 um does
+not fit. With 2 um halos a macro channel is 2 + 16.72 + 2 = 20.7 um of data macro and leaves a 14.3 um
+strip for the tag macro (10.1 um with its halos) and the bank logic. With the kit's halos the same
+row would need 10 + 16.72 + 10 + 6.08 + 10 = 52.8 um. In height, two data macros with their halos
+take 2 + 84 + 2 + 2 + 84 + 2 = 176 um of the 180.
+
+Partition pins follow the data flow. On the north edge, from the cache-side corner outward, come
+``fab_req_valid``, ``fab_req_ready``, ``fab_rsp_valid``, ``fab_rsp_ready``, ``fab_rsp_status``,
+``fab_req_write`` and ``fab_req_addr``, then the 16 byte lanes, each with its ``fab_req_wdata`` byte,
+``fab_req_wstrb`` bit and ``fab_rsp_rdata`` byte side by side. The south edge has the same order
+with the ``ctl_`` signals. On the cache-side edge the clock pin is at the middle, with ``err_``,
+``cfg_``, ``cb_op_``, ``cb_res_`` and ``pm_`` to the north of it and ``rst_n``, ``cb_fill_``,
+``cb_mem_`` and the scan pins to the south. The top's pins follow the partitions' pins as placed, so
+the order is mirrored above and below odd partitions and each top-level connection is a short
+vertical hop through a port strip.
+
+Partitions route on M1 to M5 with power pins on M5. The top routes up to M7 and crosses the
+partitions on M6 and M7. Its grid joins the partitions' M5 pins from M6 straps and the SRAMs' M4
+pins through M5 straps, and is fed from a bump array on its top metal, which is given to signoff as
+the power sources.
+
+The Vt mix starts with RVT and LVT, and SLVT is used only on paths that need it, with at most 35% of
+cells SLVT.
+
+
+Clocking
+========
+
+``mclk`` enters at the middle of the west edge and passes ``u_mclk_mux``, which selects ``scan_clk``
+when ``scan_en`` is 1. ``pclk`` has its own mux, ``u_pclk_mux``. The muxes are plain cells, so the
+tester must stop both clocks while ``scan_en`` changes.
+
+A balanced trunk runs east at mid-height (y = 95 um) to the die centre, splits there to the plain
+channels at a quarter and three quarters of the width, and from each of those to its two macro
+channels. Every macro channel is 205 + 100 + 50 = 355 um of trunk from the root. The trunk carries
+only buffers, placed in the channels, and crosses a partition in at most 27.6 um on M6 and M7. It
+ends in nine regional gates. Two are in each macro channel, at mid-height, one at the clock pin of
+each of its partitions. The ninth, ``u_gate_cache``, is in the central plain channel on a
+delay-matched branch and drives its own H-tree to the eight banks in the four macro channels. The
+partition trees are padded to match the longer cache tree. The register file, clock control, enable
+flops and macro-channel pipeline registers are on an ungated branch, delayed to match the gated
+sinks.
+
+Each gate's enable is one flop, ``en_chan_q[c]`` or ``en_cache_q``, placed beside its gate with no
+logic after it. Its D input takes the wake events of its channel, so exactly one register lies
+between ``ctl_wake`` or ``fab_req_valid`` and the gate. A wake event that reaches the port before edge
+k sets the enable at edge k, the gate's latch passes it in the low phase that follows, and the
+partition's first clock edge is k+1. That is the second rising edge after the wake reaches the port,
+against the limit of three. Reset forces every enable to 1, so the synchronous resets see edges in
+every region. In ``shift`` each gate is held open by its ``test_enable``, tied to ``scan_en``.
+
+Scan uses 36 chains, four in each partition (``scan_in[4c+3:4c]``) and four in the top
+(``scan_in[35:32]``). The scan outputs are tied low in the RTL until scan insertion.
