@@ -1,0 +1,39 @@
+# Channel partition, hardened once and placed eight times
+include = "signoff/iecc_chan.limits.toml"
+design = "designs/iecc_chan.json"
+
+[files]
+synth = "build/iecc_chan/synth.v"
+odb = "build/iecc_chan/final.odb"
+gds = "build/iecc_chan/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iecc_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iecc_chan.shift.sdc"]
+
+# Partition port budgets, derived from the top's in doc/plan.rst (section Port budgets)
+[[timing.port]]
+name = ["fab_*"]
+modes = ["func"]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.5
+
+[[timing.port]]
+name = ["ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
