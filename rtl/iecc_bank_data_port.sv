@@ -51,13 +51,16 @@ module iecc_bank_data_port (
   output logic         busy
 );
 
-  logic        port_open;
-  logic [15:0] overlay_enable;
-  logic [15:0] merge_enable;
-  logic        stage_valid;
-  logic        stage_hit;
-  logic [4:0]  stage_id;
-  logic        stage_half;
+  logic         port_open;
+  logic [15:0]  overlay_enable;
+  logic [15:0]  merge_enable;
+  logic [15:0]  new_enable;
+  logic [63:0]  new_bytes;
+  logic [127:0] old_bytes;
+  logic         stage_valid;
+  logic         stage_hit;
+  logic [4:0]   stage_id;
+  logic         stage_half;
 
   // arbitration
   assign port_open            = ~fill_valid & ~merge_write;
@@ -84,14 +87,13 @@ module iecc_bank_data_port (
   // write data: the fill beat under the overlay, or the old word under the merge
   assign overlay_enable = {16{overlay_apply}} & (overlay_half ? {overlay_mask, 8'h00} : {8'h00, overlay_mask});
   assign merge_enable   = access_half ? {merge_mask, 8'h00} : {8'h00, merge_mask};
+  assign new_enable     = fill_valid ? overlay_enable : merge_enable;
+  assign new_bytes      = fill_valid ? overlay_check : merge_check;
+  assign old_bytes      = fill_valid ? fill_data : ram_rdata;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      if (fill_valid) begin
-        ram_wdata[8*k +: 8] = overlay_enable[k] ? overlay_check[8*(k%8) +: 8] : fill_data[8*k +: 8];
-      end else begin
-        ram_wdata[8*k +: 8] = merge_enable[k] ? merge_check[8*(k%8) +: 8] : ram_rdata[8*k +: 8];
-      end
+      ram_wdata[8*k +: 8] = new_enable[k] ? new_bytes[8*(k%8) +: 8] : old_bytes[8*k +: 8];
     end
   end
 
