@@ -147,8 +147,6 @@ module iecc_bank (
     .cb_op_tag          (cb_op_tag),
     .cb_op_word         (cb_op_word),
     .cb_op_half         (cb_op_half),
-    .cb_op_check        (cb_op_check),
-    .cb_op_mask         (cb_op_mask),
     .cb_op_id           (cb_op_id),
     .op_idle            (op_idle),
     .deciding           (deciding),

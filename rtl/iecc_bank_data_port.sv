@@ -2,7 +2,8 @@
 // A fill beat is written in the cycle it arrives on cb_fill, with the overlay laid over it,
 // and every other access waits for a cycle without one. The others go in the order merge
 // write, writeback read, the op's own read, then replay reads. A merge writes the word it
-// read in the cycle before, straight from the macro's output with its new bytes laid over.
+// read in the cycle before, straight from the macro's output with its new bytes laid over,
+// and when a fill beat takes that write slot the merge reads its word again.
 module iecc_bank_data_port (
   input  logic         clk,
   input  logic         rst_n,

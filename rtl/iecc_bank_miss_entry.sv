@@ -1,5 +1,5 @@
 // One miss-buffer entry: the line being filled and two waiting lookups.
-// The entry compares itself with the registered op while the tags are read, so the pipeline
+// The entry compares itself with the op on cb_op while the tags are read, so the pipeline
 // only has to pick the entry of the way that matched. Waiting lookups are replayed from the
 // top of their stack once the line is in the data macro.
 module iecc_bank_miss_entry (
@@ -17,9 +17,7 @@ module iecc_bank_miss_entry (
   input  logic        allocate_writeback,
   input  logic        attach_lookup,
 
-  input  logic        fill_target,
-  input  logic [1:0]  fill_count,
-  input  logic        fill_arriving,
+  input  logic        word_loaded,
   input  logic        fill_done,
   input  logic        writeback_started,
   input  logic        fill_started,
@@ -50,15 +48,11 @@ module iecc_bank_miss_entry (
   logic            top_slot;
   logic            set_match;
   logic            line_free;
-  logic            unloaded;
 
-  // A beat on cb_fill counts as loaded before it is taken, since it is written at this
-  // edge with the overlay as it stands.
   assign set_match  = busy && set == op_set;
   assign way_match  = {set_match & way, set_match & ~way};
-  assign unloaded   = !fill_target || op_word > fill_count || (op_word == fill_count && !fill_arriving);
   assign joinable   = !filled && waiter_count != 2'd2;
-  assign absorbable = !filled && line_free && unloaded;
+  assign absorbable = !filled && line_free && !word_loaded;
 
   // a merge must not be seen by a lookup of its data line that came before it
   always_comb begin

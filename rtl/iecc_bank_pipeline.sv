@@ -1,11 +1,10 @@
 // Operation pipeline of one cache bank, one operation at a time.
-// We work on the operation straight from the partition's cb_op register, which holds it until
-// cb_op_ready, and raise cb_op_ready for one cycle once we are done with it. The set is read
-// from the tag macro, and in the next cycle we register the hit, wait or miss decision from
-// the tag pair, the line flops and the miss-buffer match. A hit leaves its data access in the
-// access register, a miss allocates an entry and rewrites the tag pair in that same cycle, and
-// a wait attaches the operation to its entry one cycle later. An operation that cannot go on
-// reads its tags again and decides anew.
+// We work on the op straight from the partition's cb_op register, which holds it until
+// cb_op_ready, and raise cb_op_ready for one cycle once we are done with it. The set's tags
+// are read, and one cycle later the hit, wait or miss decision is registered: a hit leaves
+// its data access in the access register, a miss allocates an entry and rewrites the tag pair
+// at once, and a wait attaches the op to its entry in the cycle after. An op that cannot go
+// on reads its tags again.
 module iecc_bank_pipeline (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,8 +16,6 @@ module iecc_bank_pipeline (
   input  logic [22:0] cb_op_tag,
   input  logic [1:0]  cb_op_word,
   input  logic        cb_op_half,
-  input  logic [63:0] cb_op_check,
-  input  logic [7:0]  cb_op_mask,
   input  logic [4:0]  cb_op_id,
 
   output logic        op_idle,

@@ -69,7 +69,7 @@ module iecc_bank_writeback (
   assign slot_free = ~cb_mem_valid | cb_mem_ready;
   assign beat_held = cb_mem_valid & ~cb_mem_ready;
 
-  // next job; a flush only runs with the miss buffer empty
+  // next job, a flush running only with the miss buffer empty
   assign job_pending   = flush_request | memory_pending;
   assign job_needs_tag = flush_request | ~memory_writeback;
   assign job_set       = flush_request ? flush_line[5:1] : memory_set;
@@ -87,7 +87,7 @@ module iecc_bank_writeback (
   // The victim's words are read only now, which is safe because its line's fill reads go
   // out after these beats, so no fill beat can overwrite a word before we read it. We read
   // the next word whenever the register will be free to take it, guessing that a ready
-  // partition stays ready; a word read in vain is read again.
+  // partition stays ready. A word read in vain is read again.
   assign word_load    = state == WRITEBACK && read_flight && slot_free;
   assign next_word    = {1'b0, count} + {2'b00, word_load};
   assign read_request = state == WRITEBACK && !next_word[2] && !beat_held && (!word_load || cb_mem_ready);
@@ -126,7 +126,7 @@ module iecc_bank_writeback (
     end
   end
 
-  // line of the job
+  // job line and beat count
   always_ff @(posedge clk) begin
     if (start) begin
       line_way <= job_way;

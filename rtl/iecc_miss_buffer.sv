@@ -69,6 +69,7 @@ module iecc_miss_buffer (
   logic [3:0]        entry_count;
   logic [3:0]        entry_count_next;
   logic              fill_done;
+  logic              word_loaded;
 
   logic [7:0]        entry_busy;
   logic [7:0]        entry_filled;
@@ -101,6 +102,10 @@ module iecc_miss_buffer (
   // every beat on cb_fill belongs to the oldest entry whose fill reads have gone out
   assign fill_done = cb_fill_valid && fill_count == 2'd3;
 
+  // The op's word of the entry being filled is in the macro, or is written at this edge with
+  // the overlay as it stands, so a merge can no longer be laid over it.
+  assign word_loaded = op_word < fill_count || (op_word == fill_count && cb_fill_valid);
+
   for (genvar e = 0; e < 8; e++) begin : g_entry
     assign waiting_entry[e]       = entry_way_match[e][waiting_way];
     assign attach_lookup_entry[e] = attach_lookup & waiting_entry[e];
@@ -118,9 +123,7 @@ module iecc_miss_buffer (
       .allocate_way       (allocate_way),
       .allocate_writeback (allocate_writeback),
       .attach_lookup      (attach_lookup_entry[e]),
-      .fill_target        (fill_pointer == 3'(e)),
-      .fill_count         (fill_count),
-      .fill_arriving      (cb_fill_valid),
+      .word_loaded        (word_loaded && fill_pointer == 3'(e)),
       .fill_done          (fill_done && fill_pointer == 3'(e)),
       .writeback_started  (writeback_started && memory_pointer == 3'(e)),
       .fill_started       (fill_started && memory_pointer == 3'(e)),

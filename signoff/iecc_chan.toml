@@ -32,6 +32,32 @@ output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.5
 
+# Cache-side interfaces join mclk registers of the bank, the register file and the clock control
+[[timing.port]]
+name = ["cb_*", "cfg_*", "pm_*", "err_*", "rst_n", "scan_*", "clk"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# Shift: the tester's 2 ns outside every port of the 10 ns shift cycle
+[[timing.port]]
+name = ["fab_*", "ctl_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.5
+
+[[timing.port]]
+name = ["cb_*", "cfg_*", "pm_*", "err_*", "rst_n", "scan_*", "clk"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-// Self-checking top-level testbench of iecc. A run is chosen by +test=NAME (and +seed=N).
-// Every channel has its own fabric master and DRAM model, and both check each transfer against
-// the channel model in iecc_tb_pkg, which follows the memory in request order.
+// Self-checking top-level testbench of iecc. Every channel has its own fabric master and DRAM
+// model, and both check each transfer against that channel's model in iecc_tb_pkg, which we keep
+// in request order. The run itself is a task below that sets the traffic and reads the registers.
 module iecc_tb;
   import iecc_tb_pkg::*;
 
@@ -166,7 +166,6 @@ module iecc_tb;
   int mix_write_line;
   int mix_write_beat;
   int mix_partial;
-  int mix_address_error;
   int long_idle_pct;
   bit low_bits;
 
@@ -512,7 +511,6 @@ module iecc_tb;
     mix_write_line = 15;
     mix_write_beat = 12;
     mix_partial = 24;
-    mix_address_error = 4;
     long_idle_pct = 0;
     low_bits = 0;
   endtask
@@ -702,10 +700,10 @@ module iecc_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (models[c] == null)
         continue;
-      $display("channel %0d: reads %0d full writes %0d partial writes %0d address errors %0d responses %0d fills %0d writebacks %0d poisoned %0d status ok/corr/uncorr/addr %0d/%0d/%0d/%0d",
+      $display("channel %0d: reads %0d full writes %0d partial writes %0d address errors %0d responses %0d fills %0d writebacks %0d poisoned %0d spurious %0d status ok/corr/uncorr/addr %0d/%0d/%0d/%0d",
                c, models[c].count_reads, models[c].count_full_writes, models[c].count_partial_writes,
                models[c].count_address_errors, models[c].responses, models[c].count_fills, models[c].count_writebacks,
-               models[c].count_poison, models[c].count_status[0], models[c].count_status[1], models[c].count_status[2],
+               models[c].count_poison, models[c].count_spurious, models[c].count_status[0], models[c].count_status[1], models[c].count_status[2],
                models[c].count_status[3]);
       hit_beats += models[c].hit_beats;
       if (models[c].hit_worst > hit_worst)
@@ -788,12 +786,7 @@ module iecc_tb;
         push_random(c, count);
   endfunction
 
-  function automatic void clear_queues();
-    for (int c = 0; c < CHANNELS; c++)
-      models[c].fabric_queue.delete();
-  endfunction
-
-  // workload: full-line hits on every channel at the controller latency of 56 cycles
+  // Sustained full-line hits (workload)
   task automatic test_workload();
     longint beats_start;
     longint beats_end;
@@ -828,7 +821,7 @@ module iecc_tb;
     final_checks();
   endtask
 
-  // random: mixed traffic, backpressure everywhere, faults, self-refresh
+  // Mixed random traffic (random)
   task automatic test_random();
     bit [39:0] top;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -874,7 +867,7 @@ module iecc_tb;
     flush(8'hFF);
   endtask
 
-  // miss: coalescing, a full miss buffer, dirty victims, two misses in a set, ordering across a miss
+  // Misses and the miss buffer (miss)
   task automatic test_miss();
     bit [39:0] addr;
     bit [39:0] other;
@@ -986,7 +979,7 @@ module iecc_tb;
     flush(8'hFF);
   endtask
 
-  // partial: read-modify-write hazards and poison
+  // Partial writes and poison (partial)
   task automatic test_partial();
     bit [39:0] addr;
     bit [39:0] line;
@@ -1096,7 +1089,7 @@ module iecc_tb;
     flush(8'hFF);
   endtask
 
-  // errors: statuses, counters, first failing address, address errors, bases, spurious responses
+  // Error paths and counters (errors)
   task automatic test_errors();
     bit [39:0] addr;
     bit [39:0] top;
@@ -1170,15 +1163,37 @@ module iecc_tb;
       check_counters(c);
     end
 
-    // An address-error read between two reads that miss, so that their data return back to
-    // back once the lines are filled. The status-3 response takes an output slot in between,
-    // and the second read must still leave within 4 cycles of its ctl_rsp handshake.
+    // An address-error read between two cached reads whose data the scheduler holds back and
+    // returns back to back. The status-3 response needs an output slot between the two, and the
+    // second read must still leave within 4 cycles of its ctl_rsp handshake.
     for (int c = 0; c < CHANNELS; c++) begin
       push_read(c, group_address(c, 21, 10, 0));
-      push_read(c, models[c].carve_base() + 40'h100);
       push_read(c, group_address(c, 21, 11, 0));
     end
     wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      models[c].hold_returns = 1;
+      push_read(c, group_address(c, 21, 10, 1));
+      push_read(c, models[c].carve_base() + 40'h100);
+      push_read(c, group_address(c, 21, 11, 1));
+    end
+    mclk_cycles(60);
+    for (int c = 0; c < CHANNELS; c++)
+      models[c].hold_returns = 0;
+    wait_idle();
+
+    // the same around misses, with and without a corrected first read
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        addr = group_address(c, 22 + variant, c, 0);
+        if (variant[0])
+          inject_fault(c, addr, 128'd1 << (11 * c + variant));
+        push_read(c, addr);
+        push_read(c, models[c].carve_base() + 40'h140);
+        push_read(c, variant[1] ? group_address(c, 22 + variant, c + 8, 4) : addr + 40'h20);
+      end
+      wait_idle();
+    end
 
     // an address-error write is logged first too
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1313,7 +1328,7 @@ module iecc_tb;
     end
   endtask
 
-  // sleep: self-refresh entry and exit, wake events, drains under backpressure
+  // Sleep and wake (sleep)
   task automatic test_sleep();
     for (int c = 0; c < CHANNELS; c++) begin
       set_backpressure(c, 10, 80, 80, 10, 10, 30);
@@ -1365,14 +1380,13 @@ module iecc_tb;
     end
     sleep_all();
 
-    // Sleep entry with read responses held back by fab_rsp_ready and backpressure on the other
-    // ports. Two cached reads are few enough that the design takes both from the controller, so
-    // the scheduler is idle and enters self-refresh while the responses still wait.
+    // Sleep entry with a read response held back by fab_rsp_ready and backpressure on the other
+    // ports. One cached read always fits in the response path, so the scheduler has returned
+    // everything and enters self-refresh while the response still waits.
     for (int c = 0; c < CHANNELS; c++) begin
       models[c].asleep_known = 0;
       models[c].response_force = 0;
       set_backpressure(c, 30, 0, 30, 50, 10, 30);
-      push_read(c, group_address(c, 0, 3, 0));
       push_read(c, group_address(c, 0, 3, 5));
     end
     mclk_cycles(150);
@@ -1411,7 +1425,7 @@ module iecc_tb;
     final_checks();
   endtask
 
-  // flush: after traffic, of a sleeping channel, behind posted partial writes, across mclk reset
+  // Flush cases (flush)
   task automatic test_flush();
     bit [31:0] value;
     longint written_before [CHANNELS];
@@ -1526,7 +1540,7 @@ module iecc_tb;
     final_checks();
   endtask
 
-  // Port phases seen when mrst_n falls: [port][{valid, ready}]
+  // Port phases seen when mrst_n falls, by port and {valid, ready}
   bit phase_seen [4][4];
 
   function automatic int port_phase(int c, int port);
@@ -1575,7 +1589,7 @@ module iecc_tb;
         fail($sformatf("channel %0d: no fabric access waiting in the first cycle after mclk reset", c));
   endtask
 
-  // mreset: mrst_n alone in mid-traffic, in every phase of each handshake
+  // mrst_n in every handshake phase (mreset)
   task automatic test_mreset();
     int iteration;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1627,7 +1641,7 @@ module iecc_tb;
     cut_done_time = u_apb.done_time;
   endtask
 
-  // preset: presetn in each cycle of an APB transfer, then mrst_n in each cycle of one
+  // Resets during APB transfers (preset)
   task automatic test_preset();
     bit [31:0] value;
     bit slverr;
@@ -1635,6 +1649,8 @@ module iecc_tb;
     bit [31:0] ctrl;
     bit [31:0] written;
     int length;
+    int span_cycles;
+    longint start;
     for (int c = 0; c < CHANNELS; c++)
       set_backpressure(c, 10, 80, 80, 10, 4, 30);
     power_on();
@@ -1644,8 +1660,10 @@ module iecc_tb;
     for (int c = 0; c < CHANNELS; c++)
       push_random(c, 150);
 
+    start = cycle;
     reg_read(0, REG_CTRL, value);
     length = u_apb.last_length;
+    span_cycles = int'(cycle - start) + 2;
     note($sformatf("an APB read takes %0d pclk cycles", length));
     ctrl = 1;
 
@@ -1700,11 +1718,9 @@ module iecc_tb;
       push_random(c, 40);
     end
 
-    // mrst_n: an access that has crossed, or tries to, ends with PSLVERR
+    // mrst_n in every mclk cycle of an access: one that has crossed, or tries to, ends with PSLVERR
     for (int kind = 0; kind < 2; kind++)
-      for (int step = 0; step < 4 * (length + 1); step++) begin
-        int i;
-        i = step / 4;
+      for (int i = 0; i < span_cycles; i++) begin
         fork
           if (kind == 0)
             cut_transfer(1, 32 + REG_CTRL, 1);
@@ -1712,8 +1728,8 @@ module iecc_tb;
             cut_transfer(0, 32 + REG_CARVE_BASE, 0);
           begin
             @(pclk_drive);
-            repeat (i) @(pclk_drive);
-            #(1.0 + 2.3 * (step % 4));
+            repeat (i) @(mclk_drive);
+            #(period_ns * 0.3);
             cut_assert_time = $realtime;
             cut_pready = pready === 1'b1;
             mclk_reset(1);
@@ -1789,7 +1805,7 @@ module iecc_tb;
       models[c].reinitialize();
   endtask
 
-  // resets: both resets together and overlapping, in mid-traffic and in each mclk cycle of an APB access
+  // Both resets, together and overlapping (resets)
   task automatic test_resets();
     bit [31:0] value;
     bit slverr;
@@ -1853,7 +1869,7 @@ module iecc_tb;
     flush(8'hFF);
   endtask
 
-  // registers: map, reset values, PSLVERR, base legality, fabric enable
+  // Register map (registers)
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] rdata;

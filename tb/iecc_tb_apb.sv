@@ -53,7 +53,7 @@ module iecc_tb_apb
     return setup_cycle > release_cycle + 10 && setup_cycle > reset_release_pclk + 10;
   endfunction
 
-  // Returns aborted when presetn cuts the transfer short; the bus is then idle again
+  // A transfer that presetn cuts short returns aborted, with the bus idle again
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata, output bit slverr, output bit aborted);
     int waits;

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// DRAM and scheduler of one channel: in-order reads at a set latency, backpressure and self-refresh
+// DRAM and scheduler model of one channel
 module iecc_tb_dram
   import iecc_tb_pkg::*;
 (
@@ -91,13 +91,13 @@ module iecc_tb_dram
         model.spurious_now = 0;
       end
 
-      if (!valid_next && model.returns.size() > 0 && model.returns[0].due <= cycle + 1 &&
+      if (!valid_next && model.returns.size() > 0 && model.returns[0].due <= cycle + 1 && !model.hold_returns &&
           !model.random.chance(model.response_gap))
         valid_next = 1;
       if (valid_next)
         data_next = model.returns[0].data;
 
-      // self-refresh: ctl_wake falls when idle for a while and rises on a request
+      // Self-refresh is entered after some idle cycles or on request, and left on a request
       busy = ctl_req_valid === 1'b1 || model.returns.size() > 0 || valid_next;
       if (model.refresh_active) begin
         if (ctl_req_valid === 1'b1 || model.refresh_leave_now) begin

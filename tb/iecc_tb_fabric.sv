@@ -109,7 +109,7 @@ module iecc_tb_fabric
     if (!valid_next) begin
       if (idle_left > 0) begin
         idle_left--;
-      end else if (model.fabric_queue.size() > 0 && !model.hold_requests) begin
+      end else if (model.fabric_queue.size() > 0) begin
         if (model.fabric_queue[0].idle > 0) begin
           idle_left = model.fabric_queue[0].idle - 1;
           model.fabric_queue[0].idle = 0;

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Shared state of the top-level testbench: the bench's own SEC-DED code and one model per channel
+// Shared state of the top-level testbench, with its own SEC-DED code and one model per channel
 package iecc_tb_pkg;
 
   localparam int CHANNELS = 8;
@@ -244,7 +244,10 @@ package iecc_tb_pkg;
     bit [1:0] kind;
   } fail_event_t;
 
-  // One channel: controller memory, the fabric's view of it, and the expectations at both ports
+  // Model of one channel. The fabric side updates data, check bytes and read faults at every
+  // fabric handshake, in the order the design must keep, and queues what each port should show.
+  // The controller side holds what the scheduler stores, so after an mclk reset we can rebuild
+  // the fabric's view from it, and after a flush we can compare the carve-out with it.
   class channel_model;
     int index;
     rng random;
@@ -282,11 +285,9 @@ package iecc_tb_pkg;
     int request_gap;
     int response_ready;
     int response_force;
-    bit hold_requests;
     longint request_rise_cycle;
     bit wake_armed;
     longint wake_seen_cycle;
-    longint last_accept_cycle;
     longint write_touch_cycle [beat_t];
 
     // controller port
@@ -305,13 +306,13 @@ package iecc_tb_pkg;
     bit refresh_active;
     longint wake_rise_cycle;
     bit spurious_now;
+    bit hold_returns;
     longint last_due;
     int fill_inflight [beat_t];
     bit filled [beat_t];
     int fill_beats [beat_t];
     int writeback_beats [beat_t];
     bit check_writebacks;
-    longint last_ctl_cycle;
 
     // expected registers
     int corr_count;
@@ -355,11 +356,9 @@ package iecc_tb_pkg;
       request_gap = 0;
       response_ready = 100;
       response_force = -1;
-      hold_requests = 0;
       request_rise_cycle = 0;
       wake_armed = 0;
       wake_seen_cycle = 0;
-      last_accept_cycle = 0;
       latency_min = 20;
       latency_max = 20;
       request_ready = 100;
@@ -372,9 +371,9 @@ package iecc_tb_pkg;
       refresh_active = 0;
       wake_rise_cycle = 0;
       spurious_now = 0;
+      hold_returns = 0;
       last_due = 0;
       check_writebacks = 0;
-      last_ctl_cycle = 0;
       corr_count = 0;
       uncorr_count = 0;
       addr_err_count = 0;
@@ -609,7 +608,6 @@ package iecc_tb_pkg;
       bit [7:0] half_strobes;
 
       beat = request.addr[39:4];
-      last_accept_cycle = cycle;
       response.seq = read_seq;
       response.addr = request.addr;
       response.local_response = 0;
@@ -697,7 +695,7 @@ package iecc_tb_pkg;
       return -1;
     endfunction
 
-    // A controller request at its handshake; returns 1 with the read's return entry for a read
+    // A controller request at its handshake. A read returns 1 with its return entry.
     function bit controller_request(bit [39:0] addr, bit write, bit [127:0] wdata, bit [15:0] wstrb,
                                     int latency, output dram_return_t entry);
       beat_t beat;
@@ -708,7 +706,6 @@ package iecc_tb_pkg;
       beat_t first;
 
       beat = addr[39:4];
-      last_ctl_cycle = cycle;
       if (addr[3:0] != 0)
         fail($sformatf("%s: controller address %h has bits 3:0 set", name(), addr));
       if (!write && wstrb != 0)
@@ -850,7 +847,7 @@ package iecc_tb_pkg;
              pending_rmw.size() == 0 && returns.size() == 0;
     endfunction
 
-    // mrst_n asserted: the design and the scheduler drop everything in flight
+    // The design and the scheduler drop everything in flight at mrst_n
     function void mclk_reset();
       expected.delete();
       expected_access.delete();
