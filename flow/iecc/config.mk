@@ -1,0 +1,65 @@
+# iecc top level, OpenROAD-flow-scripts settings
+
+export DESIGN_NAME     = iecc
+export DESIGN_NICKNAME = iecc
+export PLATFORM        = asap7
+
+export IECC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export IECC_FLOW  = $(IECC_ROOT)/flow
+
+# The partition's LEF and Liberty views come from its own run (mk/flow.mk sets the folder).
+IECC_CHAN_VIEWS ?= $(IECC_ROOT)/build/iecc_chan
+RAM_NAMES = fakeram_256x128 fakeram_32x46
+RAM_LIBS  = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# Synthesis
+# iecc_chan is a hardened block, so it stays a black box here. Every module keeps its hierarchy, so
+# that the clock gates, muxes and synchronizers keep the names that the constraints use.
+export VERILOG_FILES      = $(sort $(wildcard $(IECC_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = iecc_chan
+export SYNTH_CANONICALIZE_TCL = $(IECC_FLOW)/iecc/synth_canonicalize.tcl
+export SDC_FILE           = $(IECC_ROOT)/constraints/iecc.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDITIONAL_LIBS    = $(RAM_LIBS)
+export ADDITIONAL_LEFS    = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef) \
+                            $(IECC_CHAN_VIEWS)/iecc_chan.lef
+
+# Timing views for every later stage
+# The SRAMs have only a typical view, which serves both corners under a 10% derate.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(IECC_CHAN_VIEWS)/iecc_chan_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(IECC_CHAN_VIEWS)/iecc_chan_fast.lib
+
+# Floorplan
+# DIE_AREA and CORE_AREA come from flow/floorplan.py, with the partition and macro places.
+-include $(WORK_HOME)/floorplan.mk
+export IECC_FLOORPLAN_PLAN = $(WORK_HOME)/plan.tcl
+export FOOTPRINT_TCL      = $(IECC_FLOW)/iecc/floorplan.tcl
+export PDN_TCL            = $(IECC_FLOW)/iecc/pdn.tcl
+# ORFS runs the macro placer even when every macro is placed, and it refuses a partition that
+# doesn't fit the core with its halo, so its halo is the plan's 2 um, not the kit's 10 um.
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+# M7 supply straps (pitch, offset, width, spacing)
+export IECC_M7_STRAP      = 10.8 2.7 0.544 4.856
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export TNS_END_PERCENT    = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# Placement
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

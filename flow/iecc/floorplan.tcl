@@ -1,0 +1,144 @@
+# iecc floorplan: partitions, SRAMs and their keep-outs, then the ports
+
+source $::env(IECC_FLOORPLAN_PLAN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Partitions and SRAMs
+# flow/floorplan.py holds the arithmetic. Partition 2k+1 and bank 2k+1's macros are mirrored (MY) so
+# that their cache-side edge and their pins face the macro channel.
+foreach entry [concat $plan_partitions $plan_macros] {
+  lassign $entry name x y orient
+  if {[$block findInst $name] eq "NULL"} {
+    error "iecc floorplan: no instance $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+
+# Keep-outs
+# The kit's 10 um macro halo does not fit a 35 um macro channel, so every SRAM gets a 2 um halo.
+# tapcell cuts the rows by the same width (MACRO_ROWS_HALO_X and _Y).
+set halo [expr {round($plan_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+
+# Register file fence
+# The register file and the APB slave belong in the west strip beside the APB pins, but the eight
+# channels' counters, logs and bases pull them east over the partitions, where the placer finds no
+# room and stops converging. We fence them into the strip's rows (about 1,890 um2 for about 920 um2
+# of cells).
+set first [$block findInst u_chan0]
+set strip [odb::dbRegion_create $block west_strip]
+odb::dbBox_create $strip [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
+  [expr {[[$first getBBox] xMin] - $halo}] [[$block getCoreArea] yMax]
+$strip setRegionType EXCLUSIVE
+set fenced [odb::dbGroup_create $strip west_strip]
+foreach inst [$block getInsts] {
+  if {[string match u_regs/* [$inst getName]] || [string match u_apb/* [$inst getName]]} {
+    $fenced addInst $inst
+  }
+}
+
+# Ports
+proc bits {base} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp "^${base}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
+      lappend found [list $index [$bterm getName]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc partition_pin {bterm} {
+  # The partition pin behind a top port: on the port's own net, or one gate away for the
+  # outputs that the reset gating ANDs.
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "iecc_chan"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach far [[$input getNet] getITerms] {
+        if {[[[$far getInst] getMaster] getName] eq "iecc_chan"} {
+          return $far
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc pin_layer {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+}
+
+# Fabric and controller ports
+# Each fabric port goes straight above its partition pin on the same layer, and each controller
+# port straight below, so that every connection is a short vertical hop through the port strip.
+set pin_length 0.3
+set unmatched {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match fab_* $name] && ![string match ctl_* $name] || [string match ctl_wake* $name]} {
+    continue
+  }
+  set iterm [partition_pin $bterm]
+  if {$iterm eq ""} {
+    lappend unmatched $name
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set layer [pin_layer $iterm]
+  set width [expr {$layer eq "M3" ? 0.018 : 0.024}]
+  set y [expr {[string match fab_* $name] ? [$die yMax] : [$die yMin]}]
+  place_pin -pin_name $name -layer $layer -pin_size [list $width $pin_length] \
+    -location [list $x [expr {$y / double($dbu)}]] -force_to_die_boundary
+}
+if {[llength $unmatched]} {
+  error "iecc floorplan: no partition pin behind [llength $unmatched] ports, such as [lrange $unmatched 0 4]"
+}
+
+# ctl_wake goes to its channel's enable flop beside the gate, so its pin sits at the south corner
+# of the partition's cache side.
+for {set channel 0} {$channel < 8} {incr channel} {
+  set box [[$block findInst u_chan$channel] getBBox]
+  set x [expr {$channel % 2 ? [$box xMin] + 0.25 * $dbu : [$box xMax] - 0.25 * $dbu}]
+  place_pin -pin_name "ctl_wake\[$channel\]" -layer M3 -pin_size [list 0.018 $pin_length] \
+    -location [list [expr {$x / double($dbu)}] [expr {[$die yMin] / double($dbu)}]] -force_to_die_boundary
+}
+
+# West edge
+# mclk enters at mid-height where the root mux and the trunk start. pclk, presetn and the APB pins
+# lie north of it, and scan_clk, mrst_n, scan_en and the chains south of it, on M4 and M6 in turn,
+# 0.192 um apart (four M4 or three M6 tracks).
+set west_north [concat pclk presetn psel penable pwrite [bits paddr] [bits pwdata] [bits prdata] pready pslverr]
+set west_south [concat scan_clk mrst_n scan_en [bits scan_in] [bits scan_out]]
+
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+place_pin -pin_name mclk -layer M4 -pin_size [list $pin_length 0.024] \
+  -location [list 0 $middle] -force_to_die_boundary
+foreach {pins direction} [list $west_north 1 $west_south -1] {
+  set index 1
+  foreach name $pins {
+    set layer [expr {$index % 2 ? "M6" : "M4"}]
+    set width [expr {$layer eq "M6" ? 0.032 : 0.024}]
+    place_pin -pin_name $name -layer $layer -pin_size [list $pin_length $width] \
+      -location [list 0 [expr {$middle + $direction * $index * 0.192}]] -force_to_die_boundary
+    incr index
+  }
+}

@@ -1,0 +1,152 @@
+# Implementation flow of both levels, through global placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES := 4
+OPENROAD ?= openroad
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on the command line. We add
+# DFFHQx4, which Yosys would otherwise pick for every flop, because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+CHAN_DIR := build/iecc_chan
+CHAN_WORK := build/flow_chan
+CHAN_RESULTS := $(CHAN_WORK)/results/asap7/iecc_chan/base
+CHAN_SYNTH_NETLIST := $(CHAN_DIR)/synth.v
+CHAN_FLOORPLAN_ODB := $(CHAN_DIR)/floorplan.odb
+CHAN_PLACED_ODB := $(CHAN_DIR)/placed.odb
+CHAN_VIEWS := $(CHAN_DIR)/iecc_chan.lef $(foreach corner,slow typ fast,$(CHAN_DIR)/iecc_chan_$(corner).lib)
+
+TOP_DIR := build/iecc
+TOP_WORK := build/flow_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/iecc/base
+TOP_SYNTH_NETLIST := $(TOP_DIR)/synth.v
+TOP_FLOORPLAN_ODB := $(TOP_DIR)/floorplan.odb
+TOP_PLACED_ODB := $(TOP_DIR)/placed.odb
+
+CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iecc_chan/config.mk \
+  WORK_HOME=$(CURDIR)/$(CHAN_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iecc/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  IECC_CHAN_VIEWS=$(CURDIR)/$(CHAN_DIR)
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SCAN_FILES := $(wildcard flow/scan*.tcl)
+
+# Stage keys
+# A key holds a hash of its stage's inputs and settings and is rewritten only when that hash changes,
+# so a stage reruns when the content of an input changes, not its date. Each key also lists the
+# previous stage's key as a prerequisite, so that it hashes that key after it has been brought up to date.
+define stage_key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
+
+.PHONY: FORCE synth-chan floorplan-chan place-chan abstract-chan timing-chan \
+  synth-top floorplan-top place-top timing-top
+FORCE:
+
+# Partition synthesis
+synth-chan: $(CHAN_SYNTH_NETLIST)
+
+$(CHAN_DIR)/synth.key: FORCE
+	$(call stage_key,$(RTL_FILES) flow/iecc_chan/config.mk constraints/iecc_chan.func.sdc \
+	  constraints/iecc_chan.flow.sdc,$(FLOW_SETTINGS))
+
+$(CHAN_SYNTH_NETLIST): $(CHAN_DIR)/synth.key
+	$(CHAN_ORFS) clean_synth
+	$(CHAN_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(CHAN_RESULTS)/1_2_yosys.v $@
+	cp $(CHAN_RESULTS)/1_synth.odb $(CHAN_DIR)/synth.odb
+
+# Partition floorplan
+floorplan-chan: $(CHAN_FLOORPLAN_ODB)
+
+$(CHAN_DIR)/floorplan.key: $(CHAN_DIR)/synth.key FORCE
+	$(call stage_key,$(CHAN_DIR)/synth.key flow/floorplan.py flow/iecc_chan/floorplan.tcl \
+	  flow/iecc_chan/pdn.tcl $(SCAN_FILES),$(FLOW_SETTINGS))
+
+$(CHAN_FLOORPLAN_ODB): $(CHAN_DIR)/floorplan.key $(CHAN_SYNTH_NETLIST)
+	$(OPENROAD) -python -exit flow/floorplan.py chan --synth-odb $(CHAN_RESULTS)/1_synth.odb --out $(CHAN_WORK)
+	$(CHAN_ORFS) do-floorplan
+	cp $(CHAN_RESULTS)/2_floorplan.odb $@
+	cp $(CHAN_RESULTS)/2_floorplan.sdc $(CHAN_DIR)/floorplan.sdc
+	cp $(CHAN_WORK)/floorplan.json $(CHAN_DIR)/floorplan.json
+
+# Partition global placement
+place-chan: $(CHAN_PLACED_ODB)
+
+$(CHAN_DIR)/place.key: $(CHAN_DIR)/floorplan.key FORCE
+	$(call stage_key,$(CHAN_DIR)/floorplan.key,$(FLOW_SETTINGS))
+
+$(CHAN_PLACED_ODB): $(CHAN_DIR)/place.key $(CHAN_FLOORPLAN_ODB)
+	$(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(CHAN_RESULTS)/3_3_place_gp.odb $@
+	cp $(CHAN_RESULTS)/2_floorplan.sdc $(CHAN_DIR)/placed.sdc
+
+timing-chan: $(CHAN_PLACED_ODB)
+	IECC_ODB=$(CURDIR)/$(CHAN_PLACED_ODB) IECC_SDC=$(CURDIR)/constraints/iecc_chan.func.sdc \
+	  IECC_REPORT=$(CURDIR)/$(CHAN_DIR)/placed_timing.rpt \
+	  $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
+
+# Partition views for the top
+# Each Liberty view is written in a session that has only its own corner loaded.
+abstract-chan: $(CHAN_VIEWS)
+
+$(CHAN_DIR)/abstract.key: $(CHAN_DIR)/place.key FORCE
+	$(call stage_key,$(CHAN_DIR)/place.key flow/write_abstract.tcl,$(FLOW_SETTINGS))
+
+$(CHAN_VIEWS) &: $(CHAN_DIR)/abstract.key $(CHAN_PLACED_ODB)
+	for corner in slow typ fast; do \
+	  IECC_ODB=$(CURDIR)/$(CHAN_PLACED_ODB) IECC_SDC=$(CURDIR)/constraints/iecc_chan.flow.sdc \
+	  IECC_VIEW_CORNER=$$corner IECC_VIEW_DIR=$(CURDIR)/$(CHAN_DIR) \
+	  $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl || exit 1; \
+	done
+
+# Top synthesis
+# The top is synthesized with iecc_chan as a black box, so it needs no view of the partition yet.
+synth-top: $(TOP_SYNTH_NETLIST)
+
+$(TOP_DIR)/synth.key: FORCE
+	$(call stage_key,$(RTL_FILES) flow/iecc/config.mk flow/iecc/synth_canonicalize.tcl \
+	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(FLOW_SETTINGS))
+
+$(TOP_SYNTH_NETLIST): $(TOP_DIR)/synth.key
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# Top floorplan
+floorplan-top: $(TOP_FLOORPLAN_ODB)
+
+$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.key $(CHAN_DIR)/abstract.key FORCE
+	$(call stage_key,$(TOP_DIR)/synth.key $(CHAN_DIR)/abstract.key flow/floorplan.py \
+	  flow/iecc/floorplan.tcl flow/iecc/pdn.tcl $(SCAN_FILES),$(FLOW_SETTINGS))
+
+$(TOP_FLOORPLAN_ODB): $(TOP_DIR)/floorplan.key $(TOP_SYNTH_NETLIST) $(CHAN_VIEWS)
+	$(TOP_ORFS) do-1_synth
+	$(OPENROAD) -python -exit flow/floorplan.py top --synth-odb $(TOP_RESULTS)/1_synth.odb \
+	  --chan-lef $(CHAN_DIR)/iecc_chan.lef --out $(TOP_WORK)
+	$(TOP_ORFS) do-floorplan
+	$(OPENROAD) -python -exit flow/floorplan.py sources --odb $(TOP_RESULTS)/2_floorplan.odb --out $(TOP_DIR)
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/floorplan.sdc
+	cp $(TOP_WORK)/floorplan.json $(TOP_DIR)/floorplan.json
+
+# Top global placement
+place-top: $(TOP_PLACED_ODB)
+
+$(TOP_DIR)/place.key: $(TOP_DIR)/floorplan.key FORCE
+	$(call stage_key,$(TOP_DIR)/floorplan.key,$(FLOW_SETTINGS))
+
+$(TOP_PLACED_ODB): $(TOP_DIR)/place.key $(TOP_FLOORPLAN_ODB)
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/placed.sdc
+
+timing-top: $(TOP_PLACED_ODB)
+	IECC_ODB=$(CURDIR)/$(TOP_PLACED_ODB) IECC_SDC=$(CURDIR)/constraints/iecc.func.sdc \
+	  IECC_REPORT=$(CURDIR)/$(TOP_DIR)/placed_timing.rpt \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
