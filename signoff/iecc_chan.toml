@@ -7,6 +7,13 @@ synth = "build/iecc_chan/synth.v"
 odb = "build/iecc_chan/final.odb"
 gds = "build/iecc_chan/final.gds"
 
+# The top's SRAMs, which the partition's bench (the top's bench) simulates around it
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_32x46"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/iecc_chan.func.sdc"]
