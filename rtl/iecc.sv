@@ -51,6 +51,7 @@ module iecc (
   logic              prst_sync_n;
   logic              mrst_pclk_n;
   logic              mrst_pipe_q;
+  logic [7:0]        port_rst_n;
   logic [7:0]        chan_enable;
   logic              cache_enable;
   logic [7:0]        chan_clk;
@@ -164,6 +165,67 @@ module iecc (
     .rst_in_n  (mrst_sync_n),
     .test_mode (scan_en),
     .rst_out_n (mrst_pclk_n)
+  );
+
+  // Port gating synchronizers
+  // One per channel, placed beside that channel's ports, so the gating AND does not wait
+  // for a reset net from the far strip. Each may release one cycle apart from u_mrst_sync,
+  // which is harmless because the partitions leave reset one cycle after u_mrst_sync and
+  // hold their reset values at the ports until then.
+  iecc_reset_sync u_port_rst_sync0 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[0])
+  );
+
+  iecc_reset_sync u_port_rst_sync1 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[1])
+  );
+
+  iecc_reset_sync u_port_rst_sync2 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[2])
+  );
+
+  iecc_reset_sync u_port_rst_sync3 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[3])
+  );
+
+  iecc_reset_sync u_port_rst_sync4 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[4])
+  );
+
+  iecc_reset_sync u_port_rst_sync5 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[5])
+  );
+
+  iecc_reset_sync u_port_rst_sync6 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[6])
+  );
+
+  iecc_reset_sync u_port_rst_sync7 (
+    .clk       (core_clk),
+    .rst_in_n  (mrst_n),
+    .test_mode (scan_en),
+    .rst_out_n (port_rst_n[7])
   );
 
   // Reset pipeline
@@ -1091,12 +1153,12 @@ module iecc (
   );
 
   // Port gating
-  // mrst_sync_n falls as soon as mrst_n does, so no port hands over a beat at the first
+  // port_rst_n falls as soon as mrst_n does, so no port hands over a beat at the first
   // edge of a synchronous reset.
-  assign fab_req_ready = chan_fab_req_ready & {8{mrst_sync_n}};
-  assign fab_rsp_valid = chan_fab_rsp_valid & {8{mrst_sync_n}};
-  assign ctl_req_valid = chan_ctl_req_valid & {8{mrst_sync_n}};
-  assign ctl_rsp_ready = chan_ctl_rsp_ready & {8{mrst_sync_n}};
+  assign fab_req_ready = chan_fab_req_ready & port_rst_n;
+  assign fab_rsp_valid = chan_fab_rsp_valid & port_rst_n;
+  assign ctl_req_valid = chan_ctl_req_valid & port_rst_n;
+  assign ctl_rsp_ready = chan_ctl_rsp_ready & port_rst_n;
 
   // Scan chains are stitched after synthesis, the top's own four included
   assign scan_out = {4'h0, chan_scan_out};

@@ -1,8 +1,8 @@
 // Clock control on the ungated clock. Each regional gate has one enable flop here with
 // nothing after it, woken by ctl_wake, fab_req_valid or a pending flush of its channel,
 // and cleared only once the partition answers pm_sleep_req with pm_idle. The cache gate
-// follows the partition enables' next state, so it opens in the same cycle as any of them
-// and closes only when every partition is going to sleep and no bank is busy.
+// follows the registered partition enables, so it opens one cycle after the first of them
+// and closes one cycle after the last, provided no bank is busy.
 module iecc_clock_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -32,7 +32,11 @@ module iecc_clock_ctrl (
 
   // Enable next state
   assign en_chan_d = wake | {8{~rst_n}} | (en_chan_q & ~(pm_sleep_req_q & pm_idle));
-  assign en_cache_d = (|en_chan_d) | (|mem_busy);
+
+  // We take the cache enable from the partition enable flops to keep the wake ports off
+  // this path. Opening one cycle after a partition is safe because a woken partition needs
+  // several edges before cb_op_valid can rise, and a sleeping one has no cb_ transfer open.
+  assign en_cache_d = ~rst_n | (|en_chan_q) | (|mem_busy);
 
   // Reset is a term of en_chan_d, so these flops need no reset of their own. The status
   // copy is a separate flop because the enable net must load nothing but its gate.

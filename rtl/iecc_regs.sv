@@ -1,8 +1,10 @@
 // Register file on the ungated mclk and the mclk half of the APB crossing. A request from
-// pclk is taken once it has been synchronized, its address and data are copied into local
-// flops, the access is performed in the next cycle and ack is held until req falls. Each
-// channel has its enable, carve-out base, error counters, first-failure log, sticky
-// spurious flag and the flush sequence that drives the bank's walk.
+// pclk is taken once it has been synchronized and its address and data are copied into
+// local flops. The next cycle decodes the address into one select flop per register, and
+// the cycle after performs the write and the read selection from those flops, with ack
+// raised at the same edge and held until req falls. Each channel has its enable,
+// carve-out base, error counters, first-failure log, sticky spurious flag and the flush
+// sequence that drives the bank's walk.
 module iecc_regs (
   input  logic              clk,
   input  logic              rst_n,
@@ -51,23 +53,22 @@ module iecc_regs (
 
   logic             req_sync;
   logic             access_q;
+  logic             perform_q;
   logic             ack_q;
   logic             start;
   logic [5:0]       cmd_addr_q;
   logic             cmd_write_q;
   logic [31:0]      cmd_wdata_q;
+  logic             base_illegal_q;
+  logic [7:0][7:0]  select_q;
   logic [31:0]      rdata_q;
   logic             error_q;
-  logic [2:0]       channel;
-  logic [2:0]       offset;
-  logic [7:0]       selected;
-  logic             base_illegal;
-  logic             base_locked;
-  logic             enable_refused;
-  logic             error;
-  logic [7:0]       write_ok;
+  logic [7:0]       base_locked;
+  logic [7:0]       enable_refused;
+  logic [7:0]       refused;
+  logic [7:0][7:0]  write_ok;
+  logic [7:0][31:0] chan_read;
   logic [31:0]      read_value;
-  logic [39:0]      fail_addr;
 
   logic [7:0]       enable_q;
   logic [7:0][27:0] base_q;
@@ -90,15 +91,17 @@ module iecc_regs (
     .q   (req_sync)
   );
 
-  assign start = req_sync & ~access_q & ~ack_q;
+  assign start = req_sync & ~access_q & ~perform_q & ~ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_q <= 1'b0;
+      perform_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
       access_q <= start;
-      ack_q <= req_sync & (ack_q | access_q);
+      perform_q <= access_q;
+      ack_q <= req_sync & (ack_q | perform_q);
     end
   end
 
@@ -110,55 +113,66 @@ module iecc_regs (
     end
   end
 
-  // Access decode
-  assign channel = cmd_addr_q[5:3];
-  assign offset = cmd_addr_q[2:0];
-
-  always_comb begin
-    selected = '0;
-    selected[channel] = access_q;
-  end
-
-  assign base_illegal = cmd_wdata_q[27:0] == 28'h0 || cmd_wdata_q[27:0] > BASE_MAX;
-  assign base_locked = enable_q[channel] | any_valid[channel] | mem_busy[channel] | flush_pending_q[channel];
-  assign enable_refused = cmd_wdata_q[0] & (base_q[channel] == 28'h0);
-
-  always_comb begin
-    error = 1'b0;
-    if (cmd_write_q) begin
-      case (offset)
-        REG_CTRL:       error = enable_refused;
-        REG_CARVE_BASE: error = base_illegal | base_locked;
-        default:        error = 1'b0;
-      endcase
-    end
-  end
-
-  assign write_ok = selected & {8{cmd_write_q & ~error}};
-
-  // Read data
-  assign fail_addr = fail_addr_q[channel];
-
-  always_comb begin
-    case (offset)
-      REG_CTRL:           read_value = {30'h0, flush_pending_q[channel], enable_q[channel]};
-      REG_CARVE_BASE:     read_value = {4'h0, base_q[channel]};
-      REG_STATUS:         read_value = {27'h0, any_valid[channel], spurious_q[channel], flush_pending_q[channel], asleep[channel], enable_q[channel]};
-      REG_CORR_COUNT:     read_value = {16'h0, corr_count_q[channel]};
-      REG_UNCORR_COUNT:   read_value = {16'h0, uncorr_count_q[channel]};
-      REG_ADDR_ERR_COUNT: read_value = {16'h0, addr_err_count_q[channel]};
-      REG_FAIL_ADDR:      read_value = fail_addr[31:0];
-      default:            read_value = {1'b1, 21'h0, fail_kind_q[channel], fail_addr[39:32]};
-    endcase
-    if (cmd_write_q | (offset >= REG_FAIL_ADDR && !fail_valid_q[channel])) begin
-      read_value = 32'h0;
+  // Address decode
+  // One select flop per register, high for the single perform cycle. The writes and the
+  // read selection use nothing else of the address, so no decode reaches across the die
+  // to the channels' registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        for (int r = 0; r < 8; r++) begin
+          select_q[c][r] <= access_q & (cmd_addr_q == 6'(8 * c + r));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_q) begin
-      rdata_q <= read_value;
-      error_q <= error;
+      base_illegal_q <= cmd_wdata_q[27:0] == 28'h0 || cmd_wdata_q[27:0] > BASE_MAX;
+    end
+  end
+
+  // Write checks
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      base_locked[c] = enable_q[c] | any_valid[c] | mem_busy[c] | flush_pending_q[c];
+      enable_refused[c] = cmd_wdata_q[0] & (base_q[c] == 28'h0);
+      refused[c] = cmd_write_q & ((select_q[c][REG_CTRL] & enable_refused[c]) | (select_q[c][REG_CARVE_BASE] & (base_illegal_q | base_locked[c])));
+      write_ok[c] = select_q[c] & {8{cmd_write_q}};
+      write_ok[c][REG_CTRL] = select_q[c][REG_CTRL] & cmd_write_q & ~enable_refused[c];
+      write_ok[c][REG_CARVE_BASE] = select_q[c][REG_CARVE_BASE] & cmd_write_q & ~base_illegal_q & ~base_locked[c];
+    end
+  end
+
+  // Read data
+  // Each channel's word is zero unless one of its selects is up, so the channels merge with an OR.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      chan_read[c] = {30'h0, flush_pending_q[c], enable_q[c]} & {32{select_q[c][REG_CTRL]}};
+      chan_read[c] |= {4'h0, base_q[c]} & {32{select_q[c][REG_CARVE_BASE]}};
+      chan_read[c] |= {27'h0, any_valid[c], spurious_q[c], flush_pending_q[c], asleep[c], enable_q[c]} & {32{select_q[c][REG_STATUS]}};
+      chan_read[c] |= {16'h0, corr_count_q[c]} & {32{select_q[c][REG_CORR_COUNT]}};
+      chan_read[c] |= {16'h0, uncorr_count_q[c]} & {32{select_q[c][REG_UNCORR_COUNT]}};
+      chan_read[c] |= {16'h0, addr_err_count_q[c]} & {32{select_q[c][REG_ADDR_ERR_COUNT]}};
+      chan_read[c] |= fail_addr_q[c][31:0] & {32{select_q[c][REG_FAIL_ADDR] & fail_valid_q[c]}};
+      chan_read[c] |= {1'b1, 21'h0, fail_kind_q[c], fail_addr_q[c][39:32]} & {32{select_q[c][REG_FAIL_INFO] & fail_valid_q[c]}};
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int c = 0; c < 8; c++) begin
+      read_value |= chan_read[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (perform_q) begin
+      rdata_q <= read_value & {32{~cmd_write_q}};
+      error_q <= |refused;
     end
   end
 
@@ -169,10 +183,10 @@ module iecc_regs (
       base_q <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        if (write_ok[c] && offset == REG_CTRL) begin
+        if (write_ok[c][REG_CTRL]) begin
           enable_q[c] <= cmd_wdata_q[0];
         end
-        if (write_ok[c] && offset == REG_CARVE_BASE) begin
+        if (write_ok[c][REG_CARVE_BASE]) begin
           base_q[c] <= cmd_wdata_q[27:0];
         end
       end
@@ -188,19 +202,19 @@ module iecc_regs (
       addr_err_count_q <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        if (write_ok[c] && offset == REG_CORR_COUNT) begin
+        if (write_ok[c][REG_CORR_COUNT]) begin
           corr_count_q[c] <= {15'h0, err_corr[c]};
         end else if (err_corr[c] && corr_count_q[c] != 16'hFFFF) begin
           corr_count_q[c] <= corr_count_q[c] + 16'd1;
         end
 
-        if (write_ok[c] && offset == REG_UNCORR_COUNT) begin
+        if (write_ok[c][REG_UNCORR_COUNT]) begin
           uncorr_count_q[c] <= {15'h0, err_uncorr[c]};
         end else if (err_uncorr[c] && uncorr_count_q[c] != 16'hFFFF) begin
           uncorr_count_q[c] <= uncorr_count_q[c] + 16'd1;
         end
 
-        if (write_ok[c] && offset == REG_ADDR_ERR_COUNT) begin
+        if (write_ok[c][REG_ADDR_ERR_COUNT]) begin
           addr_err_count_q[c] <= {15'h0, err_addr[c]};
         end else if (err_addr[c] && addr_err_count_q[c] != 16'hFFFF) begin
           addr_err_count_q[c] <= addr_err_count_q[c] + 16'd1;
@@ -219,13 +233,13 @@ module iecc_regs (
       for (int c = 0; c < 8; c++) begin
         if (err_fail_valid[c]) begin
           fail_valid_q[c] <= 1'b1;
-        end else if (write_ok[c] && offset == REG_FAIL_INFO && cmd_wdata_q[31]) begin
+        end else if (write_ok[c][REG_FAIL_INFO] && cmd_wdata_q[31]) begin
           fail_valid_q[c] <= 1'b0;
         end
 
         if (err_spurious[c]) begin
           spurious_q[c] <= 1'b1;
-        end else if (write_ok[c] && offset == REG_STATUS && cmd_wdata_q[3]) begin
+        end else if (write_ok[c][REG_STATUS] && cmd_wdata_q[3]) begin
           spurious_q[c] <= 1'b0;
         end
       end
@@ -235,7 +249,7 @@ module iecc_regs (
   // Address and kind read as zero while the log is empty, so they need no reset
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (err_fail_valid[c] && (!fail_valid_q[c] || (write_ok[c] && offset == REG_FAIL_INFO && cmd_wdata_q[31]))) begin
+      if (err_fail_valid[c] && (!fail_valid_q[c] || (write_ok[c][REG_FAIL_INFO] && cmd_wdata_q[31]))) begin
         fail_kind_q[c] <= err_fail_kind[c];
         fail_addr_q[c] <= err_fail_addr[c];
       end
@@ -261,7 +275,7 @@ module iecc_regs (
 
         case (flush_state_q[c])
           FLUSH_IDLE: begin
-            if (write_ok[c] && offset == REG_CTRL && cmd_wdata_q[1]) begin
+            if (write_ok[c][REG_CTRL] && cmd_wdata_q[1]) begin
               flush_state_q[c] <= FLUSH_DRAIN;
               flush_delay_q[c] <= 2'd2;
               flush_pending_q[c] <= 1'b1;
