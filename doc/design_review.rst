@@ -5,8 +5,9 @@ Collioure-IECC design review
 The architecture plan was reviewed against the requirements by working concrete cases through it,
 and a second review worked further cases through the revised plan. Each row gives the failing case,
 its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or project
-script that shows it. Rows R are the first review, rows S the second, and rows P changes of the
-specification that neither review had raised.
+script that shows it. Rows R are the first review and rows S the second. Rows M are faults that the
+Murphi models found in the rules, and rows P are changes of the specification or of the
+architecture plan that neither review had raised, each reviewed with its failing case.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +24,22 @@ specification that neither review had raised.
      - blocks function
      - ``fab_req_valid`` is a wake event at the enable flop and cancels the sleep request. The
        request is issued on ``ctl_req``.
-     - ``test=sleep``
+     - ``+test=sleep``
    * - R2
      - mrst_n falls between edges. Synchronous-reset port flops still show valid and ready at the next
        edge, so a beat is handed over and forgotten, and stale controller reads land after the reset.
      - blocks function
-     - Outbound valids and readies are ANDed with the reset synchronizer output. Schedulers are reset
-       with mrst_n. A response with no outstanding read is dropped and flagged.
-     - ``test=mreset``
+     - Outbound valids and readies are ANDed with the output of a reset synchronizer beside each
+       channel's ports. Schedulers are reset with mrst_n. A response with no outstanding read is
+       dropped and flagged.
+     - ``+test=mreset``
    * - R3
      - The last response waits with ``fab_rsp_ready`` low when the queue and tracker are empty. The
        clock stops with valid high and the fabric takes a copy at every edge.
      - blocks function
      - Idle also needs every outbound valid low and the readies closed, so a sleeping channel shows
        valid and ready low on every port.
-     - ``test=sleep``
+     - ``+test=sleep``
    * - R4
      - With base ``0x1C_0000_0000`` the beat at ``0x1F_FFFF_FFC0`` is accepted and its ECC line is
        its own address. A reset base of 0 puts check bytes inside data.
@@ -45,42 +47,42 @@ specification that neither review had raised.
      - Data is ``[0, base)`` and anything above is an address error. The base must be non-zero and
        at most ``0x1C71C71``. The port stays closed until enabled, and the base can be written only
        while disabled with no valid line.
-     - ``test=errors``, ``test=registers``
+     - ``+test=errors``, ``+test=registers``
    * - R5
      - A write merges into a dirty ECC line and mrst_n then clears the cache. A later read fills the
        old check bytes, and a good bit is flipped and reported as corrected.
      - blocks function
      - A flush command writes back every dirty line. A warm reset that keeps DRAM needs a flush
        first, and the outcome without one is specified.
-     - ``test=flush``
+     - ``+test=flush``
    * - R6
      - Two misses in one set read the same tag pair and pick different ways, and each fill writes
        back the other's stale tag, so way 0 holds one line's bytes under another's tag.
      - blocks function
-     - The tag pair is written at allocation with the way marked filling. A dirty victim is read out
-       before the fill is issued.
-     - ``make model``, ``test=miss``
+     - The tag pair is written at the decision that allocates the entry, and the entry marks the
+       way filling. A dirty victim's writeback beats are issued before the fill reads.
+     - ``make model``, ``+test=miss``
    * - R7
      - A partial write needs the old check bytes from its own lookup, so as one operation it
        deadlocks, and a read accepted one cycle later sends its lookup ahead of the merge.
      - blocks function
      - A partial write sends a lookup and later a masked merge. An access to a beat with an RMW in
        progress holds its operation and its issue until the merge is sent.
-     - ``make model``, ``test=partial``
+     - ``make model``, ``+test=partial``
    * - R8
      - A read misses behind a dirty victim and waits about nine cycles. A full write to the same
        beat issues at once and the read returns the write's data.
      - blocks function
      - Beats issue in request order, except the RMW merged write, which the hazard check guards. A
        lookup sees the merges sent before it and none after.
-     - ``make model``, ``test=miss``
+     - ``make model``, ``+test=miss``
    * - R9
      - With write responses in the one in-order response stream, a hit read behind a line write
        leaves eight cycles after entering.
      - degrades a target
      - Writes are posted and the response stream carries read beats only. Write errors are counted
        and logged.
-     - ``test=workload``, ``test=random +seed=1``
+     - ``+test=workload``, ``+test=random +seed=1``
    * - R10
      - Gate arrivals 25 ps apart, region means 30 ps apart and 30 ps either side of each mean add up
        to 115 ps against 100.
@@ -106,7 +108,7 @@ specification that neither review had raised.
        the reset has discarded.
      - blocks function
      - The pclk side completes it with PSLVERR once it sees the mclk reset.
-     - ``test=preset``
+     - ``+test=preset``
    * - S1
      - A write and then a read of the same beat, the read missing. The fill beats bring DRAM's old
        check bytes to the tracker before the merge reaches the bank, and the read decodes new data
@@ -114,37 +116,63 @@ specification that neither review had raised.
      - blocks function
      - Check bytes come only from ``cb_res``, after the fill and the merges sent before the lookup.
        The data read is issued only after the result.
-     - ``test=miss``
+     - ``+test=miss``
    * - S2
      - A partial write to one beat and then a full-line read. The line's one lookup bypasses the
        per-beat hazard check and returns check bytes without the RMW's merge.
      - blocks function
      - A line's lookup is held while an older partial write to that data line has its merge unsent.
-     - ``test=partial``
+     - ``+test=partial``
    * - S3
      - Sleep entry with ``fab_rsp_ready`` low. Closing ``ctl_rsp_ready`` at the sleep request stops the
        tracker from draining, so the channel never reaches idle.
      - blocks function
      - Only ``fab_req_ready`` closes at the sleep request, and ``ctl_rsp_ready`` closes at idle.
-     - ``test=sleep``
+     - ``+test=sleep``
    * - S4
      - A flush of a sleeping channel. Nothing clocks the partition, so the flush never completes.
      - blocks function
      - A pending flush is a wake event and holds the sleep request low.
-     - ``test=flush``
+     - ``+test=flush``
    * - S5
      - A 32-entry tracker holds full rate only to about 28 cycles of controller latency, while loaded
        LPDDR5-6400 takes about 51 cycles (60 ns), 39 ns of it activation and read latency alone.
      - degrades a target
      - 64 entries, full rate up to 56 cycles of loaded latency.
-     - ``test=workload`` (latency 56)
+     - ``+test=workload`` (latency 56)
    * - S6
      - A flush right after a posted write. Completion can be reported before the write has updated
        the cache, and its check bytes are then lost.
      - blocks function
      - The flush closes ``fab_req_ready`` and drains the queue, RMW slots and merges before it writes
        back and invalidates. Completion follows the last writeback beat accepted by the controller.
-     - ``test=flush``
+     - ``+test=flush``
+   * - M1
+     - A read of a beat and then a partial write of the same beat. The RMW holds compared with
+       every busy slot, and a slot is taken when the partial write is accepted, so the read's
+       lookup and issue wait for a merge that can come only after them. A partial write alone waits
+       for itself.
+     - blocks function
+     - The operation hold applies only to slots whose lookup has been sent, and the issue hold only
+       to slots whose old-beat read has issued, which are exactly the older partial writes.
+     - ``make model``, ``+test=partial``
+   * - M2
+     - A lookup allocates an entry and fill beat 0 is written. A merge of word 0 then finds the way
+       filling and is laid into the overlay after its word, so it never reaches the data macro and
+       a later hit returns the old check bytes. A second lookup answered from the passing beats is
+       lost the same way.
+     - blocks function
+     - A merge whose word has been filled, or is filled at the same edge, stalls until the entry
+       retires and then proceeds as a hit. Waiting lookups are answered by replay reads after the
+       whole fill.
+     - ``make model``, ``+test=miss``
+   * - M3
+     - Two lookups wait on one entry, and fill beat 0 answers both in one cycle, while ``cb_res``
+       carries one response per cycle. A hit's response can also meet a waiter's.
+     - blocks function
+     - Every response comes from a read of the data macro, hits and replays alike, so at most one
+       falls due in a cycle.
+     - ``make model``, ``+test=miss``
    * - P1
      - The plan answered lookups in order through a merge-register bypass and sent the decision into
        the partition in the cycle after the tag read. No failing case was shown.
@@ -152,11 +180,22 @@ specification that neither review had raised.
      - The decision is registered in the bank at E2, ``cb_res`` is registered, carries an id and may
        come out of order. No bypass is needed, because the next operation's data access follows the
        previous write.
-     - ``make model``, ``test=miss``, signoff timing
+     - ``make model``, ``+test=miss``, signoff timing
    * - P2
      - A full write misses just before a flush. Its fill completes after the walk has passed its set,
        so the new check bytes are either invalidated at the end of the walk or left valid and flush
        busy never falls.
      - blocks function
-     - The walk starts only once every miss-buffer entry of the bank is free.
-     - ``test=flush``
+     - The walk starts only when no operation, miss-buffer entry or writeback is left in the bank.
+     - ``+test=flush``
+   * - P3
+     - The cache gate opened in the same cycle as any partition gate, so its enable flop took the
+       wake inputs of all eight channels. At the first placement that path, from the port's input
+       delay across the die to the central plain channel, had -124 ps at the slow corner.
+     - blocks sign-off
+     - The cache enable follows the registered partition enables and the banks' busy flags, so the
+       cache gate opens one cycle after the first partition gate and closes one cycle after the
+       last. No ``cb_`` transfer can reach a bank in that cycle, because a woken partition needs
+       several edges before ``cb_op_valid`` or ``cb_fill_valid`` can rise, and a partition reports
+       idle only with every ``cb_`` valid low and ``cb_mem_busy`` 0.
+     - ``+test=sleep``, ``+test=workload``, signoff timing

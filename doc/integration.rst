@@ -23,6 +23,10 @@ mean insertion figure of the signed-off layout.
 
 ``ctl_wake`` is synchronous to ``mclk`` and is timed like the other controller inputs.
 
+The APB slave takes an access whenever it samples ``psel`` high while idle, without looking at
+``penable``. The master must therefore drop ``psel`` after a completion unless it starts the next
+access at once, as an APB3 master does.
+
 Resets
 ======
 

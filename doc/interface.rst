@@ -201,9 +201,37 @@ mclk at which both are high. These rules hold on both sides:
 * A valid never waits for ready. The block's readies and valids come from flops and do not depend
   combinationally on the other side's signals.
 * The fabric accepts responses without waiting for ``fab_req_ready``, and the scheduler accepts
-  requests and returns read data without waiting on anything but its own state and DRAM. The block
-  holds ``ctl_rsp_ready`` low while its response path is blocked by ``fab_rsp_ready``, and
-  ``fab_req_ready`` low while its queue is full.
+  requests and returns read data without waiting on anything but its own state and DRAM.
+
+Each channel drives its two readies as follows. A condition set by a register write takes effect
+within that write's APB transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - ready
+     - low in the cycle after edge n when any of these holds at edge n
+   * - ``fab_req_ready``
+     - CTRL.ENABLE is 0. A flush is pending (CTRL.FLUSH reads 1). ``ctl_wake`` and
+       ``fab_req_valid`` were both low at edge n-1. The channel has stopped taking beats from its
+       two-entry receive buffer, because its queue of ``QUEUE_DEPTH`` beats is full, its operation
+       FIFO is full or a partial write finds both RMW slots busy, and one more beat at edge n would
+       fill the buffer. The channel sleeps or is in reset.
+   * - ``ctl_rsp_ready``
+     - The response path is held by ``fab_rsp_ready``, and one more beat at edge n would leave two
+       controller beats waiting in the channel's two-entry input buffer. An address-error read is
+       among the next three responses in read order, and the controller beats that the channel
+       holds, with one more if ready is high, already answer every read ahead of it. The channel is
+       about to sleep (``ctl_wake`` and ``fab_req_valid`` low, no flush pending, nothing accepted
+       left to complete and every outbound valid low), sleeps, or is in reset.
+
+The first rule for ``fab_req_ready`` means that while ``ctl_wake`` is low a burst that follows a
+cycle without ``fab_req_valid`` is accepted at the second edge that samples its valid, at the
+earliest. The address-error rule for ``ctl_rsp_ready`` keeps a data beat from waiting inside the
+channel behind a status-3 response, so that the hit read figure holds for every read.
+``ctl_rsp_ready`` does not depend on outstanding reads, so a beat with no outstanding read is
+accepted (section Controller requests and responses).
 
 While mrst_n is low, every ``fab_req_ready``, ``fab_rsp_valid``, ``ctl_req_valid`` and
 ``ctl_rsp_ready`` is low, from the moment mrst_n falls. While a channel sleeps, the same four
@@ -393,8 +421,9 @@ Resets at the ports
      - effect at the ports
      - minimum low time
    * - ``mrst_n``
-     - The four outbound valids and readies of every channel fall at once and stay low until at
-       least the third mclk edge after release. Every accepted beat is lost, the cache is emptied
+     - The four outbound valids and readies of every channel fall at once and are sampled low at
+       least until the fifth mclk edge after release (edge 1 is the first edge after mrst_n
+       rises). Every accepted beat is lost, the cache is emptied
        without writeback, and every register returns to 0, so the channels are disabled. APB
        accesses complete with PSLVERR.
      - 40 ns
@@ -414,12 +443,19 @@ Registers
 APB access
 ----------
 
-The slave follows APB3. PREADY is low in the first access cycle and stays low until the access has
-been performed on mclk, which takes at least two and at most eight wait states while neither reset
-is asserted. The master must hold ``psel``, ``penable``, ``paddr``, ``pwrite`` and ``pwdata`` until
+The slave follows APB3. It takes an access at the first pclk edge that samples ``psel`` high while
+it is idle, which for an APB3 master is the edge that ends the setup phase, and it does not look at
+``penable``. The master must hold ``psel``, ``penable``, ``paddr``, ``pwrite`` and ``pwdata`` until
 ``pready`` is high (APB Slave Verilog Code with Read/Write Testbench, section Adding a wait state
-with PREADY). Bits 1:0 of ``paddr`` are ignored. A write to CTRL has taken effect at the channel's
-ports by the time its APB transfer completes.
+with PREADY), and must not hold ``psel`` high after the completion except to start the next
+access. Bits 1:0 of ``paddr`` are ignored.
+
+An access to ``0x000`` to ``0x0FF`` is performed on mclk, and PREADY is low until it has been.
+While neither reset is asserted it takes three wait states after an idle bus cycle and four when
+its setup phase follows the previous completion at once, with one more for each synchronizer that
+resolves late, so never fewer than three or more than six. An access to ``0x100`` or above, and
+every access while the mclk domain is in reset, completes with PSLVERR and no wait state. A write to
+CTRL has taken effect at the channel's ports by the time its APB transfer completes.
 
 Map
 ---
@@ -475,10 +511,11 @@ word of ``0x000`` to ``0x0FF`` is mapped. Every field resets to 0 on mrst_n, and
 
 Any write to a counter clears it, whatever the data. FAIL_ADDR and FAIL_INFO log the first error
 event after the valid bit was last cleared. Later events are counted but not logged while valid is
-1, and clearing valid leaves the address and kind fields as they were until the next event. Writes
-to read-only fields are ignored without error. An error event is counted and logged a few mclk
-cycles after it happens, so a testbench reads the counters once the traffic that it checks has
-drained.
+1. While valid is 0, FAIL_ADDR and FAIL_INFO read 0. Writes to read-only fields are ignored without
+error. An error event is counted and logged a few mclk cycles after it happens, so a testbench
+reads the counters once the traffic that it checks has drained. A decode error is an event when the
+beat is decoded, and an address error when the beat reaches the head of the channel's queue, so an
+address-error beat can be counted and logged ahead of a decode error of an older read.
 
 PSLVERR
 -------
@@ -499,16 +536,23 @@ An access that gets PSLVERR changes nothing, and a read that gets it returns ``p
      - write
    * - CARVE_BASE written while STATUS bit 4 is 1
      - write
+   * - CARVE_BASE written while a flush is pending (STATUS bit 2 is 1)
+     - write
+   * - CARVE_BASE written while the channel's bank still has an operation or a memory request in
+       progress
+     - write
    * - CTRL written with bit 0 = 1 while CARVE_BASE is 0
      - write
    * - any access while the mclk domain is in reset
      - read or write
 
-The base limit ``0x1C71C71`` is the largest value for which the carve-out ends within 128 GiB. To
-change a base, software clears ENABLE, writes FLUSH and waits until it reads 0, then writes
-CARVE_BASE and sets ENABLE again. The block refuses a base write while the channel is enabled or a
-line is valid, but it does not check for beats that were accepted before the channel was disabled
-and are still in flight, which is why the flush comes first.
+The base limit ``0x1C71C71`` is the largest value for which the carve-out ends within 128 GiB.
+STATUS bit 4 is also 1 while a line is being filled. To change a base, software clears ENABLE,
+writes FLUSH and waits until it reads 0, then writes CARVE_BASE and sets ENABLE again. The block
+refuses a base write while the channel is enabled, a line is valid or being filled, a flush is
+pending or the bank is busy, but it does not check for beats that were accepted before the channel
+was disabled and are still in the queue, which is why the flush comes first. A CTRL write that gets
+PSLVERR changes neither ENABLE nor FLUSH.
 
 
 Concurrent requests
@@ -604,8 +648,8 @@ Control and resources
    * - ENABLE cleared during traffic
      - ``fab_req_ready`` is low by the end of the APB write. Beats accepted earlier complete.
    * - CARVE_BASE written during traffic
-     - PSLVERR if the channel is enabled or holds a valid line, and the base and the traffic are
-       unchanged.
+     - PSLVERR if the channel is enabled, holds or fills a line, has a flush pending or has its bank
+       busy, and the base and the traffic are unchanged.
    * - wake event during sleep entry
      - Sleep entry is cancelled and the ports reopen. No beat is lost or transferred twice.
    * - wake event in the cycle the clock would stop
@@ -617,10 +661,10 @@ Control and resources
      - ``fab_req_ready`` stays low, and the channel stays clocked while the valid is held.
    * - controller response with no outstanding read
      - Accepted and dropped. STATUS bit 3 is set and no fabric response is made.
-   * - counter clear and an event in the same cycle
-     - Order free. The counter reads 0 or 1.
-   * - FAIL_INFO valid clear and an error event in the same cycle
-     - Order free. The log is empty or holds the new event.
+   * - counter clear and an event in the same mclk cycle
+     - The counter reads 1.
+   * - FAIL_INFO valid clear and an error event in the same mclk cycle
+     - The log holds the new event.
    * - a decode error and an address error in the same cycle
      - Both are counted. The log takes the decode error.
    * - a register read and traffic events

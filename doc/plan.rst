@@ -33,18 +33,18 @@ Levels and names
    * - level
      - module
      - instances
-     - planned cells
+     - cells, first synthesis
      - contents
    * - partition
      - ``iecc_chan``
      - ``u_chan0`` to ``u_chan7``
-     - 22,000 each
+     - 62,451 each
      - edge registers, request queue, classify and encode, operation former, issue, read tracker,
        decode and correction, RMW unit, sleep and flush control
    * - top
      - ``iecc``
      - one
-     - 17,000 of its own
+     - about 4,960 per bank
      - eight cache banks (``iecc_bank``, ``u_bank0`` to ``u_bank7``) with 16 SRAM macros, register
        file (``u_regs``), APB slave (``u_apb``), clock control (``u_clock_ctrl``), reset
        synchronizers, port buffers
@@ -85,7 +85,8 @@ by the top. Its SDC names that clock ``mclk`` in ``func`` and ``scan_clk`` in ``
 The sizing parameter is ``QUEUE_DEPTH`` of ``iecc_chan``. It is planned at 16 and accepted from 8 to
 24, and it is set once after the first synthesis to bring the total nearest 193,000 cells. It is
 never overridden at instantiation. Queue depth changes only how many misses a channel hides behind
-its queue, never the function.
+its queue, never the function. The first synthesis was run at 16, and the figures in section Sizes
+and margins are for that depth.
 
 The names that constraints and scripts look for are these.
 
@@ -105,7 +106,9 @@ The names that constraints and scripts look for are these.
    * - SRAM macros
      - ``u_tag_ram/u_ram`` and ``u_data_ram/u_ram`` inside each of ``u_bank0`` to ``u_bank7``
    * - reset synchronizers
-     - ``u_mrst_sync`` (mclk), ``u_prst_sync`` (pclk)
+     - ``u_mrst_sync`` (mclk), ``u_prst_sync`` (pclk), ``u_mrst_pclk_sync`` (the mclk reset seen on
+       pclk), ``u_port_rst_sync0`` to ``u_port_rst_sync7`` (port gating of channel c, beside its
+       ports)
 
 
 Address map and code
@@ -290,56 +293,88 @@ Pipeline
 A beat passes these stages. Operations on the cache run ahead of issue through the queue, so a hit
 costs no bubble at full rate.
 
-1. **Ingress.** The fabric request enters an edge register with a two-entry skid buffer, so that
-   ``fab_req_ready`` comes from a flop. Ready is low while ``cfg_enable`` is 0, while
-   ``pm_sleep_req`` or ``pm_flush_req`` is 1, while the queue or the operation FIFO cannot take a
-   beat, while a partial write finds no free RMW slot, and in reset.
-2. **Classify and encode.** One stage compares the address with ``carve_base``, sorts the beat into
-   full or partial, and forms the two write check bytes with two Hsiao encoders. A half whose eight
-   strobes are all 1 or all 0 is full. A beat with both halves full is a full write, and that
+1. **Ingress.** The fabric request enters a two-entry receive buffer whose ready comes from a flop.
+   ``fab_req_ready`` is loaded at every edge with the condition that the partition is out of reset,
+   ``cfg_enable`` is 1, ``pm_sleep_req`` and ``pm_flush_req`` are 0, and the buffer will hold at
+   most one beat after the edge. That count takes a beat as arriving whenever ready is high, so the
+   port's valid reaches only the buffer's valid bits and write pointer. The buffer moves on into the
+   classify register whenever that register is free.
+2. **Classify and encode.** One stage compares address bits 39:12 with ``cfg_base``, sorts the beat
+   into full or partial, and forms the two write check bytes with two Hsiao encoders. A half whose
+   eight strobes are all 1 or all 0 is full. A beat with both halves full is a full write, and that
    includes ``wstrb = 0``, which is still issued and touches nothing. A beat with a mixed half is a
-   partial write.
-3. **Operation former.** Cache operations are formed in request order into a four-entry operation
-   FIFO. A read beat makes a lookup unless the previous accepted beat was a read of the same data
-   line (A[39:6]) without an address error, in which case it shares that lookup (flag ``shares`` in
-   its queue entry). Full write beats make a merge that carries their two check bytes in the line's
-   8-byte slot, with mask bits 2b and 2b+1 for the halves they touch. Consecutive full write beats of
-   one data line with increasing beat index are combined into one merge, which is closed at beat 3,
-   at a beat that cannot be combined, or in a cycle with no accepted beat. A partial write makes a
-   lookup and takes an RMW slot, and its masked merge follows later from the RMW unit. Address-error
-   beats make no operation. Each lookup takes a result slot, ``0`` to ``QUEUE_DEPTH-1``, allocated
-   as a ring in order and carried on ``cb_op_id``.
-4. **Operation send.** The head of the operation FIFO is sent on ``cb_op`` unless an RMW slot whose
-   merge has not been sent holds the same data line, in which case it waits until that merge is
-   sent. RMW merges are sent ahead of the FIFO head. This is the per-line form of the hazard check
-   (design review, row S2).
+   partial write. The classified beat waits in its register until the operation former takes it,
+   which it does when the queue is not full, a partial write finds a free RMW slot, and the beat
+   can be combined into the open merge or the pending operation can close in this cycle (below).
+3. **Operation former.** Cache operations are formed in request order. A read beat makes a lookup
+   unless the previous accepted beat was a read of the same data line (A[39:6]) without an address
+   error, in which case it shares that lookup (flag ``shares`` in its queue entry). A partial write
+   makes a lookup and takes an RMW slot, which keeps its address, data and strobes, and its masked
+   merge follows later from the RMW unit.
+   Address-error beats make no operation. Each lookup takes a result slot, ``0`` to
+   ``QUEUE_DEPTH-1``, allocated as a ring in order and carried on ``cb_op_id``.
+
+   A full write beat makes a merge that carries its two check bytes in the line's 8-byte slot, with
+   mask bits 2b and 2b+1 for the halves whose strobes are all set. The merge is held open in a
+   pending register, and every following full write beat of the same data line with a higher beat
+   index is combined into it. The pending operation is closed in the first cycle in which it takes
+   no beat and the four-entry operation FIFO has room, so it stays open through a cycle with no
+   accepted beat only while that FIFO is full. A closed merge with an all-zero mask (its beats
+   touched no half) is dropped and never sent. A closed operation enters the FIFO, or goes straight
+   to the send stage when the FIFO is empty and the send stage takes it. A lookup with no operation
+   ahead of it skips the pending register in the same way.
+4. **Operation send.** The send stage is the ``cb_op`` register with a skid register behind it, and
+   the bank takes the operation from it when it pulses ``cb_op_ready`` at the end of the operation.
+   RMW merges are sent ahead of the FIFO head. The head waits while an RMW slot whose lookup has
+   been sent and whose merge has not holds the same data line (A[36:6]). Only older partial writes
+   can hold an operation this way, because lookups are sent in request order. This is the per-line
+   form of the hazard check (design review, row S2).
 5. **Queue.** ``QUEUE_DEPTH`` entries in request order hold address, write, partial, address error,
-   shares, data, strobes and result slot.
-6. **Issue.** One beat per cycle goes to ``ctl_req``, with priority to (a) the bank's memory
-   requests on ``cb_mem``, (b) RMW merged writes, (c) the queue head. The head waits while its beat
-   (A[39:4]) matches an RMW slot whose merged write has not issued or whose merge has not been sent,
-   while it needs a lookup result that has not arrived, and while the tracker is full. A read takes
-   its result (its own slot, or the previous read's when ``shares`` is set), records a DATA tracker
-   entry with the beat's two check bytes and is issued. A full write is issued with its data and
-   strobes. A partial write takes its result, records an RMW tracker entry, issues a read of the old
-   beat and copies its new data and strobes into its RMW slot. An address-error read records a
-   LOCAL entry and is not issued. An address-error write is dropped with an ``err_addr`` pulse and a
-   fail-log event.
+   shares, RMW slot, data and strobes.
+6. **Issue.** One beat per cycle goes to the ``ctl_req`` output register, which has a skid register
+   behind it, with priority to (a) the bank's memory requests, (b) RMW merged writes, (c) the queue
+   head. A bank request enters a two-entry receive buffer behind ``cb_mem_ready``, which comes from
+   a flop, and then a register after the carve-out adder, which forms ``carve_base + ({tag, set} <<
+   6) + (word << 4)``. A fill read also needs a free tracker entry. The queue head waits while its
+   beat (A[36:4]) matches an RMW slot whose old-beat read has issued and that has not yet both
+   issued its merged write and sent its merge, while it needs a lookup result that has not
+   arrived, and while it would record a tracker entry and the tracker is full. Only older partial
+   writes can hold the head this way, because beats issue in request order.
+
+   A read takes its result (its own slot, or the previous read's when ``shares`` is set), records a
+   DATA tracker entry with the beat's two check bytes and is issued. A full write is issued with its
+   data and strobes. A partial write takes its result, records an RMW tracker entry and issues a
+   read of the old beat. Reads, old-beat reads and fill reads carry ``wstrb`` = 0, and writebacks
+   and merged writes all 16 strobes. An address-error beat leaves the queue head without being
+   issued and raises ``err_addr`` there, read or write, with a fail-log event. An address-error
+   read also records a LOCAL tracker entry.
 7. **Read tracker.** A 64-entry FIFO in issue order holds the kind of each outstanding controller
-   read: DATA (two check bytes), RMW (slot and two check bytes), FILL, or LOCAL. Each ``ctl_rsp``
-   beat is matched to the head. FILL beats go to ``cb_fill`` one cycle after the input register and
-   are never blocked. LOCAL entries make a status-3 response in their place in read order. A
-   ``ctl_rsp`` beat that arrives with the tracker empty is accepted and dropped with an
-   ``err_spurious`` pulse.
+   read: DATA (two check bytes), RMW (slot and two check bytes), FILL, or LOCAL, with address bits
+   36:4 for the failure log. Each ``ctl_rsp`` beat is matched to the head in the cycle after its
+   input register. FILL beats go to ``cb_fill`` one cycle after the input register and are never
+   blocked. A LOCAL head enters the decode pipeline without a controller beat and makes a status-3
+   response in its place in read order. A ``ctl_rsp`` beat that arrives while no read is outstanding
+   on the controller port is accepted and dropped with an ``err_spurious`` pulse.
 8. **Decode and correction.** DATA and RMW beats pass an input register, a syndrome register, a
-   correction register and an output register, so a read beat whose check bytes were cached leaves on
-   ``fab_rsp`` four cycles after its ``ctl_rsp`` handshake. RMW results go to their slot.
+   correction register and an output register, so a read beat whose check bytes were cached leaves
+   on ``fab_rsp`` four cycles after its ``ctl_rsp`` handshake. RMW results go to their slot.
    Backpressure on ``fab_rsp`` stalls these stages, and FILL beats still pass.
 9. **RMW unit.** Two slots. Once the old beat is decoded, the new bytes are merged by strobe, the
    beat is re-encoded with two encoders and poisoned where the rule above says so, and then the
    merged write is issued (priority b) with all 16 strobes and the masked merge (mask bits 2b, 2b+1)
    is sent to the bank. The slot frees when both are done. Errors in the old beat are counted as for
    reads.
+
+The controller response input register is a two-entry receive buffer like the fabric's, with
+``ctl_rsp_ready`` from a flop. It is open unless the partition has drained for sleep (below), and it
+is held closed while an address-error response is close to the tracker head: when the head is
+LOCAL, when the next entry is LOCAL and a beat is in the buffer or ready is high, and when the entry
+after that is LOCAL and the buffer is full or holds a beat with ready high. A beat that would have to
+wait behind a LOCAL response then waits in the controller instead of in the input register, so that
+every hit read still leaves four cycles after its handshake.
+
+The request queue and the operation FIFO are flop arrays with one-hot read and write pointers, so
+each entry has its own select bit. The read tracker and the result store use binary pointers.
 
 The architecture plan let a data read that waits on a fill take its check bytes from the fill beats
 as they pass. That is wrong when a write to the same beat was merged after the fill was requested,
@@ -348,32 +383,50 @@ row S1). In this specification the check bytes come only from ``cb_res``, which 
 fill and after every merge sent before the lookup, and the data read is issued only after the result
 has arrived.
 
+The RMW holds of steps 4 and 6 were first written against every busy RMW slot, which the models
+showed to deadlock (section Ordering models). A slot is taken when its partial write is accepted,
+so a read of a beat followed by a partial write of it would wait for a merge that can come only
+after the read. Flagging the sent lookup and the issued old-beat read restricts each hold to older
+partial writes.
+
 Error events
 ------------
 
 Every decoded beat (DATA or RMW) with status 1 or 2 gives one ``err_corr`` or ``err_uncorr``
-pulse, and every address-error beat, read or write, gives one ``err_addr`` pulse. The first-error
-log takes ``err_fail_valid`` with the kind (1 corrected, 2 uncorrectable, 3 address error) and the
-beat's address with bits 3:0 cleared. When the decode path and an address error meet in one cycle,
-the log takes the decode event and both are counted. The events reach the register file through one
-pipeline register in the macro channel.
+pulse. Every address-error beat, read or write, gives one ``err_addr`` pulse when it leaves the
+queue head, which can be ahead of the responses of older reads. The first-error log takes
+``err_fail_valid`` with the kind (1 corrected, 2 uncorrectable, 3 address error) and the beat's
+address with bits 3:0 cleared. A decode event carries address bits 36:4 from the tracker, with
+bits 39:37 zero, which every data address has. When a decode event and an address error meet in
+one cycle, the log takes the decode event and both are counted. The events leave the partition
+from registers and reach the register file through one more pipeline register.
 
 Sleep and flush control
 -----------------------
 
+The partition is drained when all of these are empty: the fabric receive buffer and classify
+register, the pending operation and operation FIFO, the ``cb_op`` register, the queue, the RMW
+slots, the ``cb_mem`` receive buffer and address register, the ``ctl_req`` output register, the
+read tracker, the decode pipeline with the ``fab_rsp`` output register and the ``cb_fill``
+register, and the error event registers.
+
 On ``pm_sleep_req`` the partition closes ``fab_req_ready`` only and keeps everything else running,
-with ``ctl_rsp_ready`` still up, until the queue, operation FIFO, RMW slots and tracker are empty,
-``cb_mem_busy`` is 0 and ``fab_rsp_valid``, ``ctl_req_valid``, ``cb_op_valid`` and
-``cb_fill_valid`` are low. It then lowers ``ctl_rsp_ready`` and raises ``pm_idle``. ``pm_idle``
-falls as soon as ``pm_sleep_req`` falls, and the ports reopen with it. The architecture plan closed
+with ``ctl_rsp_ready`` still up. In a cycle in which ``pm_sleep_req`` is 1, the partition is drained
+and ``cb_mem_busy`` is 0, the next edge closes ``ctl_rsp_ready`` and ``cb_mem_ready``, and if the
+same holds in the following cycle ``pm_idle`` rises at the edge after that. No beat can land in an
+input register once the clock control has seen ``pm_idle``. ``pm_idle`` falls at the edge after
+``pm_sleep_req`` falls, and the ports reopen with it. The architecture plan closed
 ``ctl_rsp_ready`` at the start of sleep entry, which stops the tracker from draining through
 ``ctl_rsp`` and so the channel never reaches idle (design review, row S3).
 
 On ``pm_flush_req`` the partition closes ``fab_req_ready``, keeps its controller ports open and
-keeps issuing the bank's memory requests. ``pm_drained`` is a registered output that rises when
-``pm_flush_req`` is 1, the queue, operation FIFO and RMW slots are empty, no merge is waiting, the
-``ctl_req`` output register is empty and no ``cb_mem`` beat has been accepted without being issued.
-Reads may still be outstanding at that point.
+keeps issuing the bank's memory requests. ``pm_drained`` is registered and is high when
+``pm_flush_req`` is 1 and everything up to the ``ctl_req`` output register is empty: the fabric
+receive buffer and classify register, the pending operation, operation FIFO and ``cb_op`` register,
+the queue, the RMW slots, the ``cb_mem`` receive buffer and address register, and the ``ctl_req``
+output register. Because the bank takes ``cb_op`` only at the end of an operation, an empty
+``cb_op`` register means the bank has finished every operation sent. Reads may still be
+outstanding.
 
 Read tracker depth
 ------------------
@@ -403,114 +456,148 @@ Organization
 
 Each bank has one tag macro ``fakeram_32x46``, whose word holds the two 23-bit tags of a set as
 ``{way1, way0}``, and one data macro ``fakeram_256x128`` of 64 lines of 64 bytes, addressed by
-``{set[4:0], way, word[1:0]}``. The valid, dirty and filling bits (64 each) and the LRU bits (32, the
-way to replace next) are flops, so a reset clears the cache in one cycle and marking a line dirty
-needs no tag write. The macros have no write mask, so every write is a whole 128-bit word and a merge
-is a read and a write of that word.
+``{set[4:0], way, word[1:0]}``. The valid and dirty bits (64 each) and the LRU bits (32, the way to
+replace next) are flops, so a reset clears the cache in one cycle and marking a line dirty needs no
+tag write. A way is filling while a miss-buffer entry holds it, so there are no filling flops. A
+filling way keeps whatever valid bit it had, and every use of valid is masked by the entries' match.
+The macros have no write mask, so every write is a whole 128-bit word and a merge is a read and a
+write of that word.
 
 Operation pipeline
 ------------------
 
-The bank takes one operation at a time. With nothing else using the macros, an operation starts
-every three cycles, which is within the four cycles that a line takes at the port.
+The bank has no operation register of its own. It works straight from the partition's ``cb_op``
+register, which holds the operation until ``cb_op_ready``, and it raises ``cb_op_ready`` for one
+cycle when it has finished with the operation. The partition then loads the next operation at
+that edge. Edge E0 below is the edge at which an operation appears in the ``cb_op`` register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 8 46 46
 
    * - edge
-     - operation A
-     - operation B
-   * - E0
-     - accepted from ``cb_op`` into the operation register
-     -
+     - lookup that hits
+     - merge that hits
    * - E1
      - tag macro read of the set
-     -
+     - tag macro read of the set
    * - E2
-     - decision registered
-     -
+     - decision registered, data access loaded, LRU updated. ``cb_op_ready`` is high in the next
+       cycle.
+     - decision registered, data access loaded, dirty set, LRU updated
    * - E3
-     - data macro read of ``{set, way, word}`` (hit), or later when the macro is busy
-     - accepted
+     - data macro read of ``{set, way, word}``, the partition loads the next operation
+     - data macro read of the old word. ``cb_op_ready`` is high in the next cycle.
    * - E4
-     - lookup: ``cb_res`` registered (``hit`` = 1, check = bytes ``[8*half +: 8]``).
-       Merge: merged word written (old bytes where mask is 0, new where it is 1)
-     - tag read
-   * - E5
-     -
-     - decision registered
-   * - E6
-     -
-     - data access
+     - ``cb_res`` registered (``hit`` = 1, check = bytes ``[8*half +: 8]``)
+     - merged word written from the macro's read data (old bytes where the mask is 0, new where
+       it is 1), the partition loads the next operation
 
-``cb_op_ready`` is low while an operation is in the bank before its data access, while all eight
-miss-buffer entries are busy, and while the flush walk runs. The next operation is accepted at the
-edge of the current operation's data access. An operation without a data access (a lookup that
-joins a miss-buffer entry, or a miss allocation) ends once its tag write and any writeback reads are
-done. Because the next operation's data access always comes after the previous merge's write, a
-lookup sees every merge sent before it without the merge-register bypass of the architecture plan.
+A lookup hit therefore takes three cycles of the bank and a merge hit four, against the four cycles
+that a line takes at the port. The data read of a lookup can wait for the data macro, but the
+next operation is not decided until that read has been made, so no line can become a victim under
+a pending read. A merge that finds a fill read outstanding cannot be sure of its write slot at E3,
+because a fill beat takes the macro first. It then ends after its write, one cycle later. When a
+fill beat does take the slot, the merge reads the old word again and retries the write.
 
-The decision at E2 is formed from the tag macro's output, the valid, filling, dirty and LRU flops
-and the miss-buffer match. The match is computed from the registered operation in parallel with the
-tag read, so only the tag compare and a few gates follow the macro. It is one of three outcomes:
+The decision at E2 uses the tag macro's output, the valid, dirty and LRU flops and the
+miss-buffer match, which every entry computes from the ``cb_op`` register while the tags are read.
+Only the tag compare and a few gates follow the macro. The decision is one of three outcomes:
 
 * HIT, the way is valid, not filling and its tag is equal. A hit merge sets dirty, and every hit
   sets the LRU bit to the other way.
-* WAIT, a filling way has the equal tag, so the operation belongs to that miss-buffer entry.
+* WAIT, a filling way has the equal tag, so the operation belongs to that entry. It is attached to
+  the entry at E3 and ends there.
 * MISS, otherwise. The victim is an invalid way that is not filling, else the LRU way if it is not
-  filling, else the other way if it is not filling. When both ways are filling, the operation stalls
-  and the decision is retried after a fill of that set completes.
+  filling, else the other way if it is not filling. A miss allocates an entry at E2 and writes the
+  tag pair in the same edge, with the new tag in the victim way, while the macro still shows the old
+  pair. A second miss in the same set therefore reads the new pair and picks the other way (design
+  review, row R6). A missed lookup becomes the entry's first waiter and ends at E2, as a hit does.
 
-A miss allocates a miss-buffer entry. At E3 the tag pair is rewritten with the new tag in the victim
-way, and the victim is marked filling and not valid. A second miss in the same set therefore reads
-the new pair and picks the other way (design review, row R6). If the victim was valid and dirty, its
-four words are read into the bank's writeback buffer and a writeback is queued. There is one
-writeback buffer per bank, and an allocation that needs it waits while it is occupied.
+An operation that cannot go on reads its tags again and is decided again, until it can. That
+happens when both ways of the set are filling, when a miss needs a dirty victim and two
+writebacks are already waiting to start, and in the WAIT cases below. ``cb_op_ready`` stays low
+while all eight entries are busy and from ``flush_start`` until ``flush_busy`` falls, because no
+tag read is started then. The tag macro also serves the memory request port, which reads the tag
+of a line before its fill or flush writeback. That read wins over an operation's tag read in every
+cycle but a decision cycle, which may write the tag pair.
 
 The architecture plan sent the hit-or-miss decision into the partition in the cycle after the tag
 read. In this specification the decision is registered in the bank at E2 and the result leaves
 ``cb_res`` from a register, tagged with the lookup's id and possibly out of order with other results.
 The tag path then ends inside the bank, and the partition matches results by id (design review, row
-P1).
+P1). Because the next operation's data access always comes after the previous merge's write, a
+lookup sees every merge sent before it without the merge-register bypass of the plan.
 
-Miss buffer, writeback and fill
--------------------------------
+Miss buffer and overlay
+-----------------------
 
-The bank has eight miss-buffer entries. A missed lookup becomes the first waiter of its new entry,
-and a missed merge becomes the entry's overlay. An operation that finds WAIT joins the entry:
+The bank has eight miss-buffer entries, allocated, sent to memory, filled and retired in allocation
+order. Each entry holds its set and way and up to two waiting lookups. The bank has one overlay,
+which holds one data line (word, half, eight check bytes and an 8-bit mask) for the entry that owns
+it. A missed merge becomes the overlay if it is free and marks its line dirty. If the overlay is
+held by another entry, the merge still allocates its entry and then waits as below.
 
-* A lookup joins the entry's waiting list of up to four. Beyond four it stalls until the entry
-  completes.
-* A merge is absorbed into the entry's overlay (one data line, that is word, half, eight bytes and an
-  8-bit mask) when the overlay is empty or holds the same data line and no waiting lookup of the
-  entry is for that data line. Otherwise it stalls until the entry completes and then proceeds as a
+An operation that finds WAIT is attached to the entry or stalls:
+
+* A lookup joins the entry's waiting list while the entry has fewer than two waiters and its last
+  fill beat has not been written. Otherwise it stalls until the entry has retired and then
+  proceeds as a hit.
+* A merge is absorbed into the overlay, and marks its line dirty, when the overlay is free or
+  already holds the same data line for this entry, no waiting lookup of the entry is for that data
+  line, and the fill beat of the merge's word has not been written. A beat written at the same edge
+  counts as written. Otherwise the merge stalls until the entry has retired and then proceeds as a
   hit.
 
-Memory requests leave on ``cb_mem`` in allocation order. For each entry the writeback comes first, if
-there is one (four write beats of words 0 to 3 from the writeback buffer), and then the fill (four
-read beats of words 0 to 3). The partition forms the address as ``carve_base + ({tag, set} << 6) +
-(word << 4)``, with all strobes set for a writeback. A miss to a line whose writeback is still
-queued is a new entry behind it, so its fill is issued after that writeback and the controller's
-order per address returns the written-back bytes.
+The last rule is one of the faults the models found (section Ordering models). A merge laid into
+the overlay after its word had been filled would never reach the data macro.
 
-Fill beats on ``cb_fill`` arrive in the order the fill reads were issued, so the k-th fill beat
-belongs to the entry of the k-th issued fill read. Each beat (macro word w) is written into the data
-macro with the overlay applied when the overlay is for word w. Every waiting lookup of word w takes
-its eight bytes from that merged beat and responds with ``hit`` = 0. After the fourth beat the line
-is valid and not filling, it is dirty if the overlay was used, the LRU bit is updated and the entry
-is free. ``cb_res`` gives exactly one response per lookup.
+Fill beats on ``cb_fill`` arrive in the order the fill reads were issued, so every beat belongs to
+the oldest entry whose fill reads have gone out. Beat w is written into the data macro at word w in
+the cycle it arrives, with the overlay laid over it when the overlay is for that entry and word,
+and the overlay is free again after that write. Fill beats are not used to answer lookups. Once the
+fourth beat is in the macro, the head entry answers its waiting lookups by replay reads of the data
+macro, one per cycle, each answered on ``cb_res`` one edge after its read with ``hit`` = 0. The
+entry then retires. Its line becomes valid and the LRU bit points to the other way, unless a hit in
+the same set updates it at that edge, in which case the hit wins. ``cb_res`` gives exactly one
+response per lookup.
 
-The data macro serves fill writes first, then merge writes, then writeback reads, then operation
-reads. ``cb_mem_busy`` is high while any entry is busy, a writeback is pending or an operation is in
-the bank.
+A hit's response and the replays of a fill are all made by reads of the one data macro, so at most
+one response falls due in a cycle and ``cb_res`` needs neither a queue nor back-pressure. The
+models found that one fill beat could otherwise answer several lookups in one cycle.
 
-Macro bandwidth at full rate is four slots per line on each macro. A read line takes one tag read and
-one data read, and a written line one tag read, one data read and one data write. A fill takes four
-data writes and the tag write at allocation, and a writeback four data reads. Partial writes send a
-lookup and a merge for every beat, so they run below full rate.
+The data macro serves fill writes first, then a merge's write, then writeback reads, then an
+operation's data read, then replay reads.
 
-The ordering rules of the queue and the bank are model-checked in Murphi (``make model``).
+Memory requests and writeback
+-----------------------------
+
+Memory requests leave on ``cb_mem`` in allocation order. For each entry the writeback comes first,
+if its victim was valid and dirty (four write beats of words 0 to 3), and then the fill (four read
+beats of words 0 to 3). The partition forms the address as ``carve_base + ({tag, set} << 6) +
+(word << 4)``. A miss to a line whose writeback is still queued is a new entry behind it, so its
+fill is issued after that writeback and the controller's order per address returns the written-back
+bytes.
+
+There is no writeback buffer. The tags of dirty victims wait in a queue of two in allocation order,
+and an allocation with a dirty victim waits while that queue is full. When a writeback starts, its
+words are read from the data macro one at a time, just before each beat is loaded into the
+``cb_mem_wdata`` register. This is safe because the fill reads of the line that replaces the
+victim go out after its writeback beats, so no fill beat can overwrite a word before it has been
+read. A word read for a beat that the partition did not take is read again. A fill takes its tag
+from the tag macro, where the allocation wrote it.
+
+``cb_mem_busy`` is a registered flag that is high while an operation is in the bank, a data access
+is pending, any entry is busy, the memory request port has a job or a beat, a response is on its way
+to ``cb_res``, or a flush is pending or running.
+
+Macro bandwidth at full rate is four cycles per line at the port. A read line takes one tag read
+and one data read in three cycles, and a written line, whose beats are combined into one merge,
+one tag read, one data read and one data write in four. Full-line writes that hit therefore use the
+bank exactly at the port's rate. A fill takes four data writes and one replay read per waiting
+lookup, with the tag write at allocation and one tag read for the fill request. A writeback takes
+four data reads. Partial writes send a lookup and a merge for every beat, so they run below full
+rate.
 
 Flush
 -----
@@ -520,24 +607,70 @@ started by writing 1 to CTRL.FLUSH and runs in the register file as this sequenc
 
 1. ``flush_pending`` is set. It shows as CTRL.FLUSH and STATUS bit 2, drives ``pm_flush_req`` and is
    a wake event for the channel's clock.
-2. The partition closes ``fab_req_ready`` and drains until ``pm_drained`` rises.
+2. The partition closes ``fab_req_ready`` and drains until ``pm_drained`` rises. The register file
+   ignores ``pm_drained`` for two cycles after the write, until it reflects ``pm_flush_req``.
 3. The register file pulses ``flush_start``.
-4. The bank raises ``flush_busy`` in the next cycle and waits until every miss-buffer entry is free.
-   It then walks sets 0 to 31, both ways. A dirty line has its four words read into the writeback
-   buffer and written back on ``cb_mem``, and its dirty bit is cleared. After the walk every valid
-   bit is cleared. ``flush_busy`` falls when the walk has ended, the writeback buffer is empty and no
-   line is valid.
+4. The bank raises ``flush_busy`` in the next cycle and waits until no operation, miss-buffer entry
+   or memory request is left. It then visits the 64 lines in order (sets 0 to 31, way 0 then way
+   1). A valid dirty line has its tag read and its four words written back on ``cb_mem``. After the
+   last line every valid bit is cleared. ``flush_busy`` falls once the last writeback beat has been
+   taken on ``cb_mem``.
 5. The register file waits two more cycles and then for ``pm_drained`` again, which holds until the
    last writeback beat has been accepted on ``ctl_req``.
 6. ``flush_pending`` clears, and CTRL.FLUSH reads 0.
 
 Step 2 makes every posted write that the fabric port has accepted reach the cache before the walk,
-which the architecture plan did not ensure (design review, row S6). The wait for a free miss buffer
-in step 4 is a rule of this specification. Without it, a full write whose merge missed just before
-the flush has its fill complete after the walk has passed the set, and the line is then either
-invalidated with its new check bytes or left valid so that ``flush_busy`` never falls (design
-review, row P2). The bank also has ``any_valid``, the OR of its valid flops, which the register file
-shows as STATUS bit 4.
+which the architecture plan did not ensure (design review, row S6). The wait in step 4 is a rule of
+this specification. Without it, a full write whose merge missed just before the flush has its fill
+complete after the walk has passed the set, and the line is then either invalidated with its new
+check bytes or left valid so that ``flush_busy`` never falls (design review, row P2). The walk does
+not clear dirty bits, so they can stay set on invalid lines after a flush. That is harmless because
+a dirty bit counts only where the line is valid.
+
+The bank also reports ``any_valid``, registered, which is high while any line is valid or any
+miss-buffer entry is busy. The register file shows it as STATUS bit 4, and a line being filled
+therefore counts as held for the CARVE_BASE lock.
+
+
+Ordering models
+===============
+
+The ordering, coalescing and replay rules of the queue and the bank are model-checked in Murphi
+(rumur) by ``make model``, which runs outside CI. The message model follows the messages between
+the fabric, the partition, the bank and the controller, one atomic step per message, and any
+message that the receiving state does not expect is an error. The pipeline model follows the bank
+cycle by cycle through E0 to E4 with its tag pair, flops, miss-buffer entries and fill order, while
+a partition sends any sequence of lookups and merges and the controller returns fill beats after
+any delay. Both check ownership (one home per ECC line), data (a read returns the latest older
+write and decodes clean), order (one response per read in read order, one ``cb_res`` per lookup,
+a writeback ahead of its refetch) and deadlock.
+
+Both models use one set of two ways shared by three ECC lines, with two beats per line and two
+words per ECC line. The message model runs three fabric requests with a queue of 2, an operation
+FIFO of 2, a tracker of 3, one RMW slot and two miss-buffer entries of two waiters. The pipeline
+model runs four bank operations with two lookup ids. On four threads the message model reaches
+5,217,738 states in 129 s and the pipeline model 3,163,449 states in 128 s, within the five-minute
+limit. Every rule that a review or the models added is a constant
+that the Makefile clears in turn, and each variant must fail with its own message.
+
+The models leave out flush, mclk reset, sleep, address errors, ECC errors and poison, sets other
+than the one modeled, check bytes in words 1 to 3 of an ECC line, full writes of one half and
+writes without strobes, and ``fab_rsp`` back-pressure other than as delay. The pipeline model was
+written for the first bank design, with a writeback buffer and a ``cb_res`` queue. The RTL reads
+a victim's words just in time and answers waiting lookups by replay reads, and those two
+mechanisms are covered by the testbench (``+test=miss``) and not by the models.
+
+The models found three faults in the rules, which are fixed in this specification:
+
+* RMW holds against every busy slot deadlock a read followed by a partial write of the same beat.
+  The holds now apply only to older partial writes (section Pipeline, steps 4 and 6).
+* An operation that joins a filling entry after the fill beat of its word was written is lost. A
+  merge then stalls until the entry retires, and a beat written in the same cycle counts as
+  written (section Miss buffer and overlay). Lookups are answered after the whole fill, so they
+  may join until the last beat.
+* One fill beat can answer several lookups in one cycle, while ``cb_res`` carries one response per
+  cycle. The bank answers waiting lookups by replay reads, one per cycle, through the same read
+  stage as hits.
 
 
 Memories and wrappers
@@ -556,7 +689,8 @@ Kit cells and memories are instantiated only inside these wrappers.
      - ``ICGx1_ASAP7_75t_R`` (CLK, ENA, SE, GCLK)
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
    * - ``iecc_clock_mux``
-     - ``assign clk_out = select ? clk_b : clk_a``, one cell after synthesis
+     - ``AO22x2_ASAP7_75t_R`` (``u_mux``) with ``INVx2_ASAP7_75t_R`` (``u_select_inv``) on the
+       select, because the kit has no two-input mux
      - ``clk_a``, ``clk_b``, ``select``, ``clk_out``
    * - ``iecc_sync``
      - two plain flops per bit without reset, parameter ``WIDTH``
@@ -579,22 +713,43 @@ hold 50 ps, from a typical-only view that takes a 10% derate, so every figure th
 estimate. The data macro is 16.72 by 84.0 um and the tag macro 6.08 by 11.2 um.
 
 The reset synchronizer's flops have an asynchronous clear (``DFFASRHQNx1_ASAP7_75t_R`` in the kit),
-and its output is ``sync_q | test_mode``, so that a reset cannot disturb scan shift.
+and its output is ``sync_q | test_mode``, so that a reset cannot disturb scan shift. In the clock
+mux each clock passes exactly one cell, and the inverter sits on the static select only.
 
 
 Register block and crossing
 ===========================
 
 The APB3 slave ``u_apb`` runs on pclk and the register file ``u_regs`` on the ungated mclk branch in
-the west strip. Each access crosses by one four-phase request and acknowledge handshake. The pclk
-side holds address, write flag and write data in flops while the request is high, the mclk side
-performs the access and returns the acknowledge with read data and an error flag, and PREADY stays
-low until the acknowledge is back. This is the wait-state pattern of the APB3 reference (APB Slave
-Verilog Code with Read/Write Testbench, section Adding a wait state with PREADY), with the wait
-stretched across the crossing. The request and acknowledge pass ``iecc_sync``, and the held payload
-is bounded by ``set_max_delay`` in both directions.
+the west strip. The slave takes an access at the first pclk edge that samples ``psel`` high while
+it is idle, whatever ``penable`` is, which is the edge that ends the setup phase. An address from
+``0x100`` up completes on the pclk side with PSLVERR without crossing, and so does every access while
+the mclk domain is in reset. ``pready`` is registered and then ANDed with the synchronized
+``presetn``, so it falls as soon as ``presetn`` asserts.
 
-The pclk side sees the mclk reset through a synchronizer with asynchronous assertion. While the mclk
+A mapped access crosses by one four-phase request and acknowledge handshake. The pclk side holds
+address, write flag and write data in flops while the request is high, the mclk side performs the
+access and returns the acknowledge with read data and an error flag, and PREADY stays low until the
+acknowledge is back. This is the wait-state pattern of the APB3 reference (APB Slave Verilog Code
+with Read/Write Testbench, section Adding a wait state with PREADY), with the wait stretched across
+the crossing. The request and acknowledge pass ``iecc_sync``, and the held payload is bounded by
+``set_max_delay`` in both directions.
+
+On mclk the access takes three edges after the synchronized request. The first copies address, write
+flag and data into local flops. The second decodes the address into one select flop per register
+and checks a base value against its limits. The third performs the write, captures the read data
+and raises the acknowledge, which is held until the request falls. The writes and the read
+selection use only the select flops, so no address decode reaches across the die to the channels'
+registers. From the request's rise to the acknowledge this is at most about 7.1 ns (six mclk
+periods with a late synchronizer), so the pclk side sees the acknowledge two or three edges after
+it raised the request. An access therefore has three wait states after an idle bus cycle, and one
+more when its setup phase follows the previous completion at once, because a new request waits
+until the acknowledge of the last one is seen low. A synchronizer that resolves late adds one more,
+so the count lies between three and six while neither reset is asserted.
+
+The pclk side sees the mclk reset through ``u_mrst_pclk_sync``, a pclk synchronizer driven from
+the output of ``u_mrst_sync``, so it sees the assertion at once and the release only after the mclk
+side is out of reset. While the mclk
 domain is in reset, an access completes with PSLVERR without crossing, and an access that has
 already crossed when the reset asserts is completed the same way. The architecture plan left that
 access waiting for an acknowledge that the reset had discarded (design review, row R13). After
@@ -635,8 +790,24 @@ wakes, accepts the request and presents it on ``ctl_req``, which is the schedule
 self-refresh. A pending flush is a wake event too and holds ``pm_sleep_req`` low, so the flush of a
 sleeping channel runs to completion (design review, row S4).
 
-The cache gate closes only when every partition enable is 0 or going to 0 and every bank's
-``cb_mem_busy`` is 0. It opens in the same cycle as any partition gate.
+The cache gate's enable flop takes the registered partition enables, not the wake events:
+
+.. code-block:: text
+
+   en_cache_d = reset | (|en_chan_q) | (|cb_mem_busy)
+
+The cache gate therefore opens one cycle after the first partition gate and closes one cycle after
+the last, and it stays open while any bank is busy. No ``cb_`` transfer can reach a bank in the
+cycle it is still closed. A partition that has just woken needs several edges before it can raise
+``cb_op_valid`` (its fabric port opens one edge after the wake, and a beat then passes the receive
+buffer and the classify register), and it has no fill beat to send before it has issued a fill
+read. A partition that has just gone to sleep had every ``cb_`` valid low and ``cb_mem_busy`` 0
+when it raised ``pm_idle``. The architecture plan opened the cache gate in the same cycle as any
+partition gate, which put every channel's wake inputs on one enable path across the die (design
+review, row P3).
+
+STATUS bit 1 (asleep) of each channel comes from a separate flop loaded with the inverse of
+``en_d``, so that the enable net loads nothing but its gate.
 
 
 Resets
@@ -651,7 +822,7 @@ Resets
      - what it keeps
      - minimum low time
    * - ``mrst_n``
-     - every mclk flop: partitions, banks (valid, dirty, filling, LRU, miss buffer, without
+     - every mclk flop: partitions, banks (valid, dirty, LRU, miss buffer, without
        writeback), register file (bases, enables, counters, logs), clock control. Gate enables are
        forced to 1 for the whole reset.
      - SRAM contents (unused until refilled), the pclk domain
@@ -661,10 +832,17 @@ Resets
      - everything on mclk, registers included
      - 40 ns (4 pclk periods)
 
-Every outbound valid and ready of channel c at the top ports is ANDed with the output of
-``u_mrst_sync``, which falls as soon as ``mrst_n`` asserts. No fabric or controller port can
-therefore accept or offer a transfer at any edge during an mclk reset, even though the flops behind
-it reset synchronously (design review, row R2). The schedulers are reset with ``mrst_n``, so their
+The synchronous resets of the whole mclk domain (partitions, banks, register file and clock
+control) come from one register after ``u_mrst_sync``, so that the reset tree starts from a clean
+edge and has a full cycle to fan out.
+
+Every outbound valid and ready of channel c at the top ports is ANDed with the output of its own
+reset synchronizer, ``u_port_rst_sync0`` to ``u_port_rst_sync7``, which is placed beside the
+channel's ports and falls as soon as ``mrst_n`` asserts. No fabric or controller port can therefore
+accept or offer a transfer at any edge during an mclk reset, even though the flops behind it reset
+synchronously (design review, row R2). A port synchronizer can release one cycle apart from
+``u_mrst_sync``. That is harmless, because the partitions leave reset one cycle after
+``u_mrst_sync`` and show their reset values at the ports until then. The schedulers are reset with ``mrst_n``, so their
 outstanding reads are discarded with the tracker. A dirty line's check bytes are lost on an mclk
 reset, so a warm reset that keeps DRAM contents must be preceded by a flush (design review, row R5).
 
@@ -690,24 +868,60 @@ matter because ``test_enable`` holds every gate open.
 Sizes and margins
 =================
 
-The figures in this section are planning estimates. Cell figures are replaced by the first
-synthesis, and the SRAM figures rest on a typical-only model.
+Cell and area figures in this section are figures of the first synthesis of this design, in ASAP7
+at the slow corner. The SRAM figures rest on a typical-only model and are estimates.
 
 Partition area
 --------------
 
-We take about 0.14 um2 per ASAP7 cell as an estimate, to be replaced by the first synthesis.
+At ``QUEUE_DEPTH`` = 16 the partition synthesizes to 62,451 cells and 7,920 um2, as the floorplan
+run counts them in the synthesized database, about 0.127 um2 per cell. It has 11,150 flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - storage
+     - flops
+     - size
+   * - read tracker
+     - about 3,330
+     - 64 entries of 52 bits (kind 2, check bytes 16, slot 1, address 33)
+   * - request queue
+     - about 2,960
+     - 16 entries of 185 bits
+   * - result store
+     - 1,040
+     - 16 slots of 65 bits
+   * - pipeline and skid registers
+     - about 3,000
+     -
+
+ASAP7 has no flop with an enable, so every flop that holds its value has a multiplexer in front of
+it, and most of the cells are these enable multiplexers. The architecture plan's estimates of
+22,000 cells per partition and 17,000 cells for the top were low for the storage that this
+specification requires. The 64-entry tracker, which keeps a 33-bit address for the failure log, and
+the 16-entry queue of 185-bit beats alone hold about 6,290 flops. Note that about 7,150 of the
+11,150 flops do not depend on ``QUEUE_DEPTH`` (all but the queue and the result store), so no depth
+in the accepted range brings a partition near the planned size. In the top, one bank synthesizes to
+about 4,960 cells after the bank was reduced from 11,870, so the eight banks take about 39,700
+cells before the register file, the clock control and the port logic.
+
+At 62% starting utilization the partition needs
 
 .. math::
 
-   22{,}000 \times 0.14 = 3{,}080~\mu m^2 \text{ of cells}, \qquad
-   3{,}080 / 0.62 = 4{,}968~\mu m^2 \text{ at 62\% starting utilization}
+   7{,}920 / 0.62 = 12{,}774~\mu m^2 \text{ of core}.
 
-The partition is as tall as the core between the two port strips, 180 um, so it is 4,968 / 180 =
-27.6 um wide. The architecture plan's 29 um used a larger cell estimate. The partitions' cells
-(24,600 um2), the top's own 17,000 cells (2,400 um2) and the 16 macros (11,800 um2) together fill 51%
-of the 76,200 um2 outline, so the top is set by the partitions and macro channels, not by its own
-logic.
+``flow/floorplan.py`` takes the smallest whole number of rows for which the top, with its port
+strips, is at most twice as wide as it is tall, and the width that holds the area at that height.
+The floorplan run reports a core of 46.28 by 276.21 um and an outline of 47.36 by 277.29 um, with
+two rows and ten sites of margin for pin access (``build/iecc_chan/floorplan.json``). The
+architecture plan's 29 by 180 um is replaced by this. The eight partitions alone take 63,360 um2
+of cells against the 76,200 um2 of the planned outline, so the outline of the top grows
+accordingly. The floorplan run of the top computes that outline from the partition's abstract and
+the banks' synthesized area and writes it to ``build/iecc/floorplan.json``, and the runs table in
+``runs/`` records it.
 
 Pin density
 -----------
@@ -726,11 +940,11 @@ The pin counts follow from the partition's port list.
      - ``fab_req`` 187 (valid, ready, addr 40, write, wdata 128, wstrb 16) and ``fab_rsp`` 132 (valid,
        ready, rdata 128, status 2)
      - 319
-     - M3 and M5 alternating
+     - M3
    * - south (controller)
      - ``ctl_req`` 187 and ``ctl_rsp`` 130 (valid, ready, rdata 128)
      - 317
-     - M3 and M5 alternating
+     - M3
    * - cache side
      - ``cb_op`` 111, ``cb_res`` 71, ``cb_fill`` 129, ``cb_mem`` 162, ``cfg`` 29, ``err`` 47,
        ``pm`` 4, clk, rst_n, scan_en, scan 8
@@ -741,16 +955,18 @@ The pin counts follow from the partition's port list.
      - 0
      -
 
-On the north edge, 319 pins in the 25.6 um left after 1 um at each corner give 0.08 um per pin.
-Alternating layers puts 160 pins on each, at 0.16 um, which is one pin in 4.4 M3 tracks (36 nm)
-and in 3.3 M5 tracks (48 nm). One layer alone would leave less than 2.5 tracks per pin, which is why
-the pins alternate. The south edge is the same within two pins.
+On the north edge, 319 pins in the 46.36 um left after 0.5 um at each corner give 0.145 um per
+pin, about one pin in four M3 tracks (36 nm). The south edge takes the same pitch. The pins stay on
+one layer because odd partitions are mirrored, and no placement puts both the M3 (36 nm) and the
+M5 (48 nm) pins of a mirrored copy on the top's tracks.
 
-The cache side carries 564 pins. At three M4 tracks (0.144 um) per pin they take 81 um, placed from
-about 47 um to 128 um of the 180 um edge, with the clock pin at the middle (90 um). At the top, channel c's
-319 fabric pins sit on the north edge above partition c and its 317 controller pins on the south
-edge below it, on the same layers and in the same x positions. The west edge carries the other 159
-top pins (clocks and resets 5, ``scan_en``, 72 scan, 81 APB) over 190 um on M4.
+The cache side carries 564 pins. At three M4 tracks (0.144 um) per pin they take 81 um, centred on
+the clock pin at the middle of the 277.3 um edge. At the top, channel c's 319 fabric pins sit on
+the north edge above partition c and its 317 controller pins on the south edge below it, on the
+same layer and in the same x positions. ``ctl_wake[c]`` sits on the south edge at the corner of
+partition c's cache side, nearest its enable flop. The west edge carries the other 159 top pins
+(clocks and resets 5, ``scan_en``, 72 scan, 81 APB), 0.192 um apart on M4 and M6 in turn on either
+side of ``mclk`` at mid-height.
 
 Clock insertion and skew
 ------------------------
@@ -805,6 +1021,13 @@ The 590 ps insertion limit leaves 100 ps of margin at the planned 490 ps. The un
 which carries the register file, the clock control and the enable flops, is delayed to the same mean
 as the gated regions.
 
+These figures were planned on the 400 um outline of the estimates, where the trunk to every macro
+channel is 355 um, about seven eighths of the width, at about 0.65 ps per um. On the outline of the
+first synthesis the trunk grows with the width, by about 0.57 ps of insertion per um of width, so
+the 100 ps of margin is used up at a width of about 580 um. The gate-to-sink trees also grow with
+the taller partitions. The insertion budget must therefore be checked against the outline that the
+floorplan run reports, and redone at the clock tree run.
+
 Port budgets
 ------------
 
@@ -856,13 +1079,13 @@ registers within 15 ps of its own mean. The others are the enable flops, which a
 ungated branch to within 15 ps of the partitions' mean.
 
 Two top-level paths start at the ports without a partition in between. ``fab_req_valid`` and
-``ctl_wake`` also go to their channel's enable flop in the macro channel at mid-height, about 95 um
-from the edge, with 551 ps and 671 ps after the outside delay and uncertainty. At about 0.7 ps per um
-of buffered top-level wire at SS (the figure behind the trunk's 230 ps over 355 um), the wire takes
-about 70 ps and the OR of the enable logic about 60 ps. The release of ``u_mrst_sync`` reaches the
-port AND gates of the farthest channel over about 475 um, about 330 ps plus 75 ps of flop and gate,
-against the same 551 ps. That path has the least margin at the top and is watched from the first
-placement.
+``ctl_wake`` also go to their channel's enable flop beside the gate at mid-height, with 551 ps and
+671 ps after the outside delay and uncertainty. The flop is half the die's height from the port,
+about 143 um on the outline of the first synthesis. At about 0.7 ps per um of buffered top-level
+wire at SS the wire takes about 100 ps, and the OR of the enable logic about 60 ps. The port AND
+gates take their reset from a synchronizer beside the channel's ports, because a single
+synchronizer in the west strip had to reach the farthest channel across the die and missed its
+timing at the first placement by 240 ps.
 
 Tag read to decision
 --------------------
@@ -911,6 +1134,13 @@ round. The enable launched by edge k arrives about 310 ps after the gate has see
 FF keeps well over 100 ps. The ICG's latch lets the enable through only while its clock is low (Sleep
 and Wake, section The Rules, rule 2), so neither sleep nor wake can cut a pulse.
 
+The cache gate's enable flop has the same check at its gate. Its D input comes from the eight
+partition enable flops and the banks' busy flags, flop to flop on the ungated branch, so that path
+has a whole cycle for the wire from the farthest macro channel and the OR. Taken from the wake
+ports, as the architecture plan had it, the path started at the port's input delay and crossed the
+die to the central plain channel, and it missed by 124 ps at the first placement (design review,
+row P3).
+
 Throughput
 ----------
 
@@ -932,69 +1162,61 @@ for the 16.
 Floorplan
 =========
 
-The outline is 400.8 by 190 um, about twice as wide as it is tall. From west to east it holds the
-west strip, then four groups of a partition, a macro channel and a mirrored partition, with a plain
-channel between groups. Thin port strips of 5 um along the north and south edges hold the top's
-port buffers, and the partitions and channels fill the 180 um between them.
+From west to east the top holds the west strip, then four groups of a partition, a macro channel
+and a mirrored partition, with a plain channel between groups. Port strips along the north and
+south edges hold the top's port buffers, and the partitions and channels fill the height between
+them. ``flow/floorplan.py`` sizes every region from the first synthesis:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 60
 
    * - region
-     - x (um)
-     - width (um)
+     - size
    * - west strip
-     - 0 to 10
-     - 10
-   * - partition 0, macro channel 0, partition 1
-     - 10 to 100.2
-     - 27.6, 35, 27.6
+     - 9.72 um wide (180 sites)
+   * - partition
+     - 47.36 by 277.29 um (section Partition area)
+   * - macro channel
+     - wide enough for two banks' synthesized cells at 55% next to their macros and halos, and at
+       least 35.1 um (650 sites)
    * - plain channel
-     - 100.2 to 110.2
-     - 10
-   * - partition 2, macro channel 1, partition 3
-     - 110.2 to 200.4
-     - 27.6, 35, 27.6
-   * - plain channel (centre)
-     - 200.4 to 210.4
-     - 10
-   * - partition 4, macro channel 2, partition 5
-     - 210.4 to 300.6
-     - 27.6, 35, 27.6
-   * - plain channel
-     - 300.6 to 310.6
-     - 10
-   * - partition 6, macro channel 3, partition 7
-     - 310.6 to 400.8
-     - 27.6, 35, 27.6
+     - 6.48 um wide (120 sites)
+   * - port strips, north and south
+     - 4.32 um high (16 rows)
+   * - core margin of the top
+     - 1.08 um (4 rows)
 
-The width adds up as 10 + 4 x (2 x 27.6 + 35) + 3 x 10 = 400.8 um. The west strip holds the APB
-slave, the clock root muxes, the reset synchronizers, the register file and the scan pins. It is at
-most 10 um wide, like a plain channel (design review, row R12).
+The width is therefore 9.72 + 4 x (2 x 47.36 + macro channel) + 3 x 6.48 um plus the margins, and
+the height is the partition's 277.29 um plus the two port strips. The partition's height is chosen
+with a macro channel of 40.5 um, what the first synthesis of the banks needs, so that the top is no
+more than twice as wide as it is tall. The floorplan run reports the outline (section Partition
+area). The west strip holds the APB slave, the clock root muxes, ``u_mrst_sync``, ``u_prst_sync``
+and ``u_mrst_pclk_sync``, the register file and the scan pins. It is narrower than 10 um, like a plain channel (design review, row R12).
 
 Odd partitions are mirrored about the vertical axis (MY), so every partition's cache-side edge faces
-its macro channel. A macro channel holds two data macros stacked north and south. Bank 2k is in the
-north half, placed at the east side of the channel in R0 so that its pins face west to partition
-2k. Bank 2k+1 is in the south half, placed at the west side in MY so that its pins face east to
-partition 2k+1. Each bank's tag macro and logic sit in the strip on its data macro's pin side, near
-mid-height where the partition's cache pins are, with the tag macro's pins facing the bank logic.
+its macro channel. A macro channel holds two data macros stacked north and south, 8.64 um apart
+across mid-height, which leaves rows between their halos for the clock trunk and the regional gates
+beside the partitions' clock pins. Bank 2k is in the north half, placed at the east side of the
+channel in R0 so that its pins face west to partition 2k. Bank 2k+1 is in the south half, placed at
+the west side in MY so that its pins face east to partition 2k+1. Each bank's tag macro and logic
+sit in the strip on its data macro's pin side, next to mid-height where the partition's cache pins
+are, with the tag macro's pins facing the bank logic.
 
-Halos are about 2 um and are set in the floorplan script, because the kit's default of 10 um does
-not fit. With 2 um halos a macro channel is 2 + 16.72 + 2 = 20.7 um of data macro and leaves a 14.3 um
-strip for the tag macro (10.1 um with its halos) and the bank logic. With the kit's halos the same
-row would need 10 + 16.72 + 10 + 6.08 + 10 = 52.8 um. In height, two data macros with their halos
-take 2 + 84 + 2 + 2 + 84 + 2 = 176 um of the 180.
+Halos are 2 um and are set in the floorplan script, because the kit's default of 10 um does not
+fit. With 2 um halos a data macro takes 2 + 16.72 + 2 = 20.72 um of the channel and leaves the rest
+for the tag macro (10.08 um with its halos) and the bank logic. With the kit's halos the same row
+would need 10 + 16.72 + 10 + 6.08 + 10 = 52.8 um.
 
-Partition pins follow the data flow. On the north edge, from the cache-side corner outward, come
-``fab_req_valid``, ``fab_req_ready``, ``fab_rsp_valid``, ``fab_rsp_ready``, ``fab_rsp_status``,
-``fab_req_write`` and ``fab_req_addr``, then the 16 byte lanes, each with its ``fab_req_wdata`` byte,
-``fab_req_wstrb`` bit and ``fab_rsp_rdata`` byte side by side. The south edge has the same order
-with the ``ctl_`` signals. On the cache-side edge the clock pin is at the middle, with ``err_``,
-``cfg_``, ``cb_op_``, ``cb_res_`` and ``pm_`` to the north of it and ``rst_n``, ``cb_fill_``,
-``cb_mem_`` and the scan pins to the south. The top's pins follow the partitions' pins as placed, so
-the order is mirrored above and below odd partitions and each top-level connection is a short
-vertical hop through a port strip.
+Partition pins follow the data flow. On the north edge, from the outer corner toward the cache
+side, come ``fab_req_valid``, ``fab_req_ready``, ``fab_req_write``, ``fab_req_addr`` and
+``fab_req_wstrb``, then the bits of ``fab_req_wdata`` and ``fab_rsp_rdata`` in turn, then
+``fab_rsp_status``, ``fab_rsp_valid`` and ``fab_rsp_ready``. The south edge has the same order with
+the ``ctl_`` signals, so bit i of a beat lies at the same x on both edges. On the cache-side edge the
+clock pin is at the middle, with ``cb_res_``, ``cb_op_``, ``pm_`` and ``cfg_`` to the north of it,
+nearest first, and ``cb_fill_``, ``cb_mem_``, ``err_``, ``rst_n`` and the scan pins to the south. The
+top's pins follow the partitions' pins as placed, so the order is mirrored above and below odd
+partitions and each top-level connection is a short vertical hop through a port strip.
 
 Partitions route on M1 to M5 with power pins on M5. The top routes up to M7 and crosses the
 partitions on M6 and M7. Its grid joins the partitions' M5 pins from M6 straps and the SRAMs' M4
@@ -1009,13 +1231,14 @@ Clocking
 ========
 
 ``mclk`` enters at the middle of the west edge and passes ``u_mclk_mux``, which selects ``scan_clk``
-when ``scan_en`` is 1. ``pclk`` has its own mux, ``u_pclk_mux``. The muxes are plain cells, so the
-tester must stop both clocks while ``scan_en`` changes.
+when ``scan_en`` is 1. ``pclk`` has its own mux, ``u_pclk_mux``. Each mux is one AO22 cell with an
+inverter on its select, not a glitch-free mux, so the tester must stop both clocks while
+``scan_en`` changes.
 
-A balanced trunk runs east at mid-height (y = 95 um) to the die centre, splits there to the plain
-channels at a quarter and three quarters of the width, and from each of those to its two macro
-channels. Every macro channel is 205 + 100 + 50 = 355 um of trunk from the root. The trunk carries
-only buffers, placed in the channels, and crosses a partition in at most 27.6 um on M6 and M7. It
+A balanced trunk runs east at mid-height to the die centre, splits there to the plain channels at a
+quarter and three quarters of the width, and from each of those to its two macro channels, so every
+macro channel is about seven eighths of the width from the root. The trunk carries only buffers,
+placed in the channels, and crosses a partition in at most 47.4 um on M6 and M7. It
 ends in nine regional gates. Two are in each macro channel, at mid-height, one at the clock pin of
 each of its partitions. The ninth, ``u_gate_cache``, is in the central plain channel on a
 delay-matched branch and drives its own H-tree to the eight banks in the four macro channels. The
@@ -1024,8 +1247,9 @@ flops and macro-channel pipeline registers are on an ungated branch, delayed to 
 sinks.
 
 Each gate's enable is one flop, ``en_chan_q[c]`` or ``en_cache_q``, placed beside its gate with no
-logic after it. Its D input takes the wake events of its channel, so exactly one register lies
-between ``ctl_wake`` or ``fab_req_valid`` and the gate. A wake event that reaches the port before edge
+logic after it. The D input of ``en_chan_q[c]`` takes the wake events of its channel, so exactly one
+register lies between ``ctl_wake`` or ``fab_req_valid`` and the gate. ``en_cache_q`` follows the
+partition enable flops one cycle later (section Sleep and wake). A wake event that reaches the port before edge
 k sets the enable at edge k, the gate's latch passes it in the low phase that follows, and the
 partition's first clock edge is k+1. That is the second rising edge after the wake reaches the port,
 against the limit of three. Reset forces every enable to 1, so the synchronous resets see edges in

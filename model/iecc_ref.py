@@ -437,9 +437,12 @@ class Channel:
             return self.uncorr_count
         if name == "ADDR_ERR_COUNT":
             return self.addr_err_count
+        # The log's fields read 0 while it is empty
+        if not self.fail_valid:
+            return 0
         if name == "FAIL_ADDR":
             return self.fail_addr & 0xFFFFFFFF
-        return self.fail_addr >> 32 & 0xFF | self.fail_kind << 8 | int(self.fail_valid) << 31
+        return self.fail_addr >> 32 & 0xFF | self.fail_kind << 8 | 1 << 31
 
     def register_write(self, offset, value):
         name = REGISTER_OFFSETS[offset & 0x1C]

@@ -271,6 +271,8 @@ def test_address_errors_and_the_first_failure_log():
     assert channel.register_read(0x1C) >> 8 & 3 == 3
 
     channel.register_write(0x1C, 1 << 31)
+    assert channel.register_read(0x18) == 0
+    assert channel.register_read(0x1C) == 0
     channel.read(0x20, flip=1)
     assert channel.register_read(0x18) == 0x20
     assert channel.register_read(0x1C) == 1 << 8 | 1 << 31
