@@ -5,7 +5,7 @@
 // Controller reads are matched to a 64-entry tracker, and data beats are checked,
 // corrected and returned to the fabric four registers after the controller port.
 module iecc_chan #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

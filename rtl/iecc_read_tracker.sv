@@ -30,31 +30,38 @@ module iecc_read_tracker (
   localparam int ENTRY_WIDTH = 2 + 16 + 1 + 33;
 
   logic [ENTRY_WIDTH-1:0] entry [64];
-  logic [5:0]             write_ptr;
-  logic [5:0]             read_ptr;
-  logic [5:0]             next_ptr;
-  logic [5:0]             after_ptr;
+  logic [63:0]            write_sel;
+  logic [63:0]            read_sel;
+  logic [63:0]            next_sel;
+  logic [63:0]            after_sel;
+  logic [63:0]            local_entry;
+  logic [ENTRY_WIDTH-1:0] head_or;
   logic [6:0]             count;
   logic [6:0]             sent_count;
 
   // Entries
+  // The pointers are one-hot, so each entry is written and read by its own select bit; a binary
+  // pointer fanned out to the whole 64 x 52 array and missed the clock at placement.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= {push_kind, push_check, push_slot, push_addr};
+    for (int i = 0; i < 64; i++) begin
+      if (push && write_sel[i]) begin
+        entry[i] <= {push_kind, push_check, push_slot, push_addr};
+        local_entry[i] <= (push_kind == KIND_LOCAL);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 6'd0;
-      read_ptr <= 6'd0;
+      write_sel <= 64'd1;
+      read_sel <= 64'd1;
       count <= 7'd0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 6'd1;
+        write_sel <= {write_sel[62:0], write_sel[63]};
       end
       if (pop) begin
-        read_ptr <= read_ptr + 6'd1;
+        read_sel <= {read_sel[62:0], read_sel[63]};
       end
       if (push && !pop) begin
         count <= count + 7'd1;
@@ -64,16 +71,23 @@ module iecc_read_tracker (
     end
   end
 
-  assign {head_kind, head_check, head_slot, head_addr} = entry[read_ptr];
+  always_comb begin
+    head_or = '0;
+    for (int i = 0; i < 64; i++) begin
+      head_or = head_or | (entry[i] & {ENTRY_WIDTH{read_sel[i]}});
+    end
+  end
+
+  assign {head_kind, head_check, head_slot, head_addr} = head_or;
   assign head_valid = (count != 7'd0);
   assign full = (count == 7'd64);
   assign empty = !head_valid;
 
   // The two entries behind the head, for holding responses back ahead of LOCAL beats
-  assign next_ptr = read_ptr + 6'd1;
-  assign after_ptr = read_ptr + 6'd2;
-  assign next_local = (count >= 7'd2) && (entry[next_ptr][ENTRY_WIDTH-1 -: 2] == KIND_LOCAL);
-  assign after_local = (count >= 7'd3) && (entry[after_ptr][ENTRY_WIDTH-1 -: 2] == KIND_LOCAL);
+  assign next_sel = {read_sel[62:0], read_sel[63]};
+  assign after_sel = {read_sel[61:0], read_sel[63:62]};
+  assign next_local = (count >= 7'd2) && |(local_entry & next_sel);
+  assign after_local = (count >= 7'd3) && |(local_entry & after_sel);
 
   // Reads on the controller port that are still unanswered
   always_ff @(posedge clk) begin
