@@ -2,7 +2,7 @@
 // A tag macro of two 23-bit tags per set and a data macro of 64 lines are looked up one
 // operation at a time, with misses held in an eight-entry miss buffer whose writebacks and
 // fills go out on cb_mem in allocation order. The submodules share the two macros: the
-// memory request port borrows the tag macro in any cycle but the one of a decision, and the
+// memory request port borrows the tag macro in any cycle but the one of a tag write, and the
 // data macro serves fill beats first.
 module iecc_bank (
   input  logic         clk,
@@ -42,6 +42,10 @@ module iecc_bank (
 );
 
   // op stage
+  logic         op_kind;
+  logic [4:0]   op_set;
+  logic [1:0]   op_word;
+  logic         op_half;
   logic         op_idle;
   logic         deciding;
 
@@ -74,6 +78,9 @@ module iecc_bank (
   // decision
   logic [1:0]   joinable_ways;
   logic [1:0]   absorbable_ways;
+  logic         attach_open;
+  logic         free_to_decide;
+  logic         decide_way;
   logic         attach_lookup;
   logic         attach_merge;
   logic         waiting_way;
@@ -148,6 +155,10 @@ module iecc_bank (
     .cb_op_word         (cb_op_word),
     .cb_op_half         (cb_op_half),
     .cb_op_id           (cb_op_id),
+    .op_kind            (op_kind),
+    .op_set             (op_set),
+    .op_word            (op_word),
+    .op_half            (op_half),
     .op_idle            (op_idle),
     .deciding           (deciding),
     .tag_held           (memory_tag_read),
@@ -161,11 +172,14 @@ module iecc_bank (
     .set_lru            (set_lru),
     .joinable_ways      (joinable_ways),
     .absorbable_ways    (absorbable_ways),
+    .attach_open        (attach_open),
     .entries_full       (entries_full),
     .overlay_free       (overlay_free),
     .victim_room        (victim_room),
     .fill_expected      (fill_expected),
     .flush_hold         (flush_start | flush_busy),
+    .free_to_decide     (free_to_decide),
+    .decide_way         (decide_way),
     .hit_update         (hit_update),
     .hit_way            (hit_way),
     .allocate           (allocate),
@@ -189,13 +203,13 @@ module iecc_bank (
   iecc_bank_lines u_lines (
     .clk              (clk),
     .rst_n            (rst_n),
-    .op_set           (cb_op_set),
+    .op_set           (op_set),
     .set_valid        (set_valid),
     .set_dirty        (set_dirty),
     .set_lru          (set_lru),
     .hit_update       (hit_update),
     .hit_way          (hit_way),
-    .hit_merge        (cb_op_kind),
+    .hit_merge        (op_kind),
     .allocate         (allocate),
     .allocate_way     (allocate_way),
     .allocate_dirty   (allocate_overlay),
@@ -215,19 +229,21 @@ module iecc_bank (
   iecc_miss_buffer u_miss_buffer (
     .clk                (clk),
     .rst_n              (rst_n),
-    .op_kind            (cb_op_kind),
-    .op_set             (cb_op_set),
-    .op_word            (cb_op_word),
-    .op_half            (cb_op_half),
+    .op_kind            (op_kind),
+    .op_set             (op_set),
+    .op_word            (op_word),
+    .op_half            (op_half),
     .op_check           (cb_op_check),
     .op_mask            (cb_op_mask),
     .op_id              (cb_op_id),
     .set_filling        (set_filling),
     .joinable_ways      (joinable_ways),
     .absorbable_ways    (absorbable_ways),
+    .attach_open        (attach_open),
+    .decide             (free_to_decide),
+    .decide_way         (decide_way),
     .attach_lookup      (attach_lookup),
     .attach_merge       (attach_merge),
-    .waiting_way        (waiting_way),
     .allocate           (allocate),
     .allocate_way       (allocate_way),
     .allocate_tag       (victim_tag),
@@ -352,12 +368,13 @@ module iecc_bank (
     .invalidate     (flush_invalidate)
   );
 
-  // tag macro port: the memory request port never reads in a decision cycle, which may
-  // write the tag pair, and wins over the op's own tag read otherwise
-  assign memory_tag_read = memory_tag_request & ~deciding;
+  // Tag macro port. The memory request port reads in a cycle that it claimed one cycle ahead,
+  // never right after a decision because that cycle may write the tag pair, and the op's own
+  // tag read waits for it.
+  assign memory_tag_read = memory_tag_request;
   assign tag_ce          = op_tag_read | op_tag_write | memory_tag_read;
   assign tag_we          = op_tag_write;
-  assign tag_addr        = memory_tag_read ? memory_tag_address : cb_op_set;
+  assign tag_addr        = memory_tag_read ? memory_tag_address : allocate ? op_set : cb_op_set;
   assign tag_wdata       = op_tag_wdata;
 
   iecc_tag_ram u_tag_ram (

@@ -35,6 +35,7 @@ module iecc_bank_lines (
   logic [63:0] valid;
   logic [63:0] dirty;
   logic [31:0] lru;
+  logic        absorb_pending;
   logic        dirty_write;
   logic        dirty_way;
   logic        dirty_value;
@@ -45,8 +46,20 @@ module iecc_bank_lines (
   // A filling way keeps whatever valid bit it had, because every use of valid is masked by
   // the miss buffer's filling match, and dirty counts only where valid is set. So valid has
   // one write port, at completion, and dirty one, for the op's line.
-  assign dirty_write   = (hit_update & hit_merge) | allocate | absorb;
-  assign dirty_way     = allocate ? allocate_way : absorb ? absorb_way : hit_way;
+  //
+  // An absorbed merge marks its filling line one cycle late, to keep the attach check off the
+  // dirty flops. Nothing reads that bit before then, and the op's set and way hold until the
+  // next tag read, which comes later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      absorb_pending <= 1'b0;
+    end else begin
+      absorb_pending <= absorb;
+    end
+  end
+
+  assign dirty_write   = (hit_update & hit_merge) | allocate | absorb_pending;
+  assign dirty_way     = allocate ? allocate_way : absorb_pending ? absorb_way : hit_way;
   assign dirty_value   = ~allocate | allocate_dirty;
   assign dirty_line    = {op_set, dirty_way};
   assign complete_line = {complete_set, complete_way};

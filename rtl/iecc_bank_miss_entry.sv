@@ -1,5 +1,5 @@
 // One miss-buffer entry: the line being filled and two waiting lookups.
-// The entry compares itself with the op on cb_op while the tags are read, so the pipeline
+// The entry compares itself with the registered op while the tags are read, so the pipeline
 // only has to pick the entry of the way that matched. Waiting lookups are replayed from the
 // top of their stack once the line is in the data macro.
 module iecc_bank_miss_entry (
@@ -17,7 +17,6 @@ module iecc_bank_miss_entry (
   input  logic        allocate_writeback,
   input  logic        attach_lookup,
 
-  input  logic        word_loaded,
   input  logic        fill_done,
   input  logic        writeback_started,
   input  logic        fill_started,
@@ -52,7 +51,7 @@ module iecc_bank_miss_entry (
   assign set_match  = busy && set == op_set;
   assign way_match  = {set_match & way, set_match & ~way};
   assign joinable   = !filled && waiter_count != 2'd2;
-  assign absorbable = !filled && line_free && !word_loaded;
+  assign absorbable = !filled && line_free;
 
   // a merge must not be seen by a lookup of its data line that came before it
   always_comb begin

@@ -2,8 +2,8 @@
 // Requests go out on cb_mem one job at a time: for the entry at the memory pointer its
 // writeback if its victim was dirty, then its four fill reads, and during a flush the
 // writeback of each dirty line the walk finds. A fill or flush job first reads the line's tag
-// from the tag macro, and a writeback reads its four words from the data macro just in time,
-// one per beat, straight into the request register.
+// from the tag macro in a cycle of its own, and a writeback reads its four words from the data
+// macro just in time, one per beat, straight into the request register.
 module iecc_bank_writeback (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,6 +48,8 @@ module iecc_bank_writeback (
   localparam logic [2:0] FLUSH_TAG = 3'd2;
   localparam logic [2:0] FILL      = 3'd3;
   localparam logic [2:0] WRITEBACK = 3'd4;
+  localparam logic [2:0] FILL_READ  = 3'd5;
+  localparam logic [2:0] FLUSH_READ = 3'd6;
 
   logic [2:0] state;
   logic [1:0] count;
@@ -75,10 +77,11 @@ module iecc_bank_writeback (
   assign job_set       = flush_request ? flush_line[5:1] : memory_set;
   assign job_way       = flush_request ? flush_line[0] : memory_way;
 
-  // A job starts only when the request register is empty after this edge, so the tag it
-  // reads can be loaded at the next one.
-  assign tag_request = state == IDLE && job_pending && job_needs_tag && slot_free;
-  assign tag_address = job_set;
+  // A job starts only when the request register is empty after this edge, and a job that
+  // needs its tag reads it in the next cycle from flops alone, so the tag macro pins see no
+  // cb_mem handshake. The grant only says that the cycle of that read writes no tag pair.
+  assign tag_request = state == FILL_READ || state == FLUSH_READ;
+  assign tag_address = cb_mem_set;
   assign start       = state == IDLE && job_pending && slot_free && (!job_needs_tag || tag_grant);
   assign flush_taken = start & flush_request;
 
@@ -108,8 +111,14 @@ module iecc_bank_writeback (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= !job_needs_tag ? WRITEBACK : flush_request ? FLUSH_TAG : FILL_TAG;
+            state <= !job_needs_tag ? WRITEBACK : flush_request ? FLUSH_READ : FILL_READ;
           end
+        end
+        FILL_READ: begin
+          state <= FILL_TAG;
+        end
+        FLUSH_READ: begin
+          state <= FLUSH_TAG;
         end
         FILL_TAG: begin
           state <= FILL;

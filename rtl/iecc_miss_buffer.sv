@@ -19,9 +19,11 @@ module iecc_miss_buffer (
   output logic [1:0]   set_filling,
   output logic [1:0]   joinable_ways,
   output logic [1:0]   absorbable_ways,
+  output logic         attach_open,
+  input  logic         decide,
+  input  logic         decide_way,
   input  logic         attach_lookup,
   input  logic         attach_merge,
-  input  logic         waiting_way,
 
   input  logic         allocate,
   input  logic         allocate_way,
@@ -69,7 +71,9 @@ module iecc_miss_buffer (
   logic [3:0]        entry_count;
   logic [3:0]        entry_count_next;
   logic              fill_done;
-  logic              word_loaded;
+  logic              word_ahead;
+  logic              word_next;
+  logic [7:0]        word_loaded;
 
   logic [7:0]        entry_busy;
   logic [7:0]        entry_filled;
@@ -87,6 +91,7 @@ module iecc_miss_buffer (
   logic [7:0]        entry_replay_half;
   logic [7:0]        attach_lookup_entry;
   logic [7:0]        waiting_entry;
+  logic [7:0]        entry_open;
   logic [2:0]        attach_index;
 
   logic [1:0][22:0]  victim_tag;
@@ -102,14 +107,27 @@ module iecc_miss_buffer (
   // every beat on cb_fill belongs to the oldest entry whose fill reads have gone out
   assign fill_done = cb_fill_valid && fill_count == 2'd3;
 
-  // The op's word of the entry being filled is in the macro, or is written at this edge with
-  // the overlay as it stands, so a merge can no longer be laid over it.
-  assign word_loaded = op_word < fill_count || (op_word == fill_count && cb_fill_valid);
+  // The op's word of the entry being filled is in the macro, or may be written at this edge
+  // with the overlay as it stands, so a merge can no longer be laid over it. We take the word
+  // whose beat is next as loaded once the entry's fill reads are out, to keep cb_fill_valid
+  // off the attach path.
+  assign word_ahead = op_word < fill_count;
+  assign word_next  = op_word == fill_count;
+
+  // entry of the waiting way, kept from the decision
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      for (int e = 0; e < 8; e++) begin
+        waiting_entry[e] <= entry_way_match[e][decide_way];
+      end
+    end
+  end
 
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    assign waiting_entry[e]       = entry_way_match[e][waiting_way];
     assign attach_lookup_entry[e] = attach_lookup & waiting_entry[e];
     assign entry_overlay_fits[e]  = !overlay_valid || (overlay_entry == 3'(e) && overlay_word == op_word && overlay_half == op_half);
+    assign word_loaded[e]         = fill_pointer == 3'(e) && (word_ahead || (word_next && entry_issued[e]));
+    assign entry_open[e]          = waiting_entry[e] & ~entry_filled[e] & ~(op_kind & word_loaded[e]);
 
     iecc_bank_miss_entry u_entry (
       .clk                (clk),
@@ -123,7 +141,6 @@ module iecc_miss_buffer (
       .allocate_way       (allocate_way),
       .allocate_writeback (allocate_writeback),
       .attach_lookup      (attach_lookup_entry[e]),
-      .word_loaded        (word_loaded && fill_pointer == 3'(e)),
       .fill_done          (fill_done && fill_pointer == 3'(e)),
       .writeback_started  (writeback_started && memory_pointer == 3'(e)),
       .fill_started       (fill_started && memory_pointer == 3'(e)),
@@ -150,14 +167,21 @@ module iecc_miss_buffer (
     set_filling     = '0;
     joinable_ways   = '0;
     absorbable_ways = '0;
-    attach_index    = '0;
     for (int e = 0; e < 8; e++) begin
       set_filling     = set_filling | entry_way_match[e];
       joinable_ways   = joinable_ways | (entry_way_match[e] & {2{entry_joinable[e]}});
       absorbable_ways = absorbable_ways | (entry_way_match[e] & {2{entry_absorbable[e] & entry_overlay_fits[e]}});
-      attach_index    = attach_index | ({3{waiting_entry[e]}} & 3'(e));
     end
   end
+
+  always_comb begin
+    attach_index = '0;
+    for (int e = 0; e < 8; e++) begin
+      attach_index = attach_index | ({3{waiting_entry[e]}} & 3'(e));
+    end
+  end
+
+  assign attach_open = |entry_open;
 
   // fill target
   assign fill_address  = {entry_set[fill_pointer], entry_way[fill_pointer], fill_count};
@@ -236,7 +260,7 @@ module iecc_miss_buffer (
   end
 
   assign entry_count_next = entry_count + {3'b000, allocate} - {3'b000, complete};
-  assign entries_full     = entry_count_next[3];
+  assign entries_full     = entry_count[3];
   assign empty            = entry_count == 4'd0;
 
   // pointers

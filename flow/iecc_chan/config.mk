@@ -31,8 +31,6 @@ export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES)
 -include $(WORK_HOME)/floorplan.mk
 export FOOTPRINT_TCL      = $(IECC_FLOW)/iecc_chan/floorplan.tcl
 export PDN_TCL            = $(IECC_FLOW)/iecc_chan/pdn.tcl
-export MACRO_ROWS_HALO_X  = 2
-export MACRO_ROWS_HALO_Y  = 2
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M5
 export MIN_CLK_ROUTING_LAYER = M4
