@@ -156,6 +156,16 @@ module iecc_tb;
   bit finishing;
   rng random;
 
+  // Scan shift stops both functional clocks
+  bit clocks_stopped;
+  bit mclk_parked;
+  bit pclk_parked;
+
+  // Port samples while a flush is watched
+  bit flush_watch [CHANNELS];
+  real flush_ready_times [CHANNELS][$];
+  real flush_offer_times [CHANNELS][$];
+
   // Traffic profile for push_random
   bit [39:0] traffic_base [CHANNELS];
   int traffic_windows;
@@ -172,23 +182,28 @@ module iecc_tb;
   // mclk: sample points just before each rising edge, drive points just after it
   initial begin
     real half;
-    real lead;
+    real edge_gap;
     mclk = 0;
     mclk_sample = 0;
     mclk_drive = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
     half = period_ns / 2.0;
-    lead = period_ns / 10.0;
+    edge_gap = period_ns / 10.0;
     forever begin
-      #(half - lead);
+      if (clocks_stopped) begin
+        mclk_parked = 1;
+        wait (!clocks_stopped);
+        mclk_parked = 0;
+      end
+      #(half - edge_gap);
       cycle++;
       mclk_sample = ~mclk_sample;
-      #(lead);
+      #(edge_gap);
       mclk = 1;
-      #(lead);
+      #(edge_gap);
       mclk_drive = ~mclk_drive;
-      #(half - lead);
+      #(half - edge_gap);
       mclk = 0;
     end
   end
@@ -200,6 +215,11 @@ module iecc_tb;
     pclk_drive = 0;
     #3.3;
     forever begin
+      if (clocks_stopped) begin
+        pclk_parked = 1;
+        wait (!clocks_stopped);
+        pclk_parked = 0;
+      end
       #4.0;
       pclk_sample = ~pclk_sample;
       #1.0;
@@ -244,6 +264,13 @@ module iecc_tb;
             fail($sformatf("channel %0d: a port opened before the third mclk edge after mrst_n rose", c));
       release_edges--;
     end
+    for (int c = 0; c < CHANNELS; c++)
+      if (flush_watch[c] && mrst_n) begin
+        if (fab_req_ready[c] === 1'b1)
+          flush_ready_times[c].push_back($realtime);
+        else if (fab_req_valid[c])
+          flush_offer_times[c].push_back($realtime);
+      end
     for (int c = 0; c < CHANNELS; c++)
       if (models[c] != null && models[c].wake_armed && (fab_req_ready[c] === 1'b1 || ctl_rsp_ready[c] === 1'b1)) begin
         models[c].wake_seen_cycle = cycle;
@@ -607,25 +634,71 @@ module iecc_tb;
     reg_check(c, REG_STATUS, 32'(expected), 32'(mask), $sformatf("STATUS %s", when));
   endtask
 
-  // Flush and compare the carve-out with the fabric's check bytes
-  task automatic flush(bit [7:0] mask, longint written_before = -1);
+  // Start watching fab_req_ready before the FLUSH write
+  function automatic void flush_watch_begin(int c);
+    flush_ready_times[c].delete();
+    flush_offer_times[c].delete();
+    flush_watch[c] = 1;
+  endfunction
+
+  // The port is closed from the pclk edge that completes the FLUSH write until the start of the
+  // last read that still saw FLUSH at 1, which is the part of the flush that the reads prove.
+  function automatic void flush_watch_end(int c, real closed_from, real busy_until, bit need_offer);
+    int opened;
+    int offered;
+    flush_watch[c] = 0;
+    opened = 0;
+    offered = 0;
+    foreach (flush_ready_times[c][i])
+      if (flush_ready_times[c][i] > closed_from && flush_ready_times[c][i] < busy_until)
+        opened++;
+    foreach (flush_offer_times[c][i])
+      if (flush_offer_times[c][i] > closed_from && flush_offer_times[c][i] < busy_until)
+        offered++;
+    if (opened > 0)
+      fail($sformatf("channel %0d: fab_req_ready high in %0d cycles while FLUSH still read 1", c, opened));
+    if (need_offer && offered == 0)
+      fail($sformatf("channel %0d: no fabric request waited at the port while the flush was seen busy", c));
+    flush_ready_times[c].delete();
+    flush_offer_times[c].delete();
+  endfunction
+
+  // Poll FLUSH until it reads 0 and return when the last busy read started
+  task automatic flush_poll(int c, real closed_from, output real busy_until);
     bit [31:0] value;
+    real started;
     int polls;
+    busy_until = closed_from;
+    polls = 0;
+    do begin
+      started = $realtime;
+      reg_read(c, REG_CTRL, value);
+      if (value[1])
+        busy_until = started;
+      polls++;
+    end while (value[1] && polls < 200);
+    if (value[1])
+      fail($sformatf("channel %0d: flush still busy after %0d polls", c, polls));
+  endtask
+
+  // Flush and compare the carve-out with the fabric's check bytes. The APB master's done_time
+  // is its sample point, 1 ns before the pclk edge that completes the write.
+  task automatic flush(bit [7:0] mask, longint written_before = -1);
+    real closed_from [CHANNELS];
+    real busy_until;
     for (int c = 0; c < CHANNELS; c++)
-      if (mask[c])
+      if (mask[c]) begin
+        flush_watch_begin(c);
         reg_write(c, REG_CTRL, models[c].enabled ? 32'h3 : 32'h2);
+        closed_from[c] = u_apb.done_time + 1.0;
+      end
     if (written_before < 0)
       written_before = cycle;
     for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c])
         continue;
-      polls = 0;
-      do begin
-        reg_read(c, REG_CTRL, value);
-        polls++;
-      end while (value[1] && polls < 200);
-      if (value[1])
-        fail($sformatf("channel %0d: flush still busy after %0d polls", c, polls));
+      flush_poll(c, closed_from[c], busy_until);
+      flush_watch_end(c, closed_from[c], busy_until, 0);
     end
     for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c])
@@ -1330,6 +1403,9 @@ module iecc_tb;
 
   // Sleep and wake (sleep)
   task automatic test_sleep();
+    longint start;
+    bit [7:0] waiting;
+    bit outstanding;
     for (int c = 0; c < CHANNELS; c++) begin
       set_backpressure(c, 10, 80, 80, 10, 10, 30);
       models[c].refresh_exit = 3;
@@ -1415,6 +1491,44 @@ module iecc_tb;
       models[c].refresh_leave_now = 1;
     end
     collect_wake(8'hFF, 8'h00);
+
+    // The scheduler enters self-refresh while reads are outstanding and still returns them. The
+    // channel must answer them before it stops its clock, with no wake event to help.
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_backpressure(c, 0, 100, 100, 0, 60, 60);
+      push_read(c, group_address(c, 0, 0, 2));
+      push_read(c, group_address(c, 0, 0, 3));
+    end
+    waiting = 8'hFF;
+    start = cycle;
+    while (waiting != 0 && cycle - start < 400) begin
+      @(mclk_sample);
+      for (int c = 0; c < CHANNELS; c++)
+        if (waiting[c] && models[c].fabric_queue.size() == 0 && !fab_req_valid[c] &&
+            models[c].expected_access.size() == 0 && models[c].returns.size() > 0) begin
+          models[c].refresh_enter_busy = 1;
+          waiting[c] = 0;
+        end
+    end
+    if (waiting != 0)
+      fail($sformatf("channels %b: the reads never reached the scheduler", waiting));
+    start = cycle;
+    do begin
+      @(mclk_sample);
+      outstanding = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (models[c].expected.size() > 0)
+          outstanding = 1;
+    end while (outstanding && cycle - start < 300);
+    for (int c = 0; c < CHANNELS; c++)
+      if (models[c].expected.size() > 0)
+        fail($sformatf("channel %0d: %0d reads still unanswered %0d cycles after ctl_wake fell with them outstanding",
+                       c, models[c].expected.size(), cycle - start));
+    for (int c = 0; c < CHANNELS; c++)
+      wait_asleep(c);
+    for (int c = 0; c < CHANNELS; c++)
+      models[c].asleep_known = 0;
+
     for (int c = 0; c < CHANNELS; c++) begin
       set_backpressure(c, 10, 80, 80, 10, 10, 30);
       models[c].refresh_enable = 1;
@@ -1430,6 +1544,11 @@ module iecc_tb;
     bit [31:0] value;
     longint written_before [CHANNELS];
     int polls;
+    int writebacks [CHANNELS];
+    bit [39:0] addr;
+    beat_t line;
+    real closed_from;
+    real busy_until;
     int predicted_bad [CHANNELS];
     int total_bad;
     beat_t beat;
@@ -1454,6 +1573,46 @@ module iecc_tb;
       push_random(c, 160);
     wait_idle();
     flush(8'hFF);
+
+    // Reads of two new tags in every set fill all 64 lines of the empty bank, and none of them
+    // is written, so the flush that follows must write nothing back.
+    for (int c = 0; c < CHANNELS; c++)
+      for (int way = 0; way < 2; way++)
+        for (int set = 0; set < 32; set++)
+          push_read(c, group_address(c, 26 + way, set, models[c].random.below(32)));
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int way = 0; way < 2; way++)
+        for (int set = 0; set < 32; set++) begin
+          addr = group_address(c, 26 + way, set, 0);
+          line = models[c].ecc_line(addr[39:4]);
+          if (!models[c].fill_beats.exists(line))
+            fail($sformatf("channel %0d: the read of %h fetched no check bytes", c, addr));
+        end
+      writebacks[c] = models[c].count_writebacks;
+    end
+    flush(8'hFF);
+    for (int c = 0; c < CHANNELS; c++)
+      if (models[c].count_writebacks != writebacks[c])
+        fail($sformatf("channel %0d: the flush of 64 clean lines wrote back %0d beats", c,
+                       models[c].count_writebacks - writebacks[c]));
+
+    // requests offered during a flush wait at the closed port until FLUSH reads 0
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_backpressure(c, 0, 100, 60, 0, 30, 40);
+      push_random(c, 100);
+      mclk_cycles(8);
+      flush_watch_begin(c);
+      written_before[c] = cycle;
+      reg_write(c, REG_CTRL, 32'h3);
+      closed_from = u_apb.done_time + 1.0;
+      flush_poll(c, closed_from, busy_until);
+      flush_watch_end(c, closed_from, busy_until, 1);
+      void'(models[c].check_carve(written_before[c]));
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++)
+      set_backpressure(c, 10, 80, 80, 10, 10, 40);
 
     // flush of sleeping channels
     for (int c = 0; c < CHANNELS; c++)
@@ -2019,6 +2178,40 @@ module iecc_tb;
       push_random(c, 30);
     end
     final_checks();
+
+    // scan shift, then both resets, and the block works as before
+    scan_shift(40);
+    pulse_resets(0);
+    repeat (4) @(pclk_drive);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_check(c, REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after shift and reset");
+      reg_check(c, REG_CARVE_BASE, 0, 32'hFFFF_FFFF, "CARVE_BASE after shift and reset");
+    end
+    configure_all(1);
+    for (int c = 0; c < CHANNELS; c++)
+      push_random(c, 30);
+    final_checks();
+  endtask
+
+  // The tester stops mclk and pclk while scan_en changes, and shifts at 10 ns
+  task automatic scan_shift(int cycles);
+    clocks_stopped = 1;
+    wait (mclk_parked && pclk_parked);
+    #5.0;
+    scan_en = 1;
+    #5.0;
+    repeat (cycles) begin
+      scan_in = 36'(random.next());
+      #5.0;
+      scan_clk = 1;
+      #5.0;
+      scan_clk = 0;
+    end
+    #5.0;
+    scan_en = 0;
+    scan_in = 0;
+    #5.0;
+    clocks_stopped = 0;
   endtask
 
   initial begin
@@ -2027,6 +2220,7 @@ module iecc_tb;
     scan_clk = 0;
     scan_en = 0;
     scan_in = 0;
+    clocks_stopped = 0;
     reset_check_on = 0;
     release_edges = 0;
     mrst_release_pclk = 0;

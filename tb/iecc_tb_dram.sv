@@ -108,10 +108,11 @@ module iecc_tb_dram
         end
       end else begin
         idle_cycles = busy ? 0 : idle_cycles + 1;
-        if ((model.refresh_enter_now && model.returns.size() == 0 && !valid_next) ||
+        if ((model.refresh_enter_now && model.returns.size() == 0 && !valid_next) || model.refresh_enter_busy ||
             (model.refresh_enable && idle_cycles >= model.refresh_idle)) begin
           model.refresh_active = 1;
           model.refresh_enter_now = 0;
+          model.refresh_enter_busy = 0;
           idle_cycles = 0;
         end
       end

@@ -313,6 +313,9 @@ package iecc_tb_pkg;
     int fill_beats [beat_t];
     int writeback_beats [beat_t];
     bit check_writebacks;
+    int line_writes [beat_t];
+    int line_writebacks [beat_t];
+    bit refresh_enter_busy;
 
     // expected registers
     int corr_count;
@@ -372,6 +375,7 @@ package iecc_tb_pkg;
       wake_rise_cycle = 0;
       spurious_now = 0;
       hold_returns = 0;
+      refresh_enter_busy = 0;
       last_due = 0;
       check_writebacks = 0;
       corr_count = 0;
@@ -646,6 +650,7 @@ package iecc_tb_pkg;
       check = check_of(beat);
       fault = fault_of(beat);
       write_touch_cycle[beat] = cycle;
+      count_line_write(ecc_line(beat));
 
       if (is_full_write(request.wstrb)) begin
         count_full_writes++;
@@ -688,6 +693,27 @@ package iecc_tb_pkg;
       model_fault[beat] = fault;
     endfunction
 
+    function void count_line_write(beat_t line);
+      if (!line_writes.exists(line))
+        line_writes[line] = 0;
+      line_writes[line]++;
+    endfunction
+
+    // Every write merges into one copy of its ECC line, and a copy is written back at most once,
+    // so no line may be written back more often than it was written. We count from the start of
+    // the run and through resets, because a merge may land in a copy filled after a writeback
+    // that the write itself preceded.
+    function void count_line_writeback(beat_t line, bit [39:0] addr);
+      int writes;
+      if (!line_writebacks.exists(line))
+        line_writebacks[line] = 0;
+      line_writebacks[line]++;
+      writes = line_writes.exists(line) ? line_writes[line] : 0;
+      if (line_writebacks[line] > writes)
+        fail($sformatf("%s: writeback %0d of the ECC line at %h, which has had %0d writes, so a clean line was written back",
+                       name(), line_writebacks[line], addr, writes));
+    endfunction
+
     function int pending_rmw_index(beat_t beat);
       foreach (pending_rmw[i])
         if (pending_rmw[i].beat == beat)
@@ -725,6 +751,8 @@ package iecc_tb_pkg;
           if (beat[1:0] != 2'(writeback_beats[beat >> 2]))
             fail($sformatf("%s: writeback beat %h out of word order", name(), addr));
           writeback_beats[beat >> 2]++;
+          if (beat[1:0] == 2'd0)
+            count_line_writeback(beat >> 2, addr);
           if (wstrb != 16'hFFFF)
             fail($sformatf("%s: check-byte writeback to %h with strobes %h", name(), addr, wstrb));
           if (check_writebacks) begin
@@ -869,6 +897,7 @@ package iecc_tb_pkg;
       asleep_known = 0;
       spurious_now = 0;
       refresh_active = 0;
+      refresh_enter_busy = 0;
       last_due = 0;
     endfunction
 
