@@ -74,5 +74,8 @@ at four depths.
      - met
 
 A queue of 12 beats is the least that covers the lookup's round trip to the bank at full rate, so the
-depth is 12. The estimate of the total is 8 x 57,400 cells for the partitions plus the top's own
-cells from ``make synth-top`` (see the table of runs).
+depth is 12. At commit c507658 the top's own synthesized netlist holds 65,017 cells, of which 60,991
+are not buffers or ties (signoff's size check, which allows 51,000, fails), and the partition holds
+57,220. The total is therefore about 8 x 57,220 + 65,017 = 522,800 cells against the planned
+193,000. The top's own count is open: after timing closure at placement each bank is 5,444 cells and
+the register file about 7,200.

@@ -1,0 +1,95 @@
+==============
+Runs
+==============
+
+Every figure is at the ASAP7 slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and 35 ps setup
+uncertainty, read with the committed func SDC, placement parasitics and ideal clocks
+(``make timing-chan``, ``make timing-top``). No run has reached clock tree synthesis, so hold is read
+with ideal clocks, and overflow and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - chan-1
+     - c4f47fa
+     - global placement
+     - -94.5
+     - -90.6
+     - +40.0
+     - not routed
+     - not routed
+     - 7,898 (synthesis)
+   * - chan-2
+     - bab4a7c
+     - global placement
+     - -117.8
+     - -130.5
+     - +39.9
+     - not routed
+     - not routed
+     - 7,920 (synthesis)
+   * - chan-3
+     - afd81b2
+     - global placement
+     - -66.1
+     - -30.8
+     - +31.4
+     - not routed
+     - not routed
+     - 7,920 (synthesis)
+   * - top-1
+     - bab4a7c
+     - global placement
+     - -625.6
+     - -502.6
+     - +40.0
+     - not routed
+     - not routed
+     - 27,969 with macros (synthesis)
+   * - top-2
+     - cd39dd4
+     - global placement, not converged
+     - -231.2
+     - -197.6
+     - +35.9
+     - not routed
+     - not routed
+     - 18,939 with macros (synthesis)
+   * - chan-4
+     - 9a28793
+     - global placement
+     - -13.4
+     - -0.2
+     - +31.3
+     - not routed
+     - not routed
+     - 7,218 (synthesis, QUEUE_DEPTH 12)
+   * - top-3
+     - c507658
+     - global placement, not converged
+     - +27.2
+     - 0.0
+     - +35.4
+     - not routed
+     - not routed
+     - see sizing.rst (60,991 cells besides buffers and ties)
+
+The records of the runs that decided something:
+
+- chan-placement.rst: the partition's read-pointer fanout and the one-hot FIFOs (chan-1 to chan-3).
+- top-placement.rst: the register file, the port gating and the cache gate enable (top-1, top-2),
+  and the top's placement that does not converge.
+- sizing.rst: the first synthesis, the bank reduction and the choice of ``QUEUE_DEPTH``.
+- floorplan-check.rst: the floorplan check, seen to fail on a moved pin.
+
+The pictures ``top_placed.png`` and ``chan_placed.png`` are written by ``scripts/layout_picture.py``
+from the placed databases of top-3 and chan-4.
