@@ -466,10 +466,12 @@ write of that word.
 Operation pipeline
 ------------------
 
-The bank has no operation register of its own. It works straight from the partition's ``cb_op``
-register, which holds the operation until ``cb_op_ready``, and it raises ``cb_op_ready`` for one
-cycle when it has finished with the operation. The partition then loads the next operation at
-that edge. Edge E0 below is the edge at which an operation appears in the ``cb_op`` register.
+The partition's ``cb_op`` register holds an operation until ``cb_op_ready``, and the bank raises
+``cb_op_ready`` for one cycle when it has finished with the operation. The partition then loads the
+next operation at that edge. The bank keeps a small register of its own (set, tag, word, half and
+kind, 32 bits), loaded at the tag read, and reads the id, check bytes and mask from the partition's
+register, which holds them. Edge E0 below is the edge at which an operation appears in the
+``cb_op`` register.
 
 .. list-table::
    :header-rows: 1
@@ -482,12 +484,13 @@ that edge. Edge E0 below is the edge at which an operation appears in the ``cb_o
      - tag macro read of the set
      - tag macro read of the set
    * - E2
-     - decision registered, data access loaded, LRU updated. ``cb_op_ready`` is high in the next
-       cycle.
-     - decision registered, data access loaded, dirty set, LRU updated
+     - decision registered, data access loaded. ``cb_op_ready`` is high in the next cycle.
+     - decision registered, data access loaded
    * - E3
-     - data macro read of ``{set, way, word}``, the partition loads the next operation
-     - data macro read of the old word. ``cb_op_ready`` is high in the next cycle.
+     - data macro read of ``{set, way, word}``, LRU updated from the registered decision, the
+       partition loads the next operation
+     - data macro read of the old word, dirty and LRU updated from the registered decision.
+       ``cb_op_ready`` is high in the next cycle.
    * - E4
      - ``cb_res`` registered (``hit`` = 1, check = bytes ``[8*half +: 8]``)
      - merged word written from the macro's read data (old bytes where the mask is 0, new where
@@ -501,17 +504,21 @@ because a fill beat takes the macro first. It then ends after its write, one cyc
 fill beat does take the slot, the merge reads the old word again and retries the write.
 
 The decision at E2 uses the tag macro's output, the valid, dirty and LRU flops and the
-miss-buffer match, which every entry computes from the ``cb_op`` register while the tags are read.
-Only the tag compare and a few gates follow the macro. The decision is one of three outcomes:
+miss-buffer match, which every entry computes from the bank's own operation register while the
+tags are read. Only the tag compare and a few gates follow the macro. The outcome is registered at
+E2 and the state changes (LRU, dirty, entry allocation, victim tag and the tag-pair write) are made
+at E3 from those flops, so no path runs from the partition's pins or the match into the macro pins
+or the line flags. We moved them there after the first placement of the top, where that path missed
+by 231 ps (runs, top placement). The decision is one of three outcomes:
 
 * HIT, the way is valid, not filling and its tag is equal. A hit merge sets dirty, and every hit
   sets the LRU bit to the other way.
 * WAIT, a filling way has the equal tag, so the operation belongs to that entry. It is attached to
   the entry at E3 and ends there.
 * MISS, otherwise. The victim is an invalid way that is not filling, else the LRU way if it is not
-  filling, else the other way if it is not filling. A miss allocates an entry at E2 and writes the
-  tag pair in the same edge, with the new tag in the victim way, while the macro still shows the old
-  pair. A second miss in the same set therefore reads the new pair and picks the other way (design
+  filling, else the other way if it is not filling. A miss allocates an entry at E3 and writes the
+  tag pair in the same edge, from a copy of the pair read at E1, with the new tag in the victim
+  way. A second miss in the same set therefore reads the new pair and picks the other way (design
   review, row R6). A missed lookup becomes the entry's first waiter and ends at E2, as a hit does.
 
 An operation that cannot go on reads its tags again and is decided again, until it can. That
@@ -545,9 +552,11 @@ An operation that finds WAIT is attached to the entry or stalls:
   proceeds as a hit.
 * A merge is absorbed into the overlay, and marks its line dirty, when the overlay is free or
   already holds the same data line for this entry, no waiting lookup of the entry is for that data
-  line, and the fill beat of the merge's word has not been written. A beat written at the same edge
-  counts as written. Otherwise the merge stalls until the entry has retired and then proceeds as a
-  hit.
+  line, and the fill beat of the merge's word has not been written and is not the entry's next
+  beat while its fill reads are out. A beat written at the same edge counts as written. Otherwise
+  the merge stalls until the entry has retired and then proceeds as a hit. The rule about the next
+  beat is conservative: it keeps the attach decision off ``cb_fill_valid`` for timing, at the cost of
+  some merges that could have been absorbed.
 
 The last rule is one of the faults the models found (section Ordering models). A merge laid into
 the overlay after its word had been filled would never reach the data macro.
