@@ -51,9 +51,12 @@ Open, with their figures in signoff/pending:
   inside SRAM halos or over partitions, runs/top-placement.rst);
 - the partition's last 13.4 ps at placement, and the cell counts against the plan and the top's
   size limit (runs/sizing.rst);
-- two surviving mutants: one only lengthens a lookup's wait behind a partial write, which the
-  specification does not bound, and one sits on scan_clk's path into the pclk root mux, which only
-  a scan-shift simulation of the netlist can show;
+- three surviving mutants in the last mutant run (CI at commit fbbc2d5; the check passes with 26 of
+  30 and 14 of 20 needed): one only lengthens a lookup's wait behind a partial write, which the
+  specification does not bound; one sits on scan_clk's path into the pclk root mux, which only a
+  scan-shift simulation of the netlist can show; one removes the reset term of the cache gate's
+  enable, which the registered partition enables (forced to 1 by the same reset) cover a cycle
+  later, so only the first cycle of a reset differs;
 - coverage in CI (it joins at RTL freeze, which is not declared yet);
 - the project's own scripts for scan shift, four-state reset, flat timing, skew and insertion, clock
   slew and the targets signoff does not measure.
