@@ -4,14 +4,17 @@ SHELL := /bin/bash
 CORES ?= 4
 SIGNOFF ?= signoff
 
-.PHONY: all ci test pytest bench-top bench-chan mutants-top early early-chan early-top check-floorplan model clean
+.PHONY: all ci test pytest bench-top bench-chan mutants-top coverage coverage-top coverage-chan early early-chan \
+  early-top check-floorplan model signoff signoff-chan signoff-top views clean
 
-all: place-chan
+all: views
 
 include mk/flow.mk
+include mk/scan.mk
+-include mk/targets.mk
 
 # Checks run on every landing
-ci: pytest bench-chan bench-top mutants-top place-chan early check-floorplan
+ci: pytest bench-chan bench-top mutants-top coverage place-chan early check-floorplan
 
 test: ci
 
@@ -27,6 +30,14 @@ bench-chan:
 mutants-top:
 	$(SIGNOFF) run signoff/iecc.toml -j 8 --only mutants --out build/signoff/iecc.mutants
 
+coverage: coverage-top coverage-chan
+
+coverage-top:
+	$(SIGNOFF) run signoff/iecc.toml -j $(CORES) --only coverage --out build/signoff/iecc.coverage
+
+coverage-chan:
+	$(SIGNOFF) run signoff/iecc_chan.toml -j $(CORES) --only coverage --out build/signoff/iecc_chan.coverage
+
 early: early-chan early-top
 
 early-chan: place-chan
@@ -37,6 +48,19 @@ early-top: synth-top abstract-chan
 
 check-floorplan: place-chan
 	python3 scripts/check_floorplan.py --level iecc_chan --odb $(CHAN_PLACED_ODB)
+
+# Hand-off views and full sign-off, outside CI
+# `make -k signoff` rebuilds both levels to GDS from a clean checkout, signs off the partition and then
+# the top, and runs the project's own scripts on the results.
+views: final-chan abstract-chan final-top
+
+signoff: signoff-chan signoff-top flat-timing clock-report check-targets scan-sim-chan scan-sim-top reset-xcheck
+
+signoff-chan: final-chan
+	$(SIGNOFF) run signoff/iecc_chan.toml -j $(CORES) --out build/signoff/iecc_chan
+
+signoff-top: final-top signoff-chan
+	$(SIGNOFF) run signoff/iecc.toml -j $(CORES) --out build/signoff/iecc
 
 # Ordering models, outside CI
 model:

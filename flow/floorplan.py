@@ -18,18 +18,19 @@ SITE = 0.054
 CHAN_MARGIN_X = 10 * SITE
 CHAN_MARGIN_Y = 2 * ROW
 START_UTILIZATION = 0.62
+SCAN_EXTRA_WIDTH = 5 * SITE
 TOP_ASPECT = 2.0
 
 # Top
 # West to east: the west strip, then four groups of partition, macro channel and mirrored partition,
-# with plain channels between the groups, and 4.32 um port strips along the north and south edges.
+# with plain channels between the groups, and 6.48 um port strips along the north and south edges.
 # A macro channel holds one 16.72 um data macro in each half with a 2 um halo on both sides, and a
 # strip for its bank's logic and tag macro on the macro's pin side. The strips are sized for the two
 # banks' synthesized cells at 55% (the plan's 35 um at the least), and the partition's height is
 # first chosen with a channel of 40.5 um, what the first synthesis of the banks needs.
 # The two data macros sit 8.64 um apart across mid-height, leaving 4.64 um of rows between their
 # halos for the clock trunk and the regional gates beside the partitions' clock pins.
-PORT_STRIP = 16 * ROW
+PORT_STRIP = 24 * ROW
 TOP_MARGIN = 4 * ROW
 WEST_STRIP = 180 * SITE
 PLAIN_CHANNEL = 120 * SITE
@@ -71,6 +72,9 @@ def synthesized_area(odb_path, prefix=""):
         if master.isBlock() or not inst.getName().startswith(prefix):
             continue
         area += master.getWidth() * to_um * master.getHeight() * to_um
+        # Scan replacement swaps each DFFHQNx<n> for the SDFHx<n> of the same drive, five sites wider.
+        if master.getName().startswith("DFFHQN"):
+            area += SCAN_EXTRA_WIDTH * master.getHeight() * to_um
         cells += 1
     return area, cells
 

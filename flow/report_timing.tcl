@@ -1,12 +1,20 @@
-# Placed timing at the slow corner, read the way signoff reads it: one corner, the committed SDC
+# Timing at one corner, read the way signoff reads it: one corner, the committed SDC
 
-foreach lib $::env(SLOW_LIB_FILES) {
+set corner [expr {[info exists ::env(IECC_CORNER)] ? $::env(IECC_CORNER) : "slow"}]
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(IECC_ODB)
-read_sdc $::env(IECC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(IECC_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(IECC_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(IECC_SPEF)
+} else {
+  read_sdc $::env(IECC_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set report $::env(IECC_REPORT)
 report_worst_slack -max > $report

@@ -1,4 +1,4 @@
-# Timing view (and, at the slow corner, the abstract LEF) of the placed partition
+# Timing view (and, at the slow corner, the abstract LEF) of the partition
 
 set corner $::env(IECC_VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -13,7 +13,12 @@ proc set_driving_cell {args} {}
 read_sdc $::env(IECC_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(IECC_SPEF)]} {
+  read_spef $::env(IECC_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set view_dir $::env(IECC_VIEW_DIR)

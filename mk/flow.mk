@@ -1,7 +1,7 @@
-# Implementation flow of both levels, through global placement
+# Implementation flow of both levels
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES := 4
+FLOW_CORES := 8
 OPENROAD ?= openroad
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on the command line. We add
@@ -14,7 +14,12 @@ CHAN_RESULTS := $(CHAN_WORK)/results/asap7/iecc_chan/base
 CHAN_SYNTH_NETLIST := $(CHAN_DIR)/synth.v
 CHAN_FLOORPLAN_ODB := $(CHAN_DIR)/floorplan.odb
 CHAN_PLACED_ODB := $(CHAN_DIR)/placed.odb
-CHAN_VIEWS := $(CHAN_DIR)/iecc_chan.lef $(foreach corner,slow typ fast,$(CHAN_DIR)/iecc_chan_$(corner).lib)
+CHAN_CTS_ODB := $(CHAN_DIR)/cts.odb
+CHAN_GRT_ODB := $(CHAN_DIR)/grt.odb
+CHAN_ROUTE_ODB := $(CHAN_DIR)/route.odb
+CHAN_FINAL_ODB := $(CHAN_DIR)/final.odb
+CHAN_VIEWS := $(CHAN_DIR)/iecc_chan.lef $(foreach corner,slow typ fast,$(CHAN_DIR)/iecc_chan_$(corner).lib) \
+  $(CHAN_DIR)/clock_latency.json
 
 TOP_DIR := build/iecc
 TOP_WORK := build/flow_top
@@ -22,6 +27,10 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/iecc/base
 TOP_SYNTH_NETLIST := $(TOP_DIR)/synth.v
 TOP_FLOORPLAN_ODB := $(TOP_DIR)/floorplan.odb
 TOP_PLACED_ODB := $(TOP_DIR)/placed.odb
+TOP_CTS_ODB := $(TOP_DIR)/cts.odb
+TOP_GRT_ODB := $(TOP_DIR)/grt.odb
+TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
+TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
 CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iecc_chan/config.mk \
   WORK_HOME=$(CURDIR)/$(CHAN_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -30,7 +39,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   IECC_CHAN_VIEWS=$(CURDIR)/$(CHAN_DIR)
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SCAN_FILES := $(wildcard flow/scan*.tcl)
+SCAN_FILES := flow/scan_replace.tcl flow/scan_stitch.tcl
 
 # Stage keys
 # A key holds a hash of its stage's inputs and settings and is rewritten only when that hash changes,
@@ -44,8 +53,8 @@ endef
 
 FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 
-.PHONY: FORCE synth-chan floorplan-chan place-chan abstract-chan timing-chan \
-  synth-top floorplan-top place-top timing-top
+.PHONY: FORCE synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan final-chan abstract-chan \
+  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -85,6 +94,47 @@ $(CHAN_PLACED_ODB): $(CHAN_DIR)/place.key $(CHAN_FLOORPLAN_ODB)
 	$(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(CHAN_RESULTS)/3_3_place_gp.odb $@
 	cp $(CHAN_RESULTS)/2_floorplan.sdc $(CHAN_DIR)/placed.sdc
+	cp $(CHAN_WORK)/scan_chains.json $(CHAN_DIR)/scan_chains.json
+
+# Partition clock tree, after detailed placement
+cts-chan: $(CHAN_CTS_ODB)
+
+$(CHAN_DIR)/cts.key: $(CHAN_DIR)/place.key FORCE
+	$(call stage_key,$(CHAN_DIR)/place.key flow/cts_pre.tcl flow/cts_post.tcl,$(FLOW_SETTINGS))
+
+$(CHAN_CTS_ODB): $(CHAN_DIR)/cts.key $(CHAN_PLACED_ODB)
+	$(CHAN_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	cp $(CHAN_RESULTS)/4_cts.odb $@
+
+# Partition global route, judged before detailed routing
+grt-chan: $(CHAN_GRT_ODB)
+
+$(CHAN_DIR)/grt.key: $(CHAN_DIR)/cts.key FORCE
+	$(call stage_key,$(CHAN_DIR)/cts.key,$(FLOW_SETTINGS))
+
+$(CHAN_GRT_ODB): $(CHAN_DIR)/grt.key $(CHAN_CTS_ODB)
+	$(CHAN_ORFS) do-5_1_grt
+	cp $(CHAN_RESULTS)/5_1_grt.odb $@
+
+# Partition detailed route and fill cells
+route-chan: $(CHAN_ROUTE_ODB)
+
+$(CHAN_DIR)/route.key: $(CHAN_DIR)/grt.key FORCE
+	$(call stage_key,$(CHAN_DIR)/grt.key,$(FLOW_SETTINGS))
+
+$(CHAN_ROUTE_ODB): $(CHAN_DIR)/route.key $(CHAN_GRT_ODB)
+	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(CHAN_RESULTS)/5_route.odb $@
+
+# Partition final database, netlist, parasitics and GDS
+final-chan: $(CHAN_FINAL_ODB)
+
+$(CHAN_DIR)/final.key: $(CHAN_DIR)/route.key FORCE
+	$(call stage_key,$(CHAN_DIR)/route.key,$(FLOW_SETTINGS))
+
+$(CHAN_FINAL_ODB): $(CHAN_DIR)/final.key $(CHAN_ROUTE_ODB)
+	$(CHAN_ORFS) do-finish do-gds
+	for kind in odb gds v sdc spef; do cp $(CHAN_RESULTS)/6_final.$$kind $(CHAN_DIR)/final.$$kind; done
 
 timing-chan: $(CHAN_PLACED_ODB)
 	IECC_ODB=$(CURDIR)/$(CHAN_PLACED_ODB) IECC_SDC=$(CURDIR)/constraints/iecc_chan.func.sdc \
@@ -95,15 +145,19 @@ timing-chan: $(CHAN_PLACED_ODB)
 # Each Liberty view is written in a session that has only its own corner loaded.
 abstract-chan: $(CHAN_VIEWS)
 
-$(CHAN_DIR)/abstract.key: $(CHAN_DIR)/place.key FORCE
-	$(call stage_key,$(CHAN_DIR)/place.key flow/write_abstract.tcl,$(FLOW_SETTINGS))
+$(CHAN_DIR)/abstract.key: $(CHAN_DIR)/final.key FORCE
+	$(call stage_key,$(CHAN_DIR)/final.key flow/write_abstract.tcl flow/clock_latency.tcl,$(FLOW_SETTINGS))
 
-$(CHAN_VIEWS) &: $(CHAN_DIR)/abstract.key $(CHAN_PLACED_ODB)
+$(CHAN_VIEWS) &: $(CHAN_DIR)/abstract.key $(CHAN_FINAL_ODB)
 	for corner in slow typ fast; do \
-	  IECC_ODB=$(CURDIR)/$(CHAN_PLACED_ODB) IECC_SDC=$(CURDIR)/constraints/iecc_chan.flow.sdc \
+	  IECC_ODB=$(CURDIR)/$(CHAN_FINAL_ODB) IECC_SPEF=$(CURDIR)/$(CHAN_DIR)/final.spef \
+	  IECC_SDC=$(CURDIR)/constraints/iecc_chan.flow.sdc \
 	  IECC_VIEW_CORNER=$$corner IECC_VIEW_DIR=$(CURDIR)/$(CHAN_DIR) \
 	  $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl || exit 1; \
 	done
+	IECC_ODB=$(CURDIR)/$(CHAN_FINAL_ODB) IECC_SPEF=$(CURDIR)/$(CHAN_DIR)/final.spef \
+	  IECC_SDC=$(CURDIR)/constraints/iecc_chan.func.sdc IECC_LATENCY=$(CURDIR)/$(CHAN_DIR)/clock_latency.json \
+	  $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_latency.tcl
 
 # Top synthesis
 # The top is synthesized with iecc_chan as a black box, so it needs no view of the partition yet.
@@ -145,6 +199,48 @@ $(TOP_PLACED_ODB): $(TOP_DIR)/place.key $(TOP_FLOORPLAN_ODB)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/placed.sdc
+	cp $(TOP_WORK)/scan_chains.json $(TOP_DIR)/scan_chains.json
+
+# Top clock trunk and trees, after detailed placement
+cts-top: $(TOP_CTS_ODB)
+
+$(TOP_DIR)/cts.key: $(TOP_DIR)/place.key FORCE
+	$(call stage_key,$(TOP_DIR)/place.key flow/cts_pre.tcl flow/cts_post.tcl flow/iecc/clock_trunk.tcl \
+	  flow/iecc/clock_balance.tcl,$(FLOW_SETTINGS))
+
+$(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_PLACED_ODB)
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# Top global route
+grt-top: $(TOP_GRT_ODB)
+
+$(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
+	$(call stage_key,$(TOP_DIR)/cts.key,$(FLOW_SETTINGS))
+
+$(TOP_GRT_ODB): $(TOP_DIR)/grt.key $(TOP_CTS_ODB)
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+# Top detailed route and fill cells
+route-top: $(TOP_ROUTE_ODB)
+
+$(TOP_DIR)/route.key: $(TOP_DIR)/grt.key FORCE
+	$(call stage_key,$(TOP_DIR)/grt.key,$(FLOW_SETTINGS))
+
+$(TOP_ROUTE_ODB): $(TOP_DIR)/route.key $(TOP_GRT_ODB)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
+final-top: $(TOP_FINAL_ODB)
+
+$(TOP_DIR)/final.key: $(TOP_DIR)/route.key FORCE
+	$(call stage_key,$(TOP_DIR)/route.key,$(FLOW_SETTINGS))
+
+$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_ROUTE_ODB)
+	$(TOP_ORFS) do-finish do-gds
+	for kind in odb gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_DIR)/final.$$kind; done
 
 timing-top: $(TOP_PLACED_ODB)
 	IECC_ODB=$(CURDIR)/$(TOP_PLACED_ODB) IECC_SDC=$(CURDIR)/constraints/iecc.func.sdc \

@@ -239,7 +239,8 @@ module iecc_decode (
   assign respond = result_valid && (result_local || !result_rmw) && advance;
 
   iecc_output_stage #(
-    .WIDTH(130)
+    .WIDTH     (130),
+    .RESET_MASK({2'b11, 128'b0})
   ) u_response (
     .clk      (clk),
     .rst_n    (rst_n),

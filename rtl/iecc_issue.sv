@@ -231,7 +231,8 @@ module iecc_issue (
   end
 
   iecc_output_stage #(
-    .WIDTH(REQUEST_WIDTH)
+    .WIDTH     (REQUEST_WIDTH),
+    .RESET_MASK(REQUEST_WIDTH'(1) << (128 + 16))
   ) u_request (
     .clk      (clk),
     .rst_n    (rst_n),

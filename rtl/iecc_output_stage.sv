@@ -1,6 +1,7 @@
 // Output register with a skid register, for a port whose ready is late
 module iecc_output_stage #(
-  parameter int WIDTH = 8
+  parameter int               WIDTH      = 8,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,8 +28,13 @@ module iecc_output_stage #(
     end
   end
 
+  // The bits of RESET_MASK clear at reset and the word loads only with a beat, so that a port's
+  // qualifiers (status, write flag) are never unknown before its first transfer. The payload keeps
+  // no reset.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      out_data <= out_data & ~RESET_MASK;
+    end else if (load && (skid_valid || in_valid)) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
   end

@@ -15,6 +15,7 @@ except ImportError:
 ROOT = Path(__file__).resolve().parent.parent
 START_UTILIZATION = (0.61, 0.63)
 HALO_UM = (1.5, 2.5)
+SCAN_EXTRA_SITES = 5
 CHANNEL_MAX_UM = 10.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_LAYER = {"iecc_chan": "M5", "iecc": "M7"}
@@ -89,7 +90,10 @@ def top_channel(name):
 
 
 def check_utilization(block, synth_block, um):
+    # Scan replacement makes each DFFHQNx<n> five sites wider, and the floorplan counts that area.
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               + (SCAN_EXTRA_SITES * 54 * inst.getMaster().getHeight()
+                  if inst.getMaster().getName().startswith("DFFHQN") else 0)
                for inst in synth_block.getInsts() if not inst.getMaster().isBlock())
     core = block.getCoreArea()
     macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
@@ -97,7 +101,7 @@ def check_utilization(block, synth_block, um):
     utilization = area / (core.dx() * core.dy() - macros)
     lo, hi = START_UTILIZATION
     report(lo <= utilization <= hi, "utilization",
-           f"{area / um / um:.0f} um2 of synthesized cells in {core.dx() / um:.2f} x {core.dy() / um:.2f} um"
+           f"{area / um / um:.0f} um2 of synthesized cells with their scan flops in {core.dx() / um:.2f} x {core.dy() / um:.2f} um"
            f" of core is {100 * utilization:.1f}% (target 62%)")
 
 
@@ -247,37 +251,66 @@ def check_macros(block, um, spans):
     report(not intruders, "macro keep-outs", f"{len(intruders)} cells inside a halo {intruders[:5]}")
 
 
+def chain_step(net, seen, depth=0):
+    """Next chain element after a net: a scan flop's SI, a lockup latch, or a partition's scan pin,
+    looking through port and repair buffers on the way."""
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    for iterm in loads:
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if inst.getName() in seen:
+            continue
+        if master.startswith("SDF") and pin == "SI":
+            return "flop", inst, None
+        if master.startswith("DLL") and pin == "D":
+            return "lockup", inst, None
+        if master == "iecc_chan" and pin.startswith("scan_in"):
+            return "partition", inst, pin.replace("scan_in", "scan_out")
+    if depth < 4:
+        for iterm in loads:
+            inst = iterm.getInst()
+            if inst.getName() in seen or inst.getMaster().isBlock():
+                continue
+            inputs = [t for t in inst.getITerms() if t.isInputSignal()]
+            outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet()]
+            if len(inputs) == 1 and outputs:
+                found = chain_step(outputs[0].getNet(), seen, depth + 1)
+                if found:
+                    return found
+    return None
+
+
 def check_chains(level, block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     if not flops:
         print(f"NOT CHECKED scan chains: no scan flops in this database yet")
         return
-    chains = 4 if level == "iecc_chan" else 36
+    chains = range(4) if level == "iecc_chan" else range(36)
     seen = set()
     broken = []
-    for chain in range(chains):
+    for chain in chains:
         net = block.findBTerm(f"scan_in[{chain}]").getNet()
         length = 0
         while True:
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-            step = None
-            for iterm in loads:
-                inst = iterm.getInst()
-                pin = iterm.getMTerm().getName()
-                if inst.getMaster().getName().startswith("SDF") and pin == "SI":
-                    step = ("flop", inst)
-                elif len([t for t in inst.getITerms() if t.isInputSignal()]) == 1:
-                    step = ("buffer", inst)
             ends = [bterm.getName() for bterm in net.getBTerms()]
             if f"scan_out[{chain}]" in ends:
                 break
-            if step is None or step[1].getName() in seen:
+            step = chain_step(net, seen)
+            if step is None:
                 broken.append(f"chain {chain} stops at net {net.getName()}")
                 break
-            seen.add(step[1].getName())
-            if step[0] == "flop":
+            kind, inst, far_pin = step
+            if kind == "partition":
+                net = inst.findITerm(far_pin).getNet()
+                if net is None:
+                    broken.append(f"chain {chain}: {inst.getName()}/{far_pin} is not connected")
+                    break
+                continue
+            seen.add(inst.getName())
+            if kind == "flop":
                 length += 1
-            outputs = [t for t in step[1].getITerms() if t.isOutputSignal() and t.getNet()]
+            outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet()]
             net = outputs[0].getNet()
         print(f"  chain {chain}: {length} flops")
     missing = [inst.getName() for inst in flops if inst.getName() not in seen]

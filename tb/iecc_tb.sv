@@ -682,13 +682,18 @@ module iecc_tb;
   endtask
 
   // Flush and compare the carve-out with the fabric's check bytes. The APB master's done_time
-  // is its sample point, 1 ns before the pclk edge that completes the write.
-  task automatic flush(bit [7:0] mask, longint written_before = -1);
+  // is its sample point, 1 ns before the pclk edge that completes the write. With
+  // writeback_beats given, exactly that many writeback beats must have been taken on ctl_req
+  // when FLUSH reads 0.
+  task automatic flush(bit [7:0] mask, longint written_before = -1, int writeback_beats = -1);
     real closed_from [CHANNELS];
     real busy_until;
+    int writebacks_before [CHANNELS];
+    int taken;
     for (int c = 0; c < CHANNELS; c++)
       if (mask[c]) begin
         flush_watch_begin(c);
+        writebacks_before[c] = models[c].count_writebacks;
         reg_write(c, REG_CTRL, models[c].enabled ? 32'h3 : 32'h2);
         closed_from[c] = u_apb.done_time + 1.0;
       end
@@ -698,6 +703,10 @@ module iecc_tb;
       if (!mask[c])
         continue;
       flush_poll(c, closed_from[c], busy_until);
+      taken = models[c].count_writebacks - writebacks_before[c];
+      if (writeback_beats >= 0 && taken != writeback_beats)
+        fail($sformatf("channel %0d: FLUSH read 0 after %0d writeback beats on ctl_req, expected %0d",
+                       c, taken, writeback_beats));
       flush_watch_end(c, closed_from[c], busy_until, 0);
     end
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1596,6 +1605,20 @@ module iecc_tb;
       if (models[c].count_writebacks != writebacks[c])
         fail($sformatf("channel %0d: the flush of 64 clean lines wrote back %0d beats", c,
                        models[c].count_writebacks - writebacks[c]));
+
+    // We make both ways of set 31 dirty, so the walk ends on a dirty line, and let the scheduler
+    // take one request in twenty, so the last writeback beat is still waiting when the walk ends.
+    // One channel is flushed at a time, because only polls that start right after the write can
+    // see FLUSH clear too early.
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_line(c, group_address(c, 28, 31, 0), 1);
+      push_line(c, group_address(c, 29, 31, 0), 1);
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_backpressure(c, 0, 100, 5, 0, 30, 40);
+      flush(8'd1 << c, -1, 8);
+    end
 
     // requests offered during a flush wait at the closed port until FLUSH reads 0
     for (int c = 0; c < CHANNELS; c++) begin

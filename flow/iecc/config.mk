@@ -58,8 +58,36 @@ export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 
+# Scan
+# Flops become scan flops after the floorplan and are stitched by location after global placement
+# (flow/scan_replace.tcl, flow/scan_stitch.tcl), where the chains came out half as long as when
+# stitched from a rough placement ahead of it. The chain list feeds the shift simulation.
+export IECC_SCAN_LEVEL  = top
+export IECC_SCAN_CHAINS = $(WORK_HOME)/scan_chains.json
+export POST_FLOORPLAN_TCL = $(IECC_FLOW)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(IECC_FLOW)/scan_stitch.tcl
+
 # Placement
-export PLACE_DENSITY      = 0.60
+export PLACE_DENSITY      = 0.70
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+# Cells that global placement leaves over a partition may need more than the default 27 um to reach
+# a channel's rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
+
+# Clock tree
+# flow/iecc/clock_trunk.tcl builds the trunk to the nine regional gates by hand and lists the nets
+# below the gates for clock_tree_synthesis.
+export SKIP_CTS_REPAIR_TIMING = 1
+export IECC_FLOW_SDC  = $(SDC_FILE)
+export PRE_CTS_TCL    = $(IECC_FLOW)/iecc/clock_trunk.tcl
+# flow/iecc/clock_balance.tcl pads the region means to each other and then repairs timing
+# (flow/cts_post.tcl). It needs the partition's own mean insertion from its final database.
+export POST_CTS_TCL   = $(IECC_FLOW)/iecc/clock_balance.tcl
+export IECC_CHAN_CLOCK = $(IECC_CHAN_VIEWS)/clock_latency.json
+
+# Final
+# The kit's fakeram macros have abstracts only, so the GDS carries them as empty cells.
+export ADDITIONAL_GDS  = $(IECC_CHAN_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fakeram.*

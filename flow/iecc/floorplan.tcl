@@ -26,22 +26,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register file fence
-# The register file and the APB slave belong in the west strip beside the APB pins, but the eight
-# channels' counters, logs and bases pull them east over the partitions, where the placer finds no
-# room and stops converging. We fence them into the strip's rows (about 1,890 um2 for about 920 um2
-# of cells).
-set first [$block findInst u_chan0]
-set strip [odb::dbRegion_create $block west_strip]
-odb::dbBox_create $strip [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
-  [expr {[[$first getBBox] xMin] - $halo}] [[$block getCoreArea] yMax]
-$strip setRegionType EXCLUSIVE
-set fenced [odb::dbGroup_create $strip west_strip]
-foreach inst [$block getInsts] {
-  if {[string match u_regs/* [$inst getName]] || [string match u_apb/* [$inst getName]]} {
-    $fenced addInst $inst
-  }
-}
+# No fence
+# The west strip holds the APB slave, the root muxes and the reset synchronizers, which their pins
+# pull there, and the part of the register file that fits. We tried a fence for the whole register
+# file, but the legalizer keeps every cell outside the group out of a fenced region, so the strip's
+# repair, port and clock buffers could not be placed (DPL-0036).
 
 # Ports
 proc bits {base} {

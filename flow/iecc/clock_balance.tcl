@@ -1,0 +1,169 @@
+# iecc clock balance: every branch's mean insertion padded to the latest branch's
+
+# ORFS sources this file inside a procedure, so what the procedures below share is global.
+set ::pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::row_height [expr {round(0.27 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set ::pad_serial 0
+
+# The partitions' own trees lie behind their Liberty views, so their mean insertion at the slow
+# corner comes from the partition run.
+set latency_file [open $::env(IECC_CHAN_CLOCK)]
+set chan_clock [read $latency_file]
+close $latency_file
+if {![regexp {"mean_ps":\s*([0-9.]+)} $chan_clock -> ::chan_mean]} {
+  error "clock balance: no mean_ps in $::env(IECC_CHAN_CLOCK)"
+}
+
+# Branches
+# Each branch is the root pin of a subtree whose mean we measure and where pad buffers can go: the
+# ungated west net and channel taps, the cache channel taps, and the partitions' gate outputs.
+set ::branch_roots [list clock_ungated_root]
+for {set k 0} {$k < 4} {incr k} {
+  lappend ::branch_roots clock_ungated_tap$k clock_trunk_cache_channel$k
+}
+for {set channel 0} {$channel < 8} {incr channel} {
+  lappend ::branch_roots u_gate_chan$channel/u_icg
+}
+
+proc root_output {name} {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock balance: no output on $name"
+}
+
+# A sink belongs to the branch whose root net it reaches by walking up through buffers and inverters.
+proc branch_of {iterm roots} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $roots [$net getName]]} {
+      return [dict get $roots [$net getName]]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc branch_means {} {
+  set roots [dict create]
+  foreach name $::branch_roots {
+    dict set roots [[[root_output $name] getNet] getName] $name
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
+  set totals [dict create]
+  set counts [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set branch [branch_of $iterm $roots]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$branch eq "" || $arrival eq ""} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq "iecc_chan"} {
+      set arrival [expr {$arrival + $::chan_mean}]
+    }
+    dict incr counts $branch
+    set sum [expr {[dict exists $totals $branch] ? [dict get $totals $branch] : 0.0}]
+    dict set totals $branch [expr {$sum + $arrival}]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set means [dict create]
+  foreach branch [dict keys $counts] {
+    dict set means $branch [expr {[dict get $totals $branch] / [dict get $counts $branch]}]
+  }
+  return $means
+}
+
+# Pad chains
+# Buffers go behind a branch's root pin, placed beside it for the legalizer to finish.
+proc pad_after {driver count prefix} {
+  set block [ord::get_db_block]
+  set net [$driver getNet]
+  set box [[$driver getInst] getBBox]
+  $driver disconnect
+  set feed [odb::dbNet_create $block ${prefix}_[incr ::pad_serial]]
+  $feed setSigType CLOCK
+  $driver connect $feed
+  for {set index 1} {$index <= $count} {incr index} {
+    set name ${prefix}_[incr ::pad_serial]
+    set buffer [odb::dbInst_create $block $::pad_master $name]
+    [$buffer findITerm A] connect $feed
+    if {$index < $count} {
+      set feed [odb::dbNet_create $block $name]
+      $feed setSigType CLOCK
+    } else {
+      set feed $net
+    }
+    [$buffer findITerm Y] connect $feed
+    set offset [expr {($index % 2 ? 1 : -1) * (($index + 1) / 2) * $::row_height}]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + $offset}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc report_means {label means} {
+  set text "clock balance: $label"
+  foreach branch [lsort [dict keys $means]] {
+    append text [format " %s %.1f" $branch [dict get $means $branch]]
+  }
+  puts $text
+}
+
+# Padding
+# Every branch below the latest one gets pad buffers until its mean is within 10 ps of it. We start
+# from an estimate of 30 ps a stage, which undershoots, and correct it with the measured gain of each
+# round. IECC_CLOCK_PAD = 0 measures the branches and pads nothing.
+set means [branch_means]
+report_means "before padding (ps)" $means
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set stage [dict create]
+set rounds [expr {[info exists ::env(IECC_CLOCK_PAD)] && !$::env(IECC_CLOCK_PAD) ? 0 : 5}]
+for {set round 0} {$round < $rounds} {incr round} {
+  set added 0
+  dict for {branch mean} $means {
+    set gap [expr {$target - $mean}]
+    if {$gap <= 10.0} {
+      continue
+    }
+    set per_stage [expr {[dict exists $stage $branch] ? [dict get $stage $branch] : 30.0}]
+    set count [expr {max(1, int($gap / $per_stage))}]
+    pad_after [root_output $branch] $count [string map {/ _} $branch]_pad
+    dict set pending $branch [list $mean $count]
+    incr added $count
+  }
+  if {$added == 0} {
+    break
+  }
+  set means [branch_means]
+  dict for {branch entry} $pending {
+    lassign $entry before count
+    set gain [expr {([dict get $means $branch] - $before) / $count}]
+    if {$gain > 2.0} {
+      dict set stage $branch $gain
+    }
+  }
+  set pending [dict create]
+  report_means "round $round (ps)" $means
+}
+set low [tcl::mathfunc::min {*}[dict values $means]]
+set high [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "clock balance: branch means from %.1f to %.1f ps after %d pad buffers" $low $high $::pad_serial]
+global_connect
+detailed_placement
+
+source $::env(IECC_FLOW)/cts_post.tcl

@@ -1,0 +1,288 @@
+# iecc clock trunk: root muxes, trunk buffers, regional gates and their enable flops
+
+# Clock wires are estimated on M6: the trunk and the cache tree cross the partitions on M6 and M7.
+set_wire_rc -clock -layer M6
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock trunk: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "clock trunk: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# Place a cell at a point, snapped to the row and site that hold it, for the legalizer to finish.
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      set snapped [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $snapped [$box yMin]
+      $inst setPlacementStatus PLACED
+      return
+    }
+  }
+  error "clock trunk: no row at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [$inst getName]"
+}
+
+proc add_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  place_near $inst $x $y
+  return $inst
+}
+
+proc output_of {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# Partition clock pins and channel centres
+# Partition 2k has its clock pin on its east edge and 2k+1 on its west edge, both at mid-height, so
+# macro channel k lies between them and plain channel k between partitions 2k-1 and 2k.
+for {set channel 0} {$channel < 8} {incr channel} {
+  set partition [find_inst u_chan$channel]
+  set box($channel) [$partition getBBox]
+  set pin [[$partition findITerm clk] getBBox]
+  set pin_x($channel) [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y($channel) [expr {([$pin yMin] + [$pin yMax]) / 2}]
+}
+set middle $pin_y(0)
+set row_height [expr {round(0.27 * $dbu)}]
+for {set k 0} {$k < 4} {incr k} {
+  set macro_x($k) [expr {([$box([expr {2 * $k}]) xMax] + [$box([expr {2 * $k + 1}]) xMin]) / 2}]
+}
+for {set k 1} {$k < 4} {incr k} {
+  set plain_x($k) [expr {([$box([expr {2 * $k - 1}]) xMax] + [$box([expr {2 * $k}]) xMin]) / 2}]
+}
+set west_x [expr {[$core xMin] + round(1.0 * $dbu)}]
+
+# Root
+# The root muxes sit in the west strip at the mclk pin. Every load of the mux output is taken off it
+# and moved to the trunk or to the ungated branch.
+set root_mux [find_inst u_mclk_mux/u_mux]
+set root_net [pin_net $root_mux Y]
+set gate_names [concat [lmap channel {0 1 2 3 4 5 6 7} {string cat u_gate_chan$channel/u_icg}] u_gate_cache/u_icg]
+set ungated_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[lsearch -exact $gate_names [[$iterm getInst] getName]] < 0} {
+    lappend ungated_loads $iterm
+  }
+  $iterm disconnect
+}
+
+foreach {name offset} {u_mclk_mux/u_mux 0 u_mclk_mux/u_select_inv 1 u_pclk_mux/u_mux 3 u_pclk_mux/u_select_inv 4} {
+  set inst [find_inst $name]
+  place_near $inst $west_x [expr {$middle + $offset * $row_height}]
+}
+
+# Ungated branch, west part
+# The ungated sinks in and beside the west strip (register file, reset synchronizers) hang on one
+# net near the root. Those nearer a macro channel are moved to that channel's tap below.
+set ungated_root [add_buffer clock_ungated_root $trunk_master $west_x [expr {$middle - 2 * $row_height}] $root_net]
+set ungated_net [output_of $ungated_root]
+
+proc nearest_channel {iterm west_limit} {
+  upvar macro_x macro_x
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x < $west_limit} {
+    return west
+  }
+  set best 0
+  for {set k 1} {$k < 4} {incr k} {
+    if {abs($x - $macro_x($k)) < abs($x - $macro_x($best))} {
+      set best $k
+    }
+  }
+  return $best
+}
+set west_limit [expr {($west_x + $macro_x(0)) / 2}]
+
+# Trunk
+# East at mid-height through plain channel 1 to the centre, back out to the quarter points in plain
+# channels 1 and 3, and on to the four macro channels, so that every gate sees the same five buffers
+# and about 500 um of wire. A BUFx16f drives a 140 um hop on M6 with a slew of about 35 ps.
+set west [add_buffer clock_trunk_west $trunk_master $west_x [expr {$middle - $row_height}] $root_net]
+set east [add_buffer clock_trunk_east $trunk_master $plain_x(1) $middle [output_of $west]]
+set centre [add_buffer clock_trunk_centre $trunk_master $plain_x(2) $middle [output_of $east]]
+set quarter(0) [add_buffer clock_trunk_quarter0 $trunk_master $plain_x(1) \
+  [expr {$middle + $row_height}] [output_of $centre]]
+set quarter(1) [add_buffer clock_trunk_quarter1 $trunk_master $plain_x(3) \
+  [expr {$middle + $row_height}] [output_of $centre]]
+
+# Regional gates
+# Each partition's gate sits in the macro channel at the partition's clock pin, with its enable flop
+# and the flop's output inverter beside it, so the enable path is one flop, one inverter and a short wire.
+set enable_flops {}
+for {set k 0} {$k < 4} {incr k} {
+  set tap [add_buffer clock_trunk_channel$k $trunk_master $macro_x($k) [expr {$middle + 2 * $row_height}] \
+    [output_of $quarter([expr {$k / 2}])]]
+  set channel_tap($k) $tap
+  foreach channel [list [expr {2 * $k}] [expr {2 * $k + 1}]] {
+    set gate [find_inst u_gate_chan$channel/u_icg]
+    [$gate findITerm CLK] connect [output_of $tap]
+    set inward [expr {$channel % 2 ? -round(3.0 * $dbu) : round(2.5 * $dbu)}]
+    set gate_x [expr {$pin_x($channel) + $inward}]
+    place_near $gate $gate_x $middle
+    set enable_net [pin_net $gate ENA]
+    foreach iterm [$enable_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        place_near $driver $gate_x [expr {$middle - $row_height}]
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            foreach far [[$input getNet] getITerms] {
+              if {[$far isOutputSignal]} {
+                place_near [$far getInst] $gate_x [expr {$middle - 2 * $row_height}]
+                lappend enable_flops [[$far getInst] getName]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+# Ungated branch, channel taps
+# Every other ungated sink (enable flops, pipeline registers, the ports' reset synchronizers) hangs on
+# a tap beside its macro channel's trunk buffer, so it sees the trunk's arrival and a short tree.
+set ungated_groups {west 0 0 0 0}
+for {set k 0} {$k < 4} {incr k} {
+  set ungated_tap($k) [add_buffer clock_ungated_tap$k $trunk_master $macro_x($k) \
+    [expr {$middle - 3 * $row_height}] [output_of $channel_tap($k)]]
+}
+foreach iterm $ungated_loads {
+  set group [nearest_channel $iterm $west_limit]
+  if {$group eq "west"} {
+    $iterm connect $ungated_net
+  } else {
+    $iterm connect [output_of $ungated_tap($group)]
+  }
+}
+
+# Cache gate
+# The cache gate sits in the central plain channel and is fed from the centre through delay buffers,
+# which stand in for the wire of the quarter and channel hops. Their number is set below from
+# the estimated arrivals.
+set cache_gate [find_inst u_gate_cache/u_icg]
+place_near $cache_gate $plain_x(2) [expr {$middle - 3 * $row_height}]
+set cache_feed [output_of $centre]
+[$cache_gate findITerm CLK] connect $cache_feed
+global_connect
+
+# Delay match
+# We add delay buffers to the cache branch until its arrival at the gate is within 10 ps of the mean
+# of the partition gates, using the placement estimate of the trunk wires.
+set_propagated_clock [all_clocks]
+set cache_delays 0
+# Arrivals count from the root mux output, because scan_en, which the flow leaves free, also
+# reaches the mux through its select.
+set root_pin [get_pins u_mclk_mux/u_mux/Y]
+while {1} {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach channel {0 1 2 3 4 5 6 7} {
+    set arrival($channel) [expr {[get_property [get_pins u_gate_chan$channel/u_icg/CLK] arrival_max_rise]
+      - [get_property $root_pin arrival_max_rise]}]
+    set total [expr {$total + $arrival($channel)}]
+  }
+  set partition_mean [expr {$total / 8}]
+  set cache_arrival [expr {[get_property [get_pins u_gate_cache/u_icg/CLK] arrival_max_rise]
+    - [get_property $root_pin arrival_max_rise]}]
+  if {$cache_arrival >= $partition_mean - 10.0 || $cache_delays >= 12} {
+    break
+  }
+  incr cache_delays
+  [$cache_gate findITerm CLK] disconnect
+  set buffer [add_buffer clock_cache_delay$cache_delays $delay_master $plain_x(2) \
+    [expr {$middle - (3 + $cache_delays) * $row_height}] $cache_feed]
+  set cache_feed [output_of $buffer]
+  [$cache_gate findITerm CLK] connect $cache_feed
+}
+global_connect
+puts "clock trunk: partition gates [format %.1f $partition_mean] ps after the root mux on average, cache\
+  gate [format %.1f $cache_arrival] ps after $cache_delays delay buffers"
+foreach channel {0 1 2 3 4 5 6 7} {
+  puts "clock trunk: u_gate_chan$channel [format %.1f $arrival($channel)] ps"
+}
+puts "clock trunk: enable flops placed beside their gates: [llength $enable_flops]"
+
+# Cache tree
+# Like the trunk, the cache gate's output runs through the centre and the quarter points to a tap in
+# each macro channel, which holds its two banks' flops and SRAMs.
+set cache_net [pin_net $cache_gate GCLK]
+set cache_loads {}
+foreach iterm [$cache_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend cache_loads $iterm
+    $iterm disconnect
+  }
+}
+set cache_centre [add_buffer clock_trunk_cache_centre $trunk_master $plain_x(2) \
+  [expr {$middle + 2 * $row_height}] $cache_net]
+set cache_quarter(0) [add_buffer clock_trunk_cache_quarter0 $trunk_master $plain_x(1) \
+  [expr {$middle - 2 * $row_height}] [output_of $cache_centre]]
+set cache_quarter(1) [add_buffer clock_trunk_cache_quarter1 $trunk_master $plain_x(3) \
+  [expr {$middle - 2 * $row_height}] [output_of $cache_centre]]
+for {set k 0} {$k < 4} {incr k} {
+  set cache_tap($k) [add_buffer clock_trunk_cache_channel$k $trunk_master $macro_x($k) \
+    [expr {$middle - 2 * $row_height}] [output_of $cache_quarter([expr {$k / 2}])]]
+}
+foreach iterm $cache_loads {
+  $iterm connect [output_of $cache_tap([nearest_channel $iterm -1])]
+}
+global_connect
+
+# Trunk wires
+# The trunk's hops are 70 to 140 um long, so they are routed at double width (half the resistance)
+# with the spacing that the rules ask of a wide wire.
+create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match u_gate_chan* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+assign_ndr -ndr clock_trunk -net [$root_net getName]
+
+# Trees below the taps
+# clock_tree_synthesis builds only the listed nets: the ungated branch's west net and channel taps,
+# the cache taps and the APB clock. The trunk and the partitions' single-pin gate outputs are left as built here. The
+# builder's own choice, BUFx24 with dummy loads, is too large for the 6.6 um west strip and the
+# macro channels' rows beside the SRAMs, so we give it BUFx8 and BUFx12f and no dummy loads.
+set tree_nets [list [$ungated_net getName] [[pin_net [find_inst u_pclk_mux/u_mux] Y] getName]]
+for {set k 0} {$k < 4} {incr k} {
+  lappend tree_nets [[output_of $ungated_tap($k)] getName] [[output_of $cache_tap($k)] getName]
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load]
