@@ -11,7 +11,7 @@ all: views
 
 include mk/flow.mk
 include mk/scan.mk
--include mk/targets.mk
+include mk/targets.mk
 
 # Checks run on every landing
 ci: pytest bench-chan bench-top mutants-top coverage place-chan early check-floorplan
@@ -43,7 +43,7 @@ early: early-chan early-top
 early-chan: place-chan
 	$(SIGNOFF) run signoff/iecc_chan.toml -j $(CORES) --early $(CHAN_PLACED_ODB) --out build/signoff/iecc_chan.early
 
-early-top: synth-top abstract-chan
+early-top: synth-top
 	$(SIGNOFF) run signoff/iecc.toml -j $(CORES) --early $(TOP_SYNTH_NETLIST) --out build/signoff/iecc.early
 
 check-floorplan: place-chan

@@ -3,14 +3,19 @@
 source $::env(IECC_ROOT)/constraints/iecc.func.sdc
 
 # Scan enable
-# The flow leaves scan_en free so that the shift paths, timed here on mclk, get hold repair as well.
-# The tester changes scan_en only while the clocks are stopped; we time it like a scan input.
+# The flow leaves scan_en free so that the shift paths through the scan inputs, timed here on mclk,
+# get hold repair as well. scan_en itself changes only while the tester has stopped the clocks, so its
+# own paths (the scan flops' SE pins, the muxes' selects, the synchronizers' test bypass) are not timed.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$mclk_outside -max 200 [get_ports scan_en]
-set_input_delay {*}$mclk_outside -min 0 [get_ports scan_en]
-# scan_en also reaches the pclk side (the pclk mux and the test bypass of u_prst_sync and
-# u_mrst_pclk_sync) and on to pready. It is asynchronous there, so we bound it like the other
-# crossings, within one pclk period with the output budget included.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
-# No hold check from scan_en into the pclk domain.
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_ports scan_en]
+
+# Scan crossings
+# The top's chains start in the pclk region and pass from it to the mclk regions through a lockup
+# latch. In shift both ends run on scan_clk, and in functional mode the scan inputs are not selected,
+# so these crossings are not timed here. The scan inputs exist once the flops are swapped, after the
+# floorplan, which reads this file again.
+set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  set_false_path -from [get_clocks pclk] -through $scan_inputs -to [get_clocks mclk]
+}

@@ -84,9 +84,83 @@ outstanding read.
 Scan
 ====
 
-The block has 36 scan chains, four for each partition (``scan_in[4c+3:4c]``) and four for the top
-(``scan_in[35:32]``). ``scan_en`` = 1 selects ``scan_clk`` at the root muxes and holds every regional
-clock gate open. The muxes are plain cells, so the tester must stop ``mclk``, ``pclk`` and
-``scan_clk`` while ``scan_en`` changes, and hold ``scan_en`` stable while any clock runs. In shift
-the reset synchronizers are held inactive, and the fabric and controller ports toggle with the scan
-data, so the logic on the other side of those ports must ignore them.
+The block has 36 scan chains. Chains ``scan_in[4c+3:4c]`` to ``scan_out[4c+3:4c]`` run through
+partition c, and chains ``scan_in[35:32]`` to ``scan_out[35:32]`` through the top's own flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - port
+     - width
+     - use in shift
+   * - ``scan_en``
+     - 1
+     - Held at 1 for the whole shift. It selects ``scan_clk`` at the root muxes, holds every
+       regional clock gate open, holds the reset synchronizers inactive and selects the scan input
+       of every scan flop.
+   * - ``scan_clk``
+     - 1
+     - Shift clock, at most 100 MHz. ``mclk`` and ``pclk`` are held.
+   * - ``scan_in[35:0]``
+     - 36
+     - Serial data in, sampled at the rising edge of ``scan_clk``.
+   * - ``scan_out[35:0]``
+     - 36
+     - Serial data out, changing after the rising edge of ``scan_clk``.
+
+The root muxes are plain cells, so the tester must stop ``mclk``, ``pclk`` and ``scan_clk`` while
+``scan_en`` changes, and hold ``scan_en`` stable while any clock runs. In shift the fabric and
+controller ports toggle with the scan data, so the logic on the other side of those ports must
+ignore them.
+
+Chains
+------
+
+Every flop of a level is a scan flop except the synchronizers listed below. The flow swaps the
+flops for scan flops after the floorplan and stitches each level's four chains by location after
+global placement, so the chains of a level are equal in length to within one flop. The flow writes
+the chain list of each level (``build/iecc_chan/scan_chains.json`` and ``build/iecc/scan_chains.json``),
+which gives every chain's ports and its elements in shift order, and the test program must be
+built from it. A partition chain has 2,586 flops (run chan-6), so a full load of the partitions
+takes 2,586 shift cycles. The top's own chains are shorter.
+
+The kit's scan flop has only an inverting output, so every flop in a chain inverts the bit it
+passes on. A chain of L flops therefore delivers at ``scan_out`` the bit applied at ``scan_in`` L
+cycles earlier, inverted when L is odd. The chain list marks each element as inverting or not.
+
+Lockup latches
+--------------
+
+In shift the top's flops sit on three branches of ``scan_clk`` with different insertion delays:
+the pclk branch behind ``u_pclk_mux`` (the APB slave), the ungated branch behind ``u_mclk_mux``
+(clock control, register file and the reset, configuration and error pipelines) and the region of
+``u_gate_cache`` (every bank flop). The top's chains visit these regions in that order, so they
+change region only twice in all. A lockup latch (``DLLx1``) is placed at each change. It is clocked
+by the launching region's branch and open while that clock is low, so it holds the data for half a
+shift period and the crossing does not depend on the skew between the branches. A lockup latch
+neither inverts nor adds a shift cycle. The partition has a single clock region and no lockup
+latch.
+
+Flops outside the chains
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - flops
+     - count
+     - reason
+   * - ``iecc_sync`` (``u_apb/u_ack_sync``, ``u_regs/u_req_sync``)
+     - 4
+     - The first stage samples a signal from the other clock domain, and a chain must never start
+       or end on it, so both stages are left out.
+   * - ``iecc_reset_sync`` (``u_mrst_sync``, ``u_prst_sync``, ``u_mrst_pclk_sync``,
+       ``u_port_rst_sync0`` to ``u_port_rst_sync7``)
+     - 22
+     - The flops have an asynchronous clear, for which the kit has no scan flop. Their outputs are
+       forced high by ``scan_en`` in shift.
+
+The SRAMs are not scanned. The regional clock gates take ``scan_en`` as their test enable, so they
+are transparent in shift.

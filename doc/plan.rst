@@ -1192,7 +1192,7 @@ them. ``flow/floorplan.py`` sizes every region from the first synthesis:
    * - plain channel
      - 6.48 um wide (120 sites)
    * - port strips, north and south
-     - 4.32 um high (16 rows)
+     - 6.48 um high (24 rows)
    * - core margin of the top
      - 1.08 um (4 rows)
 
@@ -1201,7 +1201,12 @@ the height is the partition's 277.29 um plus the two port strips. The partition'
 with a macro channel of 40.5 um, what the first synthesis of the banks needs, so that the top is no
 more than twice as wide as it is tall. The floorplan run reports the outline (section Partition
 area). The west strip holds the APB slave, the clock root muxes, ``u_mrst_sync``, ``u_prst_sync``
-and ``u_mrst_pclk_sync``, the register file and the scan pins. It is narrower than 10 um, like a plain channel (design review, row R12).
+and ``u_mrst_pclk_sync``, the scan pins and as much of the register file as fits. It is narrower
+than 10 um, like a plain channel (design review, row R12). The register file is not fenced there:
+with a fence the legalizer kept every repair, port and clock buffer that belongs to no group out of
+the strip, and detailed placement failed (run record Top placement, long control paths). The port strips were 4.32 um at
+first, which left about 1.2 um of rows for 5,200 port buffers above and below the partitions, and
+global placement could not spread them.
 
 Odd partitions are mirrored about the vertical axis (MY), so every partition's cache-side edge faces
 its macro channel. A macro channel holds two data macros stacked north and south, 8.64 um apart
@@ -1247,13 +1252,46 @@ inverter on its select, not a glitch-free mux, so the tester must stop both cloc
 A balanced trunk runs east at mid-height to the die centre, splits there to the plain channels at a
 quarter and three quarters of the width, and from each of those to its two macro channels, so every
 macro channel is about seven eighths of the width from the root. The trunk carries only buffers,
-placed in the channels, and crosses a partition in at most 47.4 um on M6 and M7. It
+placed in the channels, and crosses a partition in at most 48.2 um on M6 and M7. It
 ends in nine regional gates. Two are in each macro channel, at mid-height, one at the clock pin of
 each of its partitions. The ninth, ``u_gate_cache``, is in the central plain channel on a
 delay-matched branch and drives its own H-tree to the eight banks in the four macro channels. The
-partition trees are padded to match the longer cache tree. The register file, clock control, enable
-flops and macro-channel pipeline registers are on an ungated branch, delayed to match the gated
-sinks.
+register file, clock control, enable flops and macro-channel pipeline registers are on an ungated
+branch.
+
+``flow/iecc/clock_trunk.tcl`` builds this structure before clock tree synthesis, from the placed
+partitions and macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - part
+     - cells and nets
+   * - trunk
+     - ``clock_trunk_west`` in the west strip, ``clock_trunk_east`` in plain channel 1,
+       ``clock_trunk_centre`` in plain channel 2, ``clock_trunk_quarter0`` and ``_quarter1`` in plain
+       channels 1 and 3, ``clock_trunk_channel0`` to ``_channel3`` in the macro channels. Every gate
+       sees five BUFx16f and about 500 um of wire, routed at double width and spacing.
+   * - partition gates
+     - ``u_gate_chan<c>`` at the partition's clock pin, with its enable flop and that flop's output
+       inverter in the rows beside it.
+   * - cache gate and tree
+     - ``u_gate_cache`` in plain channel 2, fed from the centre through delay buffers
+       (``clock_cache_delay<n>``) until its arrival matches the partition gates. Its output runs
+       through ``clock_trunk_cache_centre``, ``_quarter0`` and ``_quarter1`` and
+       ``_channel0`` to ``_channel3`` to a tap per bank (``clock_cache_bank<b>``) in the bank's
+       logic strip, which drives that bank's flops and SRAMs.
+   * - ungated branch
+     - ``clock_ungated_root`` near the root for the sinks in and beside the west strip, and a tap
+       per macro channel (``clock_ungated_tap<k>``, fed from ``clock_trunk_channel<k>``) for the
+       enable flops, pipeline registers and port reset synchronizers nearest that channel.
+
+clock_tree_synthesis then builds only the trees below the taps (the ungated root, the ungated and
+bank taps and ``apb_clk``). ``flow/iecc/clock_balance.tcl`` measures the mean arrival of each
+branch (for a partition, its clock pin plus the partition's own mean insertion from its final
+database) and adds BUFx4 pad buffers behind each branch's root until every branch's mean is within
+10 ps of the latest. The gates' arrivals are not changed by the padding.
 
 Each gate's enable is one flop, ``en_chan_q[c]`` or ``en_cache_q``, placed beside its gate with no
 logic after it. The D input of ``en_chan_q[c]`` takes the wake events of its channel, so exactly one
@@ -1265,4 +1303,5 @@ against the limit of three. Reset forces every enable to 1, so the synchronous r
 every region. In ``shift`` each gate is held open by its ``test_enable``, tied to ``scan_en``.
 
 Scan uses 36 chains, four in each partition (``scan_in[4c+3:4c]``) and four in the top
-(``scan_in[35:32]``). The scan outputs are tied low in the RTL until scan insertion.
+(``scan_in[35:32]``). The scan outputs are tied low in the RTL, and the flow swaps in scan flops and
+stitches the chains by location (integration notes, section Scan).

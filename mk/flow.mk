@@ -177,7 +177,7 @@ floorplan-top: $(TOP_FLOORPLAN_ODB)
 
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.key $(CHAN_DIR)/abstract.key FORCE
 	$(call stage_key,$(TOP_DIR)/synth.key $(CHAN_DIR)/abstract.key flow/floorplan.py \
-	  flow/iecc/floorplan.tcl flow/iecc/pdn.tcl $(SCAN_FILES),$(FLOW_SETTINGS))
+	  flow/iecc/floorplan.tcl flow/iecc/pdn.tcl flow/iecc/post_floorplan.tcl $(SCAN_FILES),$(FLOW_SETTINGS))
 
 $(TOP_FLOORPLAN_ODB): $(TOP_DIR)/floorplan.key $(TOP_SYNTH_NETLIST) $(CHAN_VIEWS)
 	$(TOP_ORFS) do-1_synth

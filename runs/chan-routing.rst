@@ -36,7 +36,7 @@ What followed, in the partition's settings (``flow/iecc_chan/config.mk``): repai
 25 ps of setup margin, 40% of slew margin and 20% of capacitance margin, so that detailed routing
 starts from a layout with room, and the clock tree's leaf clusters take up to 40 flops within 40 um,
 to stop the H-tree a level or two earlier. The insertion figure is what the top's clock budget
-must absorb (doc/plan.rst, section Clock insertion and skew). Run chan-6 is the same flow with the
+must absorb (specification, section Clock insertion and skew). Run chan-6 is the same flow with the
 scan netlist and these settings.
 
 Not checked in this run: shift mode, DRC and LVS of the GDS, IR drop, and sign-off's own timing

@@ -69,3 +69,66 @@ about 800 unnamed top-level cells (the cfg and err pipeline registers and port g
 partitions, and 150 to 330 cells of each bank inside its data macro's halo. Turning routability and timing drive off,
 a density of 0.8 and a smaller step were each tried once and each diverged as well. The cause is not
 found yet. This is open, and it is the first item for the next run of the top.
+
+Port strips, density and the fence (top-4)
+==========================================
+
+Reading the placer's log of top-3 showed both regions at their limit. The fenced west strip had
+1,130 um2 of movable area in 1,884 um2 of rows, exactly the target density of 0.60, and the main
+region's target had been raised to 0.624 because its cells did not fit either::
+
+  [INFO GPL-0058] White space area:             1884.233 um^2 (+0.00%)
+  [INFO GPL-0059] Movable instances area:       1130.540 um^2 (+0.00%)
+  [INFO GPL-0063] New Target Density:             0.6000
+  [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+The port buffers explain most of the main region's shortage. Port buffering adds 2,621 input and
+2,618 output buffers, which must sit in the port strips above and below the partitions, and the
+4.32 um strips left about 1.2 um of rows there between the core margin and the partitions' 2 um
+halos. We made the strips 6.48 um (24 rows, 3.4 um of rows) and raised the placement density to
+0.70. Global placement then reached an overflow of 0.15 in the main region before diverging, and
+the legalizer placed every cell, with a largest move of 90 um.
+
+The fence itself failed at detailed placement: 685 cells could not be legalized (DPL-0036), among
+them 302 repair buffers of the register file, the west pins' port buffers and the reset
+synchronizers. The legalizer keeps every cell outside the fence's group out of the fenced rows,
+inclusive region or not, and repair and clock buffers join no group. With the fence removed, the
+register file spreads from the strip into macro channel 0, global placement still stops at an
+overflow of 0.189 (GPL-0998), and legalization succeeds with a largest move of 38 um and 4% more
+wirelength::
+
+  Total Placement Failures:          0
+  max displacement           38.3 u
+  delta HPWL                    4 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - port strips
+     - density
+     - fence
+     - final overflow
+     - legalization
+   * - top-3
+     - 4.32 um
+     - 0.60
+     - exclusive
+     - 0.241
+     - not run
+   * - top-4a
+     - 6.48 um
+     - 0.70
+     - exclusive, then inclusive
+     - 0.194
+     - 685 cells failed, then 0 with a 1,500 um limit (largest move 90 um)
+   * - top-4b
+     - 6.48 um
+     - 0.70
+     - none
+     - 0.189
+     - 0 failed, largest move 38 um
+
+Global placement still ends with GPL-0998, so this is not closed. The remaining overflow is the
+port buffers and the bank logic bunched at the partitions' cache-side pins near mid-height. These
+runs used the partition of run chan-5 and its placed abstract, before scan insertion.

@@ -70,7 +70,7 @@ def main():
             image[rows, cols.stop - 1] = OUTLINE
             image[rows.start, cols] = OUTLINE
             image[rows.stop - 1, cols] = OUTLINE
-        elif master.getType() == "CORE":
+        elif master.getType() == "CORE" and not master.getName().startswith(("FILLER", "DECAP")):
             rows, cols = pixels(box)
             density[rows, cols] += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) * scale * scale / max(1, (rows.stop - rows.start) * (cols.stop - cols.start))
 

@@ -70,3 +70,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# Inputs that the partition's logic does not read
+[[allow]]
+what = "unread_input"
+names = ["fab_req_addr[0]", "fab_req_addr[1]", "fab_req_addr[2]", "fab_req_addr[3]"]
+reason = "every transfer is one 16-byte beat, so address bits 3:0 are zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["cb_res_hit"]
+reason = "every lookup result carries its line's check bytes, after the fill on a miss, so the partition needs no hit flag"

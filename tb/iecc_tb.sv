@@ -161,6 +161,11 @@ module iecc_tb;
   bit mclk_parked;
   bit pclk_parked;
 
+  // Sleep signalled on ctl_rsp_ready with no wake event since
+  bit sleep_watch [CHANNELS];
+  bit sleep_claimed [CHANNELS];
+  int wake_quiet [CHANNELS];
+
   // Port samples while a flush is watched
   bit flush_watch [CHANNELS];
   real flush_ready_times [CHANNELS][$];
@@ -270,6 +275,22 @@ module iecc_tb;
           flush_ready_times[c].push_back($realtime);
         else if (fab_req_valid[c])
           flush_offer_times[c].push_back($realtime);
+      end
+    // Only armed with fab_rsp_ready held high and no address-error read in flight, so a low
+    // ctl_rsp_ready two samples after the last wake event means the channel is about to sleep or
+    // sleeps. Nothing accepted is then left, so no request may follow until the next wake event.
+    for (int c = 0; c < CHANNELS; c++)
+      if (sleep_watch[c] && mrst_n) begin
+        if (ctl_wake[c] || fab_req_valid[c]) begin
+          wake_quiet[c] = 0;
+          sleep_claimed[c] = 0;
+        end else begin
+          if (sleep_claimed[c] && ctl_req_valid[c] === 1'b1)
+            fail($sformatf("channel %0d: ctl_req_valid rose after ctl_rsp_ready fell for sleep, with no wake event between", c));
+          wake_quiet[c]++;
+          if (wake_quiet[c] >= 2 && ctl_rsp_ready[c] === 1'b0)
+            sleep_claimed[c] = 1;
+        end
       end
     for (int c = 0; c < CHANNELS; c++)
       if (models[c] != null && models[c].wake_armed && (fab_req_ready[c] === 1'b1 || ctl_rsp_ready[c] === 1'b1)) begin
@@ -1415,6 +1436,7 @@ module iecc_tb;
     longint start;
     bit [7:0] waiting;
     bit outstanding;
+    longint refresh_due [CHANNELS];
     for (int c = 0; c < CHANNELS; c++) begin
       set_backpressure(c, 10, 80, 80, 10, 10, 30);
       models[c].refresh_exit = 3;
@@ -1537,6 +1559,49 @@ module iecc_tb;
       wait_asleep(c);
     for (int c = 0; c < CHANNELS; c++)
       models[c].asleep_known = 0;
+
+    // A full write to an empty set, with the scheduler entering self-refresh a few cycles after
+    // it takes the write. The channel is then empty but for the bank, which still has to fetch
+    // the ECC line and merge the check bytes, so it must not signal sleep before that fetch.
+    // We sweep the delay because the bank allocates its entry a few cycles after the merge leaves.
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_backpressure(c, 0, 100, 100, 0, 20, 20);
+      sleep_watch[c] = 1;
+    end
+    for (int delay = 0; delay < 8; delay++) begin
+      mid_mclk();
+      for (int c = 0; c < CHANNELS; c++) begin
+        models[c].asleep_known = 0;
+        if (models[c].refresh_active)
+          models[c].refresh_leave_now = 1;
+      end
+      mclk_cycles(20);
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        push_write(c, group_address(c, 8 + delay, 16 + delay, c % 4), 16'hFFFF);
+        refresh_due[c] = -1;
+      end
+      waiting = 8'hFF;
+      start = cycle;
+      while (waiting != 0 && cycle - start < 200) begin
+        @(mclk_sample);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (refresh_due[c] < 0 && ctl_req_valid[c] === 1'b1 && ctl_req_ready[c] && ctl_req_write[c] === 1'b1)
+            refresh_due[c] = cycle + delay;
+          if (waiting[c] && refresh_due[c] >= 0 && cycle >= refresh_due[c]) begin
+            models[c].refresh_enter_busy = 1;
+            waiting[c] = 0;
+          end
+        end
+      end
+      if (waiting != 0)
+        fail($sformatf("channels %b: the write never reached the scheduler", waiting));
+      sleep_all();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      sleep_watch[c] = 0;
+      models[c].asleep_known = 0;
+    end
 
     for (int c = 0; c < CHANNELS; c++) begin
       set_backpressure(c, 10, 80, 80, 10, 10, 30);

@@ -16,10 +16,13 @@ if {![regexp {"mean_ps":\s*([0-9.]+)} $chan_clock -> ::chan_mean]} {
 
 # Branches
 # Each branch is the root pin of a subtree whose mean we measure and where pad buffers can go: the
-# ungated west net and channel taps, the cache channel taps, and the partitions' gate outputs.
+# ungated west net and channel taps, the banks' cache taps, and the partitions' gate outputs.
 set ::branch_roots [list clock_ungated_root]
 for {set k 0} {$k < 4} {incr k} {
-  lappend ::branch_roots clock_ungated_tap$k clock_trunk_cache_channel$k
+  lappend ::branch_roots clock_ungated_tap$k
+}
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend ::branch_roots clock_cache_bank$bank
 }
 for {set channel 0} {$channel < 8} {incr channel} {
   lappend ::branch_roots u_gate_chan$channel/u_icg

@@ -233,8 +233,10 @@ foreach channel {0 1 2 3 4 5 6 7} {
 puts "clock trunk: enable flops placed beside their gates: [llength $enable_flops]"
 
 # Cache tree
-# Like the trunk, the cache gate's output runs through the centre and the quarter points to a tap in
-# each macro channel, which holds its two banks' flops and SRAMs.
+# Like the trunk, the cache gate's output runs through the centre and the quarter points to each
+# macro channel. There it splits north and south to a tap in each bank's logic strip, beside the
+# data macro's pins, which holds that bank's flops and SRAMs. A tree over one bank's half of the
+# channel needs a level less than one over the whole channel.
 set cache_net [pin_net $cache_gate GCLK]
 set cache_loads {}
 foreach iterm [$cache_net getITerms] {
@@ -250,11 +252,25 @@ set cache_quarter(0) [add_buffer clock_trunk_cache_quarter0 $trunk_master $plain
 set cache_quarter(1) [add_buffer clock_trunk_cache_quarter1 $trunk_master $plain_x(3) \
   [expr {$middle - 2 * $row_height}] [output_of $cache_centre]]
 for {set k 0} {$k < 4} {incr k} {
-  set cache_tap($k) [add_buffer clock_trunk_cache_channel$k $trunk_master $macro_x($k) \
+  set cache_channel [add_buffer clock_trunk_cache_channel$k $trunk_master $macro_x($k) \
     [expr {$middle - 2 * $row_height}] [output_of $cache_quarter([expr {$k / 2}])]]
+  foreach bank [list [expr {2 * $k}] [expr {2 * $k + 1}]] {
+    set macro [[find_inst u_bank$bank/u_data_ram/u_ram] getBBox]
+    if {$bank % 2} {
+      set strip_x [expr {([$macro xMax] + [$box([expr {$bank}]) xMin]) / 2}]
+    } else {
+      set strip_x [expr {([$box($bank) xMax] + [$macro xMin]) / 2}]
+    }
+    set strip_y [expr {([$macro yMin] + [$macro yMax]) / 2}]
+    set cache_tap($bank) [add_buffer clock_cache_bank$bank $trunk_master $strip_x $strip_y \
+      [output_of $cache_channel]]
+  }
 }
 foreach iterm $cache_loads {
-  $iterm connect [output_of $cache_tap([nearest_channel $iterm -1])]
+  if {![regexp {^u_bank([0-7])/} [[$iterm getInst] getName] -> bank]} {
+    error "clock trunk: [[$iterm getInst] getName] on the cache clock is not a bank cell"
+  }
+  $iterm connect [output_of $cache_tap($bank)]
 }
 global_connect
 
@@ -281,8 +297,10 @@ assign_ndr -ndr clock_trunk -net [$root_net getName]
 # macro channels' rows beside the SRAMs, so we give it BUFx8 and BUFx12f and no dummy loads.
 set tree_nets [list [$ungated_net getName] [[pin_net [find_inst u_pclk_mux/u_mux] Y] getName]]
 for {set k 0} {$k < 4} {incr k} {
-  lappend tree_nets [[output_of $ungated_tap($k)] getName] [[output_of $cache_tap($k)] getName]
+  lappend tree_nets [[output_of $ungated_tap($k)] getName]
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load]
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend tree_nets [[output_of $cache_tap($bank)] getName]
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets]

@@ -57,6 +57,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
+# Slew and capacitance are repaired with margin, because detailed routing raised the slew of the
+# partition's long nets by up to 58% over the global-route estimate (run chan-5).
+export SLEW_MARGIN        = 30
+export CAP_MARGIN         = 20
 
 # Scan
 # Flops become scan flops after the floorplan and are stitched by location after global placement
@@ -64,7 +68,7 @@ export HOLD_SLACK_MARGIN  = 15
 # stitched from a rough placement ahead of it. The chain list feeds the shift simulation.
 export IECC_SCAN_LEVEL  = top
 export IECC_SCAN_CHAINS = $(WORK_HOME)/scan_chains.json
-export POST_FLOORPLAN_TCL = $(IECC_FLOW)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(IECC_FLOW)/iecc/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(IECC_FLOW)/scan_stitch.tcl
 
 # Placement

@@ -1,0 +1,34 @@
+# Flat timing, clock tree report and the targets that sign-off does not measure
+
+TOP_SIGNOFF_DIR ?= build/signoff/iecc
+CHAN_SIGNOFF_DIR ?= build/signoff/iecc_chan
+STA_THREADS ?= 4
+# A flat session of both levels holds many GB, so the sessions run one at a time under this cap.
+STA_MEMORY_GB ?= 24
+
+FLAT_TIMING_DIR ?= build/flat_timing
+CLOCK_REPORT_DIR ?= build/clock_report
+
+CHAN_FLOORPLAN_JSON ?= build/iecc_chan/floorplan.json
+CHAN_FLOORPLAN_DB ?= build/iecc_chan/floorplan.odb
+TOP_FLOORPLAN_JSON ?= build/iecc/floorplan.json
+TOP_PLACED_DB ?= build/iecc/placed.odb
+BENCH_LOGS ?= build/signoff/*/bench/run.*.log
+
+.PHONY: flat-timing clock-report check-targets
+
+flat-timing:
+	python3 scripts/flat_timing.py --top-dir $(TOP_SIGNOFF_DIR) --chan-dir $(CHAN_SIGNOFF_DIR) \
+	  --out $(FLAT_TIMING_DIR) --threads $(STA_THREADS) --memory-gb $(STA_MEMORY_GB)
+
+clock-report:
+	python3 scripts/clock_report.py --top-dir $(TOP_SIGNOFF_DIR) --chan-dir $(CHAN_SIGNOFF_DIR) \
+	  --out $(CLOCK_REPORT_DIR) --threads $(STA_THREADS) --memory-gb $(STA_MEMORY_GB)
+
+check-targets:
+	python3 scripts/check_targets.py \
+	  --chan-floorplan-json $(CHAN_FLOORPLAN_JSON) --chan-floorplan-odb $(CHAN_FLOORPLAN_DB) \
+	  --top-floorplan-json $(TOP_FLOORPLAN_JSON) --top-placed-odb $(TOP_PLACED_DB) \
+	  --top-netlist $(TOP_SIGNOFF_DIR)/layout/final.v --chan-netlist $(CHAN_SIGNOFF_DIR)/layout/final.v \
+	  --top-report $(TOP_SIGNOFF_DIR)/report.json --chan-report $(CHAN_SIGNOFF_DIR)/report.json \
+	  --bench-logs '$(BENCH_LOGS)'
