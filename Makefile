@@ -57,10 +57,10 @@ views: final-chan abstract-chan final-top
 signoff: signoff-chan signoff-top flat-timing clock-report check-targets scan-sim-chan scan-sim-top reset-xcheck
 
 signoff-chan: final-chan
-	$(SIGNOFF) run signoff/iecc_chan.toml -j $(CORES) --out build/signoff/iecc_chan
+	$(SIGNOFF) run signoff/iecc_chan.toml -j $(CORES) --record --out build/signoff/iecc_chan
 
 signoff-top: final-top signoff-chan
-	$(SIGNOFF) run signoff/iecc.toml -j $(CORES) --out build/signoff/iecc
+	$(SIGNOFF) run signoff/iecc.toml -j $(CORES) --record --out build/signoff/iecc
 
 # Ordering models, outside CI
 model:

@@ -32,9 +32,10 @@ TOP_GRT_ODB := $(TOP_DIR)/grt.odb
 TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
 TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
-CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iecc_chan/config.mk \
+# ORFS runs its stages one at a time even when this make runs several targets side by side.
+CHAN_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iecc_chan/config.mk \
   WORK_HOME=$(CURDIR)/$(CHAN_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iecc/config.mk \
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iecc/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   IECC_CHAN_VIEWS=$(CURDIR)/$(CHAN_DIR)
 

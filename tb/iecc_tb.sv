@@ -438,6 +438,8 @@ module iecc_tb;
     #0.2;
     mrst_n = 0;
     presetn = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      models[c].powered = 1;
     #45.0;
     presetn = 1;
     mid_mclk();

@@ -128,9 +128,10 @@ module iecc_tb_dram
     end
   end
 
+  // The scheduler waits for the first reset, because the ports are undefined before it.
   always @(drive) begin
-    ctl_req_ready = ready_next;
-    ctl_rsp_valid = valid_next;
+    ctl_req_ready = ready_next && models[channel].powered;
+    ctl_rsp_valid = valid_next && models[channel].powered;
     ctl_rsp_rdata = data_next;
     ctl_wake = wake_next;
   end

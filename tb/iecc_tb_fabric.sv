@@ -129,13 +129,14 @@ module iecc_tb_fabric
       ready_next = model.random.chance(model.response_ready);
   end
 
+  // The fabric waits for the first reset, because the ports are undefined before it.
   always @(drive) begin
-    fab_req_valid = valid_next;
+    fab_req_valid = valid_next && models[channel].powered;
     fab_req_addr = current.addr;
     fab_req_write = current.write;
     fab_req_wdata = current.wdata;
     fab_req_wstrb = current.wstrb;
-    fab_rsp_ready = ready_next;
+    fab_rsp_ready = ready_next && models[channel].powered;
   end
 
 endmodule

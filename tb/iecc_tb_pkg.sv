@@ -257,6 +257,8 @@ package iecc_tb_pkg;
     beat_t carve_end_beat;
     int epoch;
     bit enabled;
+    // set once the first reset is applied, since no port is judged before reset has acted
+    bit powered;
     bit expect_closed;
     bit asleep_known;
 
