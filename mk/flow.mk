@@ -217,7 +217,7 @@ $(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_PLACED_ODB)
 grt-top: $(TOP_GRT_ODB)
 
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
-	$(call stage_key,$(TOP_DIR)/cts.key,$(FLOW_SETTINGS))
+	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl,$(FLOW_SETTINGS))
 
 $(TOP_GRT_ODB): $(TOP_DIR)/grt.key $(TOP_CTS_ODB)
 	$(TOP_ORFS) do-5_1_grt

@@ -41,3 +41,62 @@ scan netlist and these settings.
 
 Not checked in this run: shift mode, DRC and LVS of the GDS, IR drop, and sign-off's own timing
 and electrical checks, which only the full run of the scan partition gives.
+
+The partition with scan (chan-6)
+================================
+
+Run chan-6 is ``make final-chan`` at commit 8a85370 with the scan flops, the margins above and the
+larger leaf clusters, followed by the full sign-off run (``make signoff-chan``, commit c3d4fb0 for the
+second run). The floorplan counts the scan flops' extra five sites, so the 10,344 SDFH flops start at
+61.95% of a 47.1 by 274.9 um core. The chains were stitched after global placement, four of 2,586
+flops.
+
+The clock tree came out one level shallower (302 buffers, depth 4 to 5, against 470 and 5 to 6), with
+a mean insertion of 224.8 ps by the flow's estimate and 207.6 ps in sign-off's extraction. Hold repair
+after the tree inserted 10,348 buffers (9.1% of the area), almost one for every chain link, because
+the flow times the scan-in paths on mclk with a 15 ps margin. Global routing again found no overflow
+(M3 at 65.1%), and detailed routing ended with no marker after 2,346 s.
+
+The full sign-off run gives SIGNOFF OPEN with 25 checks passed::
+
+  PASS  slack        30 of 30 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+          note: 19710 markers lie in 11 rules that stock blocks break too, and are not judged
+  PASS  gatesim      24 of 24 items passed
+  OPEN  rtl          4 of 5 items passed
+          fail registers: 1807 of 6684 registers' next states differ from the RTL
+  SIGNOFF OPEN iecc_chan (not signed off): 25 passed; open: rtl
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, chan-6)
+     - value
+   * - setup, func, SS / TT / FF
+     - +23.3 / +202.0 / +270.2 ps
+   * - hold, func and shift, SS / TT / FF
+     - +31.2 / +17.2 / +7.9 ps
+   * - setup, shift, SS
+     - +7.26 ns
+   * - clock latency (mean) and skew, SS
+     - 207.6 ps and 28.8 ps
+   * - port registers against their mean, SS
+     - 16.3 ps (limit 58.8 ps)
+   * - clock slew, TT
+     - 42.6 ps (limit 60 ps)
+   * - static IR drop
+     - 0.27% (limit 1.0%)
+   * - power, test=workload, TT
+     - 21.1 mW
+   * - cell area
+     - 9,098 um2
+
+The first sign-off run failed gatesim on test=resets from random starts, on the synthesized and the
+final netlist alike: the bench drove ready high before any reset and then saw a response from the
+random state (``fabric response ... with no read outstanding`` at cycle 2). The fabric and scheduler
+models now hold their valids and readies low until the first reset, and the second run passes all 24
+gate-level runs. The ``rtl`` check stays open. It pairs registers by name, and synthesis maps the read
+tracker's ``entry`` array to ``entry[0][k]`` and renames merged flops to ``_NNN_``, so 3,658 registers
+of the RTL find no partner and 1,807 pairs differ. ``equiv`` (final netlist against the synthesized
+one) passes. Keeping the register names through synthesis is the next step for this check.

@@ -3,9 +3,12 @@ Runs
 ==============
 
 Every figure is at the ASAP7 slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and 35 ps setup
-uncertainty, read with the committed func SDC, placement parasitics and ideal clocks
-(``make timing-chan``, ``make timing-top``). No run has reached clock tree synthesis, so hold is read
-with ideal clocks, and overflow and DRC counts do not exist yet.
+uncertainty. Up to chan-4 and top-3 the runs stop at global placement and are read with the committed
+func SDC, placement parasitics and ideal clocks (``make timing-chan``, ``make timing-top``), so hold
+is read with ideal clocks there. chan-5 is read with ``flow/report_timing.tcl`` on its final SPEF,
+hold at FF. chan-6 is read by the full sign-off run (setup at SS, hold the worst of SS, TT and FF in
+both modes). top-4 was an exploration of the top's placement and clock scripts, and top-5 is the
+top's first run to routing.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +86,43 @@ with ideal clocks, and overflow and DRC counts do not exist yet.
      - not routed
      - see sizing.rst (60,991 cells besides buffers and ties)
 
+   * - chan-5
+     - placed partition left in the build folder (QUEUE_DEPTH 16, no scan)
+     - routed, final report
+     - -32.8
+     - -3.84
+     - +6.8 (FF)
+     - 0
+     - 0 router markers
+     - 8,328
+   * - top-4
+     - 8a85370, partition of chan-5
+     - clock tree (exploration)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - chan-6
+     - 8a85370 (sign-off at c3d4fb0)
+     - GDS, full sign-off (OPEN on rtl)
+     - +23.3
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, deck clean in its judged rules
+     - 9,098
+   * - top-5
+     - c3d4fb0 and the global-route setting of the next commit
+     - see top-routing.rst
+     - see top-routing.rst
+     - see top-routing.rst
+     - see top-routing.rst
+     - see top-routing.rst
+     - see top-routing.rst
+     - see top-routing.rst
+
 The records of the runs that decided something:
 
 - chan-placement.rst: the partition's read-pointer fanout and the one-hot FIFOs (chan-1 to chan-3).
@@ -90,6 +130,10 @@ The records of the runs that decided something:
   and the top's placement that does not converge.
 - sizing.rst: the first synthesis, the bank reduction and the choice of ``QUEUE_DEPTH``.
 - floorplan-check.rst: the floorplan check, seen to fail on a moved pin.
+- chan-routing.rst: the partition's first clock tree and route (chan-5) and the partition with scan
+  through its full sign-off run (chan-6).
+- top-routing.rst: the top's clock trunk, balance and route (top-4, top-5).
 
 The pictures ``top_placed.png`` and ``chan_placed.png`` are written by ``scripts/layout_picture.py``
-from the placed databases of top-3 and chan-4.
+from the placed databases of top-3 and chan-4, and ``chan_routed.png`` from the final database of
+chan-6. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).

@@ -8,72 +8,80 @@ decode and correction, read-modify-write merge) sit under the top (`iecc`: an EC
 bank of two SRAMs per channel and an eight-entry miss buffer, the APB3 registers, and the clock control
 with a trunk to nine regional gates).
 
-![Top level after global placement: partitions in blue, SRAMs in orange, the top's own cells in green](runs/top_placed.png)
+![Routed channel partition, cells by density (run chan-6)](runs/chan_routed.png)
 
-**Status: not signed off.** The design exists at full size as RTL that passes its self-checking
-testbench and its mutant check, both levels are synthesized and placed on the designed floorplan
-(the top's placement does not converge yet), and both pass the early sign-off of their
-constraints. The sizes came out far above the plan's estimates (runs/sizing.rst). Clock trees, routing, GDS and the full `signoff run` have not been done
-yet, so every sign-off item that needs a routed layout is open.
+**Status: not signed off.** The partition is routed to GDS with scan and its clock tree, and its full
+`signoff run` passes every timing, layout, electrical, equivalence and crossing check in both modes at
+SS and FF. It stays open on the `rtl` check, whose register pairing breaks on names that synthesis
+changes. The top is placed with scan and its designed clock trunk, and is being routed; its full sign-off
+has not run yet. RTL freeze is not declared.
 
 ## Targets and results
 
-Figures below come from commit fbbc2d5 (the bench and mutants) and the placement runs named in the last column unless the row names another; runs/index.rst has the table
-of runs and the record of each.
+Figures come from commit c3d4fb0 and the runs named in the last column (runs/index.rst has the table
+of runs and the record of each).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput, full-line hits, all channels | at least 108.8 GB/s | 108.84 GB/s | bench `test=workload` (controller latency 56 cycles) |
 | wake request to clocked channel | at most 3 cycles | 2 cycles | bench, worst over all runs |
 | corrected hit read, ctl_rsp to fab_rsp | at most 4 cycles | 4 cycles | bench, worst over all runs |
-| setup at SS, partition, 1.176 ns | WNS at least 0 | -13.4 ps after global placement (ideal clocks) | run chan-4 (commit 9a28793) |
-| setup at SS, top, 1.176 ns | WNS at least 0 | +27.2 ps after global placement (ideal clocks) | run top-3 (commit c507658); the placement does not converge |
-| hold at FF | at least 0 | not measured (no clock tree yet) | open |
-| partition starting utilization | 62% | 62.0% (43.8 x 266.0 um core, run chan-4) | scripts/check_floorplan.py |
-| plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um (run top-3) | scripts/check_floorplan.py |
-| top outline | about twice as wide as tall | die 549.5 x 285.9 um, core 547.3 x 283.8 um (run top-3) | build/iecc/floorplan.json from flow/floorplan.py |
-| partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,220 at QUEUE_DEPTH 12 | runs/sizing.rst |
+| partition setup at SS, 1.176 ns (func) | WNS at least 0 | +23.2 ps | sign-off run of chan-6 |
+| partition hold at FF (func, shift) | at least 0 | +7.9 ps | sign-off run of chan-6 |
+| partition shift setup at SS, 10 ns | at least 0 | +7.26 ns | sign-off run of chan-6 |
+| partition starting utilization | 62% | 61.95% with the scan flops (48.2 x 275.9 um die) | flow/floorplan.py, chan-6 |
+| partition skew | at most 80 ps | 32.4 ps (206.4 to 238.8 ps of insertion at SS) | flow/clock_latency.tcl, chan-6 |
+| top setup and hold, both modes | WNS at least 0 | not measured yet (routing) | top-5, open |
+| insertion to any flop or SRAM | at most 590 ps | about 780 ps at SS by placement estimate after balancing, a miss | top-5, clock balance |
+| trunk arrivals at the nine gates | within 25 ps | 11.7 ps (273.9 ps mean partition gates, 285.6 ps cache gate, after the root mux) | top-5, placement estimate |
+| plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
+| partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,105 synthesized | sign-off run of chan-6 |
 | top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties, over the limit | runs/sizing.rst |
-| insertion, skew, trunk arrivals, enable slack, IR drop, SLVT share | see doc/plan.rst | not measured (no clock tree or routing yet) | open |
+| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition passes sign-off's 1.0%; top not run | sign-off run of chan-6 |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | synthesis settings |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make coverage` |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst), the
-integration notes, the review table (doc/design_review.rst), the two Murphi models of the ordering
-rules (`make model`), the Python reference model, the whole RTL at full size, the testbench (twelve
-runs, every review finding and case covered), mutants, constraints for both levels and both modes,
-synthesis, floorplan, power grid and global placement of both levels.
+Closed: the specification, the interface specification, the integration notes, the review table, the
+two Murphi models of the ordering rules (`make model`), the Python reference model, the whole RTL at
+full size, the testbench (twelve runs, every review finding and case covered, 100% line and branch
+coverage, mutants), constraints for both levels and both modes, scan insertion and stitching at both
+levels, and the partition's flow through routing, GDS and abstracts written one corner per session.
+The partition's scan chains shift correctly in its final netlist (`make scan-sim-chan`, 4 of 4), and
+the RTL leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending:
-- scan insertion and stitching, clock tree synthesis with the planned trunk, routing, GDS and
-  abstracts, and a full `signoff run` at both levels;
-- the top's global placement, which does not converge (overflow 0.241, about 2,400 cells left
-  inside SRAM halos or over partitions, runs/top-placement.rst);
-- the partition's last 13.4 ps at placement, and the cell counts against the plan and the top's
-  size limit (runs/sizing.rst);
-- three surviving mutants in the last mutant run (CI at commit fbbc2d5; the check passes with 26 of
-  30 and 14 of 20 needed): one only lengthens a lookup's wait behind a partial write, which the
-  specification does not bound; one sits on scan_clk's path into the pclk root mux, which only a
-  scan-shift simulation of the netlist can show; one removes the reset term of the cache gate's
-  enable, which the registered partition enables (forced to 1 by the same reset) cover a cycle
-  later, so only the first cycle of a reset differs;
-- coverage in CI (it joins at RTL freeze, which is not declared yet);
-- the project's own scripts for scan shift, four-state reset, flat timing, skew and insertion, clock
-  slew and the targets signoff does not measure.
+- the partition's `rtl` check (register names changed by synthesis, run chan-6);
+- the top's routing, GDS, full sign-off, flat timing, clock report and target checks (run top-5 is in
+  detailed routing at this commit);
+- clock insertion, about 780 ps at SS against 590 ps: the cache region's tree runs twice across the
+  die (root to the centre gate, then out to the banks), and every other region is padded to its mean;
+- the top's global placement still ends at an overflow of 0.19 (GPL-0998), although legalization
+  succeeds with a largest move of 40 um;
+- the cell counts against the plan and the top's size limit (runs/sizing.rst);
+- three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
+  pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
+  which the bars allow for;
+- RTL freeze.
 
 ## Using it
 
 The tools are the machine's: `signoff` (the project's sign-off command, `signoff help`),
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator and Python 3 with
-pytest. `rumur` (Debian package) runs the models.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus
+Verilog and Python 3 with pytest. `rumur` (Debian package) runs the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, signoff lock, design and bench at both levels, mutants, the partition through global placement, early sign-off of both levels, the floorplan check |
-| `make place-chan`, `make place-top` | synthesis, floorplan, power grid and global placement of a level, under build/ |
-| `make timing-chan`, `make timing-top` | placed timing at the slow corner |
+| `make ci` | the test command: reference-model tests, sign-off lock, design, bench and coverage at both levels, mutants, the partition through global placement with scan, early sign-off of both levels, the floorplan check |
+| `make -k signoff` | both levels to GDS from a clean checkout, full sign-off of the partition and then the top, and the project's own scripts (flat timing, clock report, targets, scan shift, four-state reset) |
+| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/ |
+| `make views` | the partition's LEF and Liberty at SS, TT and FF, and the top's final database |
+| `make scan-sim-chan`, `make scan-sim-top`, `make reset-xcheck` | scan shift through every chain of a final netlist, and the four-state reset check |
+| `make flat-timing`, `make clock-report`, `make check-targets` | the project's own measurements on the full sign-off runs |
 | `make model` | the Murphi models (outside CI) |
 
 Sources: rtl/ (one module per file), tb/ (testbench), constraints/ (SDC by level and mode), flow/
-(ORFS settings, floorplan and grid scripts), signoff/ (sign-off configuration and locked limits),
-model/ (reference and Murphi models), tests/ (model tests and generated vectors), doc/, runs/.
+(ORFS settings, floorplan, grid, scan, clock trunk and balance scripts), scripts/ (checks and
+measurements), signoff/ (sign-off configuration and locked limits), model/ (reference and Murphi
+models), tests/ (model tests and generated vectors), doc/, runs/.
