@@ -39,7 +39,7 @@ branch to the latest mean, in two rounds::
 
 That keeps the regions within 19 ps of each other, against the 25 ps that the skew stack allows, at
 an insertion of about 780 ps, against the specification's 590 ps. The insertion limit is missed:
-on this outline, 578 um wide, the cache region's double crossing of the die does not fit the budget
+on this outline, 556 um wide, the cache region's double crossing of the die does not fit the budget
 that the plan drew up for 400 um (specification, section Clock insertion and skew).
 
 Placement

@@ -13,8 +13,14 @@ with a trunk to nine regional gates).
 **Status: not signed off.** The partition is routed to GDS with scan and its clock tree, and its full
 `signoff run` passes every timing, layout, electrical, equivalence and crossing check in both modes at
 SS and FF. It stays open on the `rtl` check, whose register pairing breaks on names that synthesis
-changes. The top is placed with scan and its designed clock trunk, and is being routed; its full sign-off
-has not run yet. RTL freeze is not declared.
+changes. The top is placed with scan and its designed clock trunk, and is being routed. Its full
+sign-off has not run yet.
+
+**RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message. The top's outline at
+freeze, which joins the limits, is a die of 555.984 x 288.900 um with the core at (1.080, 1.080) to
+(554.904, 287.820) um. The partition's is a die of 48.168 x 275.940 um with the core at (0.540, 0.540)
+to (47.628, 275.400) um.
 
 ## Targets and results
 
@@ -32,6 +38,7 @@ of runs and the record of each).
 | partition starting utilization | 62% | 61.95% with the scan flops (48.2 x 275.9 um die) | flow/floorplan.py, chan-6 |
 | partition skew | at most 80 ps | 32.4 ps (206.4 to 238.8 ps of insertion at SS) | flow/clock_latency.tcl, chan-6 |
 | top setup and hold, both modes | WNS at least 0 | not measured yet (routing) | top-5, open |
+| top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
 | insertion to any flop or SRAM | at most 590 ps | about 780 ps at SS by placement estimate after balancing, a miss | top-5, clock balance |
 | trunk arrivals at the nine gates | within 25 ps | 11.7 ps (273.9 ps mean partition gates, 285.6 ps cache gate, after the root mux) | top-5, placement estimate |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
@@ -63,7 +70,6 @@ Open, with their figures in signoff/pending:
 - three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
   pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
   which the bars allow for;
-- RTL freeze.
 
 ## Using it
 
