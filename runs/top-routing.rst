@@ -62,5 +62,10 @@ the partitions, on the register file's nets and the banks' fill and writeback bu
   M6             1667287        190234           11.41%             1 /  0 /  4
   Total          9347098       1736095           18.57%             1 /  2 /  8
 
-The run now gives the router 70% of the tracks (``flow/iecc/global_route.tcl``) and lets it hand any
-remaining overflow to detailed routing.
+The run now sets the track adjustment to 0.3 before global routing (``flow/iecc/global_route.tcl``)
+and lets the router hand any remaining overflow to detailed routing. The adjustment did not act as
+intended: the router's derated resources fell further (M6 41.2% below the original, against 29.2%
+with the stock setting), and it again ran 30 iterations and then 30 more after dropping the trunk's
+non-default rule (GRT-0273). The cause of the overflow is placement, not the adjustment: the register
+file and the banks' buses pile up at the centre, so the next step is to place the register file's
+per-channel parts by their channels rather than to tune the router.
