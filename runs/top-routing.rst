@@ -69,3 +69,16 @@ with the stock setting), and it again ran 30 iterations and then 30 more after d
 non-default rule (GRT-0273). The cause of the overflow is placement, not the adjustment: the register
 file and the banks' buses pile up at the centre, so the next step is to place the register file's
 per-channel parts by their channels rather than to tune the router.
+
+With the overflow handed on, global routing ended at an overflow of 291, spread thinly over M2, M4
+and M6 around the centre::
+
+  M2             1109598        341044           30.74%             1 /  0 / 84
+  M4             1029191        212511           20.65%             1 /  0 / 88
+  M6             1385422        127439            9.20%             1 /  1 / 110
+  Total          8540438       1884988           22.07%             3 /  3 / 291
+
+The repair that follows global routing then worked through the top's 88,000 nets at about a
+thousand a minute, and the session stopped before it ended, so top-5 has no detailed route, GDS or
+sign-off run. Not run on the top at all: detailed routing, DRC, LVS, IR, the full sign-off run,
+flat timing, the clock report and the top's scan shift simulation.

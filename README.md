@@ -13,8 +13,8 @@ with a trunk to nine regional gates).
 **Status: not signed off.** The partition is routed to GDS with scan and its clock tree, and its full
 `signoff run` passes every timing, layout, electrical, equivalence and crossing check in both modes at
 SS and FF. It stays open on the `rtl` check, whose register pairing breaks on names that synthesis
-changes. The top is placed with scan and its designed clock trunk, and is being routed. Its full
-sign-off has not run yet.
+changes. The top is placed with scan and its designed clock trunk and is globally routed (overflow
+291, run top-5). Its detailed route, GDS and full sign-off have not run yet.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -24,8 +24,8 @@ to (47.628, 275.400) um.
 
 ## Targets and results
 
-Figures come from commit c3d4fb0 and the runs named in the last column (runs/index.rst has the table
-of runs and the record of each).
+Figures come from commit c3d4fb0 (bench, coverage, mutants, the partition's sign-off) and the runs
+named in the last column. The table of runs and a record of each are in runs/.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -37,13 +37,13 @@ of runs and the record of each).
 | partition shift setup at SS, 10 ns | at least 0 | +7.26 ns | sign-off run of chan-6 |
 | partition starting utilization | 62% | 61.95% with the scan flops (48.2 x 275.9 um die) | flow/floorplan.py, chan-6 |
 | partition skew | at most 80 ps | 32.4 ps (206.4 to 238.8 ps of insertion at SS) | flow/clock_latency.tcl, chan-6 |
-| top setup and hold, both modes | WNS at least 0 | not measured yet (routing) | top-5, open |
+| top setup and hold, both modes | WNS at least 0 | not measured (no routed top) | top-5, open |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
 | insertion to any flop or SRAM | at most 590 ps | about 780 ps at SS by placement estimate after balancing, a miss | top-5, clock balance |
 | trunk arrivals at the nine gates | within 25 ps | 11.7 ps (273.9 ps mean partition gates, 285.6 ps cache gate, after the root mux) | top-5, placement estimate |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
 | partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,105 synthesized | sign-off run of chan-6 |
-| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties, over the limit | runs/sizing.rst |
+| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties, over the limit | sizing record in runs/ |
 | static IR drop | 1.0% partition, 2.0% top, 3% sum | partition passes sign-off's 1.0%; top not run | sign-off run of chan-6 |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | synthesis settings |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make coverage` |
@@ -60,13 +60,15 @@ the RTL leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending:
 - the partition's `rtl` check (register names changed by synthesis, run chan-6);
-- the top's routing, GDS, full sign-off, flat timing, clock report and target checks (run top-5 is in
-  detailed routing at this commit);
+- the top's detailed routing, GDS, full sign-off, flat timing, clock report, scan shift and target
+  checks: global routing of run top-5 ends at an overflow of 291 around the die's centre, where the
+  unfenced register file and the banks' buses meet, and the next step is to place the register
+  file's per-channel parts by their channels;
 - clock insertion, about 780 ps at SS against 590 ps: the cache region's tree runs twice across the
   die (root to the centre gate, then out to the banks), and every other region is padded to its mean;
 - the top's global placement still ends at an overflow of 0.19 (GPL-0998), although legalization
   succeeds with a largest move of 40 um;
-- the cell counts against the plan and the top's size limit (runs/sizing.rst);
+- the cell counts against the plan and the top's size limit (sizing record in runs/);
 - three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
   pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
   which the bars allow for;
