@@ -100,3 +100,14 @@ set_false_path -hold -from [get_clocks mclk] \
   -to [get_pins {u_apb/u_ack_sync/meta_q*/D u_apb/prdata*/D u_apb/pslverr*/D}]
 # Removal of the pclk reset synchronizer's clear is checked in the pclk domain only.
 set_false_path -hold -from [get_clocks mclk] -to [get_pins u_mrst_pclk_sync/*_q*/RESETN]
+
+# Scan links between mclk and pclk
+# Where a top chain passes between the pclk and mclk regions (through a lockup latch), the link ends
+# on a scan flop's SI pin, which this mode never selects. Those links are shift paths, timed on
+# scan_clk in the shift mode, and carry nothing between the two asynchronous clocks here. The scan
+# inputs exist once the flops are swapped, after the floorplan, which reads this file again.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  set_false_path -from [get_clocks pclk] -through $scan_inputs -to [get_clocks mclk]
+  set_false_path -from [get_clocks mclk] -through $scan_inputs -to [get_clocks pclk]
+}

@@ -216,11 +216,15 @@ $(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_PLACED_ODB)
 # Top global route
 grt-top: $(TOP_GRT_ODB)
 
+# The top has a global route stage of its own (flow/iecc/global_route_stage.tcl) without the flow's
+# repair after the route, which worked through the top's nets at about a thousand a minute (run
+# top-5). The routed database gets its repairs as an ECO instead.
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
-	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl,$(FLOW_SETTINGS))
+	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl,$(FLOW_SETTINGS))
 
 $(TOP_GRT_ODB): $(TOP_DIR)/grt.key $(TOP_CTS_ODB)
-	$(TOP_ORFS) do-5_1_grt
+	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iecc/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 # Top detailed route and fill cells

@@ -52,9 +52,9 @@ die's centre, where its eight channels' nets pull it.
 Global route
 ============
 
-With the stock track adjustment of 0.5, global routing kept overflow after 30 iterations and
-failed (GRT-0116) after 33 minutes. The overflow sat around the die's centre, horizontal on M6 over
-the partitions, on the register file's nets and the banks' fill and writeback buses::
+The router withholds a fraction of every layer's tracks (the layer adjustment) for detailed routing.
+The kit's setting withholds 25% on M2 to M7. With it, top-5 kept an overflow of 8 after 30 congestion
+iterations and failed (GRT-0116) after 33 minutes::
 
   M2             1203300        311741           25.91%             0 /  0 /  0
   M3             1476944        676785           45.82%             0 /  1 /  1
@@ -62,23 +62,55 @@ the partitions, on the register file's nets and the banks' fill and writeback bu
   M6             1667287        190234           11.41%             1 /  0 /  4
   Total          9347098       1736095           18.57%             1 /  2 /  8
 
-The run now sets the track adjustment to 0.3 before global routing (``flow/iecc/global_route.tcl``)
-and lets the router hand any remaining overflow to detailed routing. The adjustment did not act as
-intended: the router's derated resources fell further (M6 41.2% below the original, against 29.2%
-with the stock setting), and it again ran 30 iterations and then 30 more after dropping the trunk's
-non-default rule (GRT-0273). The cause of the overflow is placement, not the adjustment: the register
-file and the banks' buses pile up at the centre, so the next step is to place the register file's
-per-channel parts by their channels rather than to tune the router.
+We then set 0.3 on every layer, meaning to give the router more tracks. That was a misreading of
+the setting: 0.3 withholds more, the derated M6 fell by 41.2% against 29.2%, and the route ran
+1 hour 18 minutes to an overflow of 291 around the die's centre. The repair after global routing
+then worked through the top's 88,000 nets at about a thousand a minute, and the session ended
+before it did.
 
-With the overflow handed on, global routing ended at an overflow of 291, spread thinly over M2, M4
-and M6 around the centre::
+Run top-6 starts again from the clock-tree database of top-5. Over the partitions the top can route
+only on M6 and M7, which carry long straight wires with few pin accesses, so ``flow/iecc/global_route.tcl``
+now withholds 10% there and keeps the kit's 25% on M2 to M5. Global routing took 16 minutes and ended
+at an overflow of 6, all in one gcell column over bank 5's tag macro::
 
-  M2             1109598        341044           30.74%             1 /  0 / 84
-  M4             1029191        212511           20.65%             1 /  0 / 88
-  M6             1385422        127439            9.20%             1 /  1 / 110
-  Total          8540438       1884988           22.07%             3 /  3 / 291
+  M5             1208318        311813           25.81%             0 /  1 /  5
+  M6             1925600        205511           10.67%             0 /  0 /  0
+  M7             3429667        106706            3.11%             0 /  1 /  1
+  Total         10395076       1648088           15.85%             0 /  2 /  6
 
-The repair that follows global routing then worked through the top's 88,000 nets at about a
-thousand a minute, and the session stopped before it ended, so top-5 has no detailed route, GDS or
-sign-off run. Not run on the top at all: detailed routing, DRC, LVS, IR, the full sign-off run,
-flat timing, the clock report and the top's scan shift simulation.
+The flow's own stage script follows the route with incremental routes that do not take the
+route's arguments. The first of them stopped on those six gcells (GRT-0116), and with
+-allow_congestion added it dropped the routes (EST-0005). The top therefore has a global route stage
+of its own (``flow/iecc/global_route_stage.tcl``) that routes once, reports timing on the global
+routes and writes the database, without the repair after the route.
+
+Timing at global route
+======================
+
+Read on the global routes with the flow's constraints at SS, top-6 is far from closed::
+
+  worst slack max -1906.29
+  tns max -880765.62
+  worst slack min -271.04
+
+and slews reach 1,843 ps against the 320 ps limit. The worst paths are the register file's read
+selection (u_regs/fail_addr_q to u_regs/ack_rdata, 3.7 ns of data arrival) and the mrst_n
+distribution to the port reset synchronizers (1.57 ns against its 1.176 ns bound). Two causes show
+in the reports:
+
+- The register file is spread over the whole die. Its 8,310 cells sit in every 50 um column of
+  the core, 4,356 of them in macro channel 1, because each channel's counters, log and base are
+  pulled toward that channel's pipeline registers. Its read selection and reset nets then cross
+  partitions.
+- The router puts long two-pin nets on M2 and M3 with detours. u_regs/net12314 joins pins 117 um
+  apart with 81.8 fF of wire, dropping to M2 and M3 several times, while M6 and M7 stay 89% and 97%
+  free. It is not resistance-aware by default.
+
+The clock reads worse as well: the register file's launching flops see up to 1,101 ps of insertion
+where the clock-tree estimate on M5 gave about 780 ps. The clock nets' global routes have not been
+examined yet.
+
+We started detailed routing on this database anyway, so that the first full pass has a routed top
+and a GDS whose every miss is known. The next run needs the register file fenced into the west strip
+with the buffers that repair adds to its nets joined to the fence, resistance-aware global routing,
+and repair at global route, before detailed routing.

@@ -1,6 +1,8 @@
 # iecc global route: track adjustment
 
-# The register file's nets and the banks' interface buses cross the partitions on M6 around the
-# die's centre, where the stock adjustment of 0.5 leaves too few tracks (run top-5), so the router
-# may use 70% of them.
-set_global_routing_layer_adjustment M2-M7 0.3
+# Over the partitions the top routes only on M6 and M7, and the register file's and the banks'
+# nets cross them there around the die's centre. Those layers hold long straight wires with few
+# pin accesses, so the router keeps 10% of their tracks in reserve instead of the kit's 25%.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
