@@ -92,9 +92,8 @@ export POST_CTS_TCL   = $(IECC_FLOW)/iecc/clock_balance.tcl
 export IECC_CHAN_CLOCK = $(IECC_CHAN_VIEWS)/clock_latency.json
 
 # Global route
-# flow/iecc/global_route.tcl gives the router 70% of the tracks. Global routing of the top kept an
-# overflow of about 29,000 around the die's centre after its iterations (run top-5), so it hands the
-# remaining overflow to detailed routing, whose markers are counted and listed.
+# flow/iecc/global_route.tcl holds back 10% of M6 and M7, where the top crosses the partitions, and the
+# top's own stage script (mk/flow.mk) hands any overflow that remains to detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(IECC_FLOW)/iecc/global_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
