@@ -7,8 +7,9 @@ uncertainty. Up to chan-4 and top-3 the runs stop at global placement and are re
 func SDC, placement parasitics and ideal clocks (``make timing-chan``, ``make timing-top``), so hold
 is read with ideal clocks there. chan-5 is read with ``flow/report_timing.tcl`` on its final SPEF,
 hold at FF. chan-6 is read by the full sign-off run (setup at SS, hold the worst of SS, TT and FF in
-both modes). top-4 was an exploration of the top's placement and clock scripts, and top-5 is the
-top's first run to routing.
+both modes). top-4 was an exploration of the top's placement and clock scripts, top-5 is the
+top's first run to routing, and top-6 routes top-5's clock-tree database again with new global
+route settings, read at global route with the flow's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +123,15 @@ top's first run to routing.
      - see top-routing.rst
      - see top-routing.rst
      - see top-routing.rst
+   * - top-6
+     - ce0c7c7 (route), on the placement and clock tree of top-5
+     - final database and GDS (detailed route with violations)
+     - -1,906 (global route, flow SDC)
+     - -880.8 (global route)
+     - -271 (global route, worst of SS and FF)
+     - 6
+     - 147 (detailed router, all on the clock trunk)
+     - see top-routing.rst
 
 The records of the runs that decided something:
 
@@ -132,7 +142,7 @@ The records of the runs that decided something:
 - floorplan-check.rst: the floorplan check, seen to fail on a moved pin.
 - chan-routing.rst: the partition's first clock tree and route (chan-5) and the partition with scan
   through its full sign-off run (chan-6).
-- top-routing.rst: the top's clock trunk, balance and route (top-4, top-5).
+- top-routing.rst: the top's clock trunk, balance and route (top-4, top-5, top-6).
 
 The pictures ``top_placed.png`` and ``chan_placed.png`` are written by ``scripts/layout_picture.py``
 from the placed databases of top-3 and chan-4, and ``chan_routed.png`` from the final database of

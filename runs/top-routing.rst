@@ -114,3 +114,24 @@ We started detailed routing on this database anyway, so that the first full pass
 and a GDS whose every miss is known. The next run needs the register file fenced into the west strip
 with the buffers that repair adds to its nets joined to the fence, resistance-aware global routing,
 and repair at global route, before detailed routing.
+
+Detailed route
+==============
+
+Detailed routing of top-6 ran the router's 64 iterations in 4 hours 14 minutes (8 threads, 22 GB)
+and ended with 147 violations, none of them in the signal routing::
+
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 941652 um.
+  [INFO DRT-0199]   Number of violations = 147.
+
+Every one is a "Rect Only" violation on M5 (129) or M4 (18) on the clock trunk's nets
+(clock_trunk_quarter1, clock_trunk_quarter0, clock_trunk_centre, clock_trunk_cache_centre and the
+channel hops). Those nets carry the trunk's non-default rule at double width, which is the likely cause: the
+technology rule behind "Rect Only" has not been traced yet. The next run keeps the double width on
+M6 and M7, where the hops run, and leaves M4 and M5 at the default width. The violation count was still moving between 126 and 239 in the last iterations.
+
+The flow then wrote the final database, netlist, SPEF and the GDS with the partitions' layouts merged
+(``make final-top``'s stages, 6 minutes). The picture (``runs/top_routed.png``, cells by density) is
+drawn from the routed database by ``scripts/layout_picture.py``. Not run on top-6: the sign-off run (timing with extracted parasitics, DRC, LVS, IR and the rest), flat
+timing, the clock report and the scan shift simulation.

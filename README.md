@@ -8,13 +8,16 @@ decode and correction, read-modify-write merge) sit under the top (`iecc`: an EC
 bank of two SRAMs per channel and an eight-entry miss buffer, the APB3 registers, and the clock control
 with a trunk to nine regional gates).
 
-![Routed channel partition, cells by density (run chan-6)](runs/chan_routed.png)
+![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-6)](runs/top_routed.png)
 
 **Status: not signed off.** The partition is routed to GDS with scan and its clock tree, and its full
 `signoff run` passes every timing, layout, electrical, equivalence and crossing check in both modes at
-SS and FF. It stays open on the `rtl` check, whose register pairing breaks on names that synthesis
-changes. The top is placed with scan and its designed clock trunk and is globally routed (overflow
-291, run top-5). Its detailed route, GDS and full sign-off have not run yet.
+SS and FF. It stays open on the `rtl` check, whose register pairing breaks because synthesis packs register
+arrays into wide words. The top is placed with scan and its designed clock trunk and routed in run
+top-6, to a final database and a GDS with the partitions merged: global routing ends at an overflow
+of 6 and detailed routing at 147 violations, all on the clock trunk's double-width nets. Its
+timing is far from closed (WNS -1.9 ns at global route), because the register file is spread over the
+die and long nets are routed on M2 and M3. The top's full sign-off has not run yet.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -24,8 +27,9 @@ to (47.628, 275.400) um.
 
 ## Targets and results
 
-Figures come from commit c3d4fb0 (bench, coverage, mutants, the partition's sign-off) and the runs
-named in the last column. The table of runs and a record of each are in runs/.
+Figures come from commit c3d4fb0 (bench, coverage, mutants, the partition's sign-off), commit ce0c7c7
+(the top's route, run top-6, on the placement and clock tree of top-5) and the runs named in the last
+column. The table of runs and a record of each are in runs/.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -37,7 +41,7 @@ named in the last column. The table of runs and a record of each are in runs/.
 | partition shift setup at SS, 10 ns | at least 0 | +7.26 ns | sign-off run of chan-6 |
 | partition starting utilization | 62% | 61.95% with the scan flops (48.2 x 275.9 um die) | flow/floorplan.py, chan-6 |
 | partition skew | at most 80 ps | 32.4 ps (206.4 to 238.8 ps of insertion at SS) | flow/clock_latency.tcl, chan-6 |
-| top setup and hold, both modes | WNS at least 0 | not measured (no routed top) | top-5, open |
+| top setup and hold, both modes | WNS at least 0 | -1,906 ps setup, -271 ps hold at global route (flow constraints, SS), a miss; not yet read by sign-off | top-6, global route |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
 | insertion to any flop or SRAM | at most 590 ps | about 780 ps at SS by placement estimate after balancing, a miss | top-5, clock balance |
 | trunk arrivals at the nine gates | within 25 ps | 11.7 ps (273.9 ps mean partition gates, 285.6 ps cache gate, after the root mux) | top-5, placement estimate |
@@ -59,11 +63,15 @@ The partition's scan chains shift correctly in its final netlist (`make scan-sim
 the RTL leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending:
-- the partition's `rtl` check (register names changed by synthesis, run chan-6);
-- the top's detailed routing, GDS, full sign-off, flat timing, clock report, scan shift and target
-  checks: global routing of run top-5 ends at an overflow of 291 around the die's centre, where the
-  unfenced register file and the banks' buses meet, and the next step is to place the register
-  file's per-channel parts by their channels;
+- the partition's `rtl` check: synthesis packs register arrays into wide words, so the check pairs
+  registers by the wrong names (run chan-6). Mapping memories to flops before synthesis passed the
+  check on the synthesized partition, but the partition has not been rebuilt with it;
+- the top's timing and routing: run top-6 ends detailed routing with 147 violations and a WNS
+  of -1.9 ns at global route. The register file is spread over the die, and the router puts long
+  nets on M2 and M3. The next run fences the register file into the west strip with its repair
+  buffers, routes resistance-aware and repairs at global route (runs/top-routing.rst);
+- the top's full sign-off, flat timing, clock report, scan shift simulation and target checks, which
+  need a final top database;
 - clock insertion, about 780 ps at SS against 590 ps: the cache region's tree runs twice across the
   die (root to the centre gate, then out to the banks), and every other region is padded to its mean;
 - the top's global placement still ends at an overflow of 0.19 (GPL-0998), although legalization
