@@ -71,9 +71,10 @@ Open, with their figures in signoff/pending:
   nets on M2 and M3. The next run fences the register file into the west strip with its repair
   buffers, routes resistance-aware and repairs at global route (runs/top-routing.rst);
 - the top's full sign-off, flat timing, clock report, scan shift simulation and target checks, which
-  need a final top database;
+  have not run on top-6's final database yet;
 - clock insertion, about 780 ps at SS against 590 ps: the cache region's tree runs twice across the
-  die (root to the centre gate, then out to the banks), and every other region is padded to its mean;
+  die (root to the centre gate, then out to the banks), and every other region is padded to its mean.
+  The partitions' own flops already sit at about 613 ps before any padding (top-5, clock balance);
 - the top's global placement still ends at an overflow of 0.19 (GPL-0998), although legalization
   succeeds with a largest move of 40 um;
 - the cell counts against the plan and the top's size limit (sizing record in runs/);
