@@ -59,7 +59,9 @@ signoff: signoff-chan signoff-top flat-timing clock-report check-targets scan-si
 signoff-chan: final-chan
 	$(SIGNOFF) run signoff/iecc_chan.toml -j $(CORES) --record --out build/signoff/iecc_chan
 
-signoff-top: final-top signoff-chan
+# The top's feed points are committed (signoff/iecc.power.toml) and must equal those of the floorplan.
+signoff-top: final-top top-sources signoff-chan
+	cmp build/iecc/power_sources.toml signoff/iecc.power.toml
 	$(SIGNOFF) run signoff/iecc.toml -j $(CORES) --record --out build/signoff/iecc
 
 # Ordering models, outside CI

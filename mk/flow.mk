@@ -54,7 +54,7 @@ endef
 
 FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 
-.PHONY: FORCE synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan final-chan abstract-chan \
+.PHONY: FORCE top-sources synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan final-chan abstract-chan \
   timing-chan synth-top floorplan-top place-top cts-top grt-top route-top final-top timing-top
 FORCE:
 
@@ -178,17 +178,23 @@ floorplan-top: $(TOP_FLOORPLAN_ODB)
 
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.key $(CHAN_DIR)/abstract.key FORCE
 	$(call stage_key,$(TOP_DIR)/synth.key $(CHAN_DIR)/abstract.key flow/floorplan.py \
-	  flow/iecc/floorplan.tcl flow/iecc/pdn.tcl flow/iecc/post_floorplan.tcl $(SCAN_FILES),$(FLOW_SETTINGS))
+	  flow/iecc/floorplan.tcl flow/iecc/pdn.tcl flow/iecc/post_floorplan.tcl flow/iecc/fence.tcl \
+	  $(SCAN_FILES),$(FLOW_SETTINGS))
 
 $(TOP_FLOORPLAN_ODB): $(TOP_DIR)/floorplan.key $(TOP_SYNTH_NETLIST) $(CHAN_VIEWS)
 	$(TOP_ORFS) do-1_synth
 	$(OPENROAD) -python -exit flow/floorplan.py top --synth-odb $(TOP_RESULTS)/1_synth.odb \
 	  --chan-lef $(CHAN_DIR)/iecc_chan.lef --out $(TOP_WORK)
 	$(TOP_ORFS) do-floorplan
-	$(OPENROAD) -python -exit flow/floorplan.py sources --odb $(TOP_RESULTS)/2_floorplan.odb --out $(TOP_DIR)
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/floorplan.sdc
 	cp $(TOP_WORK)/floorplan.json $(TOP_DIR)/floorplan.json
+
+# Top feed points for sign-off, from the floorplan's grid (flow/bumps.py)
+top-sources: $(TOP_DIR)/power_sources.toml
+
+$(TOP_DIR)/power_sources.toml: $(TOP_FLOORPLAN_ODB) flow/bumps.py
+	$(OPENROAD) -python -exit flow/bumps.py --odb $(TOP_FLOORPLAN_ODB) --out $(TOP_DIR)
 
 # Top global placement
 place-top: $(TOP_PLACED_ODB)
@@ -207,7 +213,7 @@ cts-top: $(TOP_CTS_ODB)
 
 $(TOP_DIR)/cts.key: $(TOP_DIR)/place.key FORCE
 	$(call stage_key,$(TOP_DIR)/place.key flow/cts_pre.tcl flow/cts_post.tcl flow/iecc/clock_trunk.tcl \
-	  flow/iecc/clock_balance.tcl,$(FLOW_SETTINGS))
+	  flow/iecc/clock_balance.tcl flow/iecc/fence.tcl flow/iecc/detail_place_pre.tcl,$(FLOW_SETTINGS))
 
 $(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_PLACED_ODB)
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts

@@ -1,5 +1,5 @@
 # Top level with its eight hardened channel partitions
-include = "signoff/iecc.limits.toml"
+include = ["signoff/iecc.limits.toml", "signoff/iecc.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -62,3 +62,56 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (DLLx1) at the two clock-region changes of the top's own chains"
+
+# Inputs that the interface specification leaves unread (section Registers)
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "bits 1:0 of paddr are ignored: every register is a 32-bit word (APB access)"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave takes an access at the first pclk edge that samples psel high while it is idle and does not look at penable (APB access)"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[28]", "pwdata[29]", "pwdata[30]"]
+reason = "no register has a writable field in bits 30:28; unlisted bits are ignored on write (Map)"
+
+# Crossings between pclk and mclk (specification, section Register block and crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "the four-phase request and acknowledge of the APB handshake, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+to = ["u_regs.cmd_addr_q", "u_regs.cmd_write_q", "u_regs.cmd_wdata_q"]
+reason = "address, write flag and data are held in pclk flops while the request is high, and mclk takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+to = ["u_apb.prdata_q", "u_apb.pslverr"]
+reason = "read data and error are held in mclk flops while the acknowledge is high, and pclk takes them when its synchronized acknowledge rises"
+
+# Resets (specification, section Resets): asserted asynchronously, released through two flops on the clock they reset
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+modes = ["func"]
+reason = "mclk reset into its synchronizer in the west strip and the eight port synchronizers beside the channels' ports"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset into its pclk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_mrst_sync.sync_q"]
+modes = ["func"]
+reason = "the synchronized mclk reset into a pclk reset synchronizer, so that the APB slave sees the assertion at once and completes accesses with PSLVERR while mclk is in reset"

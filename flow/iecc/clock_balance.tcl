@@ -99,7 +99,8 @@ proc pad_after {driver count prefix} {
   set net [$driver getNet]
   set box [[$driver getInst] getBBox]
   $driver disconnect
-  set feed [odb::dbNet_create $block ${prefix}_[incr ::pad_serial]]
+  # Nets take _net and buffers no suffix, so that no net shares a buffer's name.
+  set feed [odb::dbNet_create $block ${prefix}_net[incr ::pad_serial]]
   $feed setSigType CLOCK
   $driver connect $feed
   for {set index 1} {$index <= $count} {incr index} {
@@ -107,7 +108,7 @@ proc pad_after {driver count prefix} {
     set buffer [odb::dbInst_create $block $::pad_master $name]
     [$buffer findITerm A] connect $feed
     if {$index < $count} {
-      set feed [odb::dbNet_create $block $name]
+      set feed [odb::dbNet_create $block ${name}_out]
       $feed setSigType CLOCK
     } else {
       set feed $net

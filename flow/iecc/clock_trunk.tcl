@@ -42,10 +42,12 @@ proc place_near {inst x y} {
   error "clock trunk: no row at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [$inst getName]"
 }
 
+# A buffer's output net is named after it with _out, since a Verilog module cannot hold a net and an
+# instance of the same name (the netlist reader stops on it).
 proc add_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
@@ -277,8 +279,9 @@ global_connect
 # Trunk wires
 # The trunk's hops are 70 to 140 um long, so they are routed at double width (half the resistance)
 # with the spacing that the rules ask of a wide wire.
-create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+# Only M6 and M7 are widened: on M4 and M5 the double-width wires left 147 spacing violations that
+# detailed routing could not clear in 64 iterations (run top-6), where they drop to the buffers' pins.
+create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.072 M7 0.072}
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]] || [string match u_gate_chan* [$inst getName]]} {
     foreach iterm [$inst getITerms] {

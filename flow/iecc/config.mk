@@ -79,6 +79,9 @@ export SKIP_REPORT_METRICS = 1
 # Cells that global placement leaves over a partition may need more than the default 27 um to reach
 # a channel's rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
+# The register file is fenced into the west strip for global placement (flow/iecc/fence.tcl, made
+# after the scan swap), and the fence is released before legalization.
+export PRE_DETAIL_PLACE_TCL = $(IECC_FLOW)/iecc/detail_place_pre.tcl
 
 # Clock tree
 # flow/iecc/clock_trunk.tcl builds the trunk to the nine regional gates by hand and lists the nets
@@ -93,9 +96,12 @@ export IECC_CHAN_CLOCK = $(IECC_CHAN_VIEWS)/clock_latency.json
 
 # Global route
 # flow/iecc/global_route.tcl holds back 10% of M6 and M7, where the top crosses the partitions, and the
-# top's own stage script (mk/flow.mk) hands any overflow that remains to detailed routing.
+# top's own stage script (mk/flow.mk) hands any overflow that remains to detailed routing. The route is
+# resistance-aware, because in run top-6 long nets of the register file ran on M2 and M3 (one of 117 um
+# between its pins carried 81.8 fF of wire) while M6 and M7 stayed 89% and 97% free.
 export PRE_GLOBAL_ROUTE_TCL = $(IECC_FLOW)/iecc/global_route.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion \
+  -resistance_aware
 
 # Final
 # The kit's fakeram macros have abstracts only, so the GDS carries them as empty cells.
