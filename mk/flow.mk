@@ -236,11 +236,18 @@ $(TOP_GRT_ODB): $(TOP_DIR)/grt.key $(TOP_CTS_ODB)
 # Top detailed route and fill cells
 route-top: $(TOP_ROUTE_ODB)
 
+# Detailed routing of the top stops after TOP_DRT_ITERATIONS. In run top-6 the first four iterations
+# took 65 minutes and brought the violations to 231, and the remaining 60 took three more hours and
+# left 147 on the trunk's wide wires, so a run that has not converged by then ends with its
+# violations listed rather than running on.
+TOP_DRT_ITERATIONS := 24
+
 $(TOP_DIR)/route.key: $(TOP_DIR)/grt.key FORCE
-	$(call stage_key,$(TOP_DIR)/grt.key,$(FLOW_SETTINGS))
+	$(call stage_key,$(TOP_DIR)/grt.key,$(FLOW_SETTINGS) drt_iterations=$(TOP_DRT_ITERATIONS))
 
 $(TOP_ROUTE_ODB): $(TOP_DIR)/route.key $(TOP_GRT_ODB)
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route \
+	  do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
