@@ -133,5 +133,93 @@ M6 and M7, where the hops run, and leaves M4 and M5 at the default width. The vi
 
 The flow then wrote the final database, netlist, SPEF and the GDS with the partitions' layouts merged
 (``make final-top``'s stages, 6 minutes). The picture (``runs/top_routed.png``, cells by density) is
-drawn from the routed database by ``scripts/layout_picture.py``. Not run on top-6: the sign-off run (timing with extracted parasitics, DRC, LVS, IR and the rest), flat
-timing, the clock report and the scan shift simulation.
+drawn from the routed database by ``scripts/layout_picture.py``.
+
+Sign-off of top-6
+=================
+
+The sign-off's netlist reader stopped on top-6's final database at once::
+
+  ERROR: Cannot add cell `\clock_cache_bank0' because a signal with the same name was already created
+
+The trunk and balance scripts named each buffer's output net after the buffer, which a Verilog
+module cannot hold. The scripts now name the nets ``<buffer>_out`` (and ``<prefix>_net<n>`` in the pad
+chains). For a full run on top-6 itself, 126 such nets were renamed in a copy of its final database
+by a probe script outside the flow (the layout is unchanged); every top-6 figure below comes from
+that copy, the run top-6r. It ran every check (``signoff run signoff/iecc.toml -j 6 --record``, 114
+minutes) and ended ``SIGNOFF FAIL``, with the partition views and GDS of chan-6:
+
+- passed: lock, design, bench (17 of 17), coverage, mutants, goals; and, with nothing failing under
+  their old pending rows, gatesim, equiv, rtl, placement, macros, grid, antenna, power, lvs, corners,
+  parasitics, sdc and record (those rows are removed). structure and crossings passed in a run of
+  their own (``--only structure,crossings``) once the ``[[allow]]`` entries for the unread APB inputs
+  and the ``[[crossing]]`` entries for the APB handshake, its held data and the resets were added.
+- slack: setup -1.563 ns at SS (u_regs/fail_addr_q[0] to u_regs/ack_rdata[0]; 1,959 of 24,526
+  endpoints), hold -0.216 ns at SS and -0.237 ns at FF (363 and 611 endpoints), recovery -0.228 ns
+  (mrst_n to u_port_rst_sync6), pulse width -0.139 ns at err_fail_addr_q[276]/CLK, and scan_out[18]
+  0.504 ns late at SS.
+- electrical: 2,429 pins over the 320 ps slew limit at SS (worst u_regs/place12314/A, 1.208 ns) and
+  15 over capacitance (u_regs/_10909_/Y, 42.25 fF against 23.04).
+- clocks: port registers up to 0.289 ns from their mean (u_clock_ctrl/chan_enable[0]) against
+  0.0588 ns, clock slew up to 645.6 ps at TT (err_fail_addr_q[276]/CLK), and 0.600 ns of port skew
+  in shift.
+- routing: the 147 router violations on the trunk (M5 129, M4 18).
+- drc (325 of 1,624 windows, as the tool draws them): 145 markers in six rules, all on the trunk's
+  double-width wires: width at an even multiple of the minimum (M4.W.3 38, M5.W.3 19, M6.W.3 16,
+  M7.W.3 28) and bends (M4.AUX.3 6, M5.AUX.3 38). The kit's width table on M6 and M7 allows 0.032,
+  0.16, 0.288, 0.416 and 0.544 um, so the 0.064 um rule was never legal.
+- ir: 10.9% on VDD and 8.5% on VSS against 2%, worst at the centre of u_chan7 and u_chan5.
+- exceptions and constrained: the two false paths for the scan links between mclk and pclk match no
+  path in sign-off's flat netlist, and the crossings they were meant for (to u_apb/prdata_q[30]/SI
+  and mrst_pipe_q/SI) have no bound. Sign-off wants such a crossing bounded by set_max_delay
+  -ignore_clock_latency.
+- levels: the partition's run of chan-6 is OPEN. size: 65,017 synthesized cells, 60,991 besides
+  buffers and ties, against 51,000.
+
+The IR drop deserves a note. The voltage file gives each partition one node, at its centre on M1
+(``u_chan7, VDD, M1, 531.15, 144.45``), which suggests that the solver applies a partition's whole
+current (30 mA) at that one point, while its supply pins are 16 M5 straps per rail over its full
+height, crossed by the top's M6 straps every 5.4 um (816 V5 and 204 V6 cuts over u_chan7). How the
+solver attaches a hardened block's current has not been confirmed, so the figure stands as a miss.
+The top's own cells also drop: 6.9% at the west strip's mid-height, 30 um from the nearest bump
+column of the old array. ``flow/bumps.py`` now sets the pads flush with the core's edges (15 x 8
+bumps at 38.4 x 38.7 um, the first column over the west strip); on top-6r's database the drop fell
+to 8.6% on VDD and 7.9% on VSS (``--only ir``), with the worst top cells at 6.6%. The grid itself
+(M7 straps of 0.544 um every 10.8 um per rail) is the next thing to strengthen.
+
+The scan chains of top-6r's final netlist shift through all 36 chains (``make scan-sim-top`` on
+sign-off's netlist, with the chain lists of top-5 and chan-6: 36 passed, 0 failed).
+
+Run top-7
+=========
+
+top-7 is ``make`` from synthesis at commit fbaa306 and 0e2d3e4 (the changed functional SDC re-made
+the top's synthesis key), with the partition views of chan-6:
+
+- the register file fenced into the west strip for global placement (``flow/iecc/fence.tcl``):
+  7,890 cells (1,047 um2) in 1,594 um2 of rows, with a gap at mid-height for the root, the APB slave
+  and the port cells. The first try, with the fence cut into bands and kept through legalization,
+  stopped in the clock-tree stage's legalization on one clock buffer
+  (``DPL-0036 ... clkbuf_leaf_9_clock_ungated_root_out``): the legalizer keeps every cell outside
+  the group out of an exclusive region, and the tree's buffers join no group. The fence is now
+  released before legalization. Global placement converged (no GPL-0998), 7,615 of u_regs' 8,556
+  cells stayed in the strip, and the rest are repeaters on its nets to the channels;
+- trunk nets named apart from their buffers, the trunk's rule without M4 and M5, and in the global
+  route stage its widths back at the layers' own (double spacing kept);
+- resistance-aware global routing.
+
+At the clock-tree stage (placement parasitics, SS) setup repair ended at -54.8 ps, worst on
+u_chan7/rst_n, from -290.8 ps before repair; the read selection of the register file is no longer
+among the worst paths. The tree's regions were balanced to 759.5 to 783.8 ps with 165 pad buffers.
+
+Global routing did not converge. Over 30 congestion iterations the overflow stayed between 574 and
+1,116, 85 to 94% of it horizontal over partition 0 (x below 50 um), and the router then began new
+rounds of 30, each after dropping one clock net's non-default rule (GRT-0273). The run was stopped
+after 53 minutes, before any timing at global route. The cause is the fence itself: 867 nets now
+cross partition 0 between the west strip and the rest of the die (509 of them from u_regs), against
+193 in top-6, and over a partition the top has only M6 for horizontal wires, 3 tracks per gcell
+as the congestion report gives it. Detailed routing was not started.
+
+What the next top run needs: horizontal capacity over partition 0 (fewer M6 straps over the
+partitions, whose own M5 grid carries their current, and a smaller adjustment there), or a register
+file that does not send 500 nets across it; and the scan links bounded instead of false.

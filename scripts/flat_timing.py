@@ -15,6 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_LIBS = FLOW_HOME / "platforms/asap7/lib/NLDM"
 KIT_PARTS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
+# The kit ships two SIMPLE RVT FF libraries; the platform's lists name these dates, and so do we.
+KIT_DATES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 FLAVOURS = ["RVT", "LVT", "SLVT"]
 MACROS = ["fakeram_256x128", "fakeram_32x46"]
 # Sign-off names the ASAP7 corners after the kit's libraries, and so do its parasitics files.
@@ -45,9 +47,10 @@ def liberty(corner, folder):
     files = []
     for flavour in FLAVOURS:
         for part in KIT_PARTS:
-            found = sorted(KIT_LIBS.glob(f"asap7sc7p5t_{part}_{flavour}_{stem}_nldm_*.lib*"))
+            found = sorted(KIT_LIBS.glob(f"asap7sc7p5t_{part}_{flavour}_{stem}_nldm_{KIT_DATES[part]}.lib*"))
             if len(found) != 1:
-                raise FileNotFoundError(f"no single {part} {flavour} {stem} library in {KIT_LIBS}")
+                raise FileNotFoundError(f"no single {part} {flavour} {stem} library of {KIT_DATES[part]} "
+                                        f"in {KIT_LIBS}")
             files.append(gate_view(found[0], folder) if part == "SEQ" else found[0])
     for macro in MACROS:
         path = KIT_LIBS / f"{macro}.lib"
@@ -55,6 +58,31 @@ def liberty(corner, folder):
             raise FileNotFoundError(f"no typical view {path}")
         files.append(path)
     return files
+
+
+def escaped_spef(path, folder):
+    """A run-time copy of a sign-off SPEF whose names can be found in its flat netlist.
+
+    Sign-off's flat netlists hold names with slashes as escaped identifiers (\\u_issue/net8367), and
+    its SPEF writes them with | as the divider. OpenSTA finds none of them that way (582,932 names
+    lost on the partition alone); with each slash escaped and the usual divider, it finds them all.
+    Names begin after *NAME_MAP, which the copy must hold.
+    """
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / f"{path.parent.parent.name}_{path.name}"
+    seen_map = False
+    with open(path) as source, open(copy, "w") as target:
+        for line in source:
+            if seen_map:
+                line = line.replace("/", "\\/")
+            elif line.startswith("*DIVIDER"):
+                line = "*DIVIDER /\n"
+            elif line.startswith("*NAME_MAP"):
+                seen_map = True
+            target.write(line)
+    if not seen_map:
+        raise ValueError(f"{path} has no *NAME_MAP section")
+    return copy
 
 
 def gate_view(path, folder):
@@ -135,6 +163,8 @@ def session(mode, corner, args):
         return mode, corner, None, [f"missing {path}" for path in problems]
     try:
         libs = liberty(corner, folder / "liberty" / corner)
+        for name in ("IECC_TOP_SPEF", "IECC_CHAN_SPEF"):
+            files[name] = escaped_spef(files[name], folder / "spef" / f"{mode}_{corner}")
     except (OSError, ValueError) as error:
         return mode, corner, None, [str(error)]
     variables = {name: path.resolve() for name, path in files.items()} | {"IECC_MODE": mode, "IECC_REPORT": report.resolve(),
