@@ -20,6 +20,10 @@ CHAN_MARGIN_Y = 2 * ROW
 START_UTILIZATION = 0.62
 SCAN_EXTRA_WIDTH = 5 * SITE
 TOP_ASPECT = 2.0
+# The outline at RTL freeze (README), which joins the limits. The plan keeps it and gives the
+# starting utilization that the synthesized area has in it, with the outline that the area alone
+# would give beside it.
+FROZEN_CHAN_DIE = (48.168, 275.94)
 
 # Top
 # West to east: the west strip, then four groups of partition, macro channel and mirrored partition,
@@ -94,8 +98,13 @@ def chan_plan(area):
         if top_width(die_width, MACRO_CHANNEL_ESTIMATE) <= TOP_ASPECT * (die_height + 2 * PORT_STRIP):
             break
         rows += 1
+    sized_die = [round(die_width, 4), round(die_height, 4)]
+    die_width, die_height = FROZEN_CHAN_DIE
+    core_height = die_height - 2 * CHAN_MARGIN_Y
+    core_width = round(die_width - 2 * CHAN_MARGIN_X, 4)
     return {
         "cell_area_um2": round(area, 2),
+        "sized_die": sized_die,
         "die": [0, 0, round(die_width, 4), round(die_height, 4)],
         "core": [CHAN_MARGIN_X, CHAN_MARGIN_Y, round(CHAN_MARGIN_X + core_width, 4),
                  round(die_height - CHAN_MARGIN_Y, 4)],

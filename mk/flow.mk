@@ -63,7 +63,7 @@ synth-chan: $(CHAN_SYNTH_NETLIST)
 
 $(CHAN_DIR)/synth.key: FORCE
 	$(call stage_key,$(RTL_FILES) flow/iecc_chan/config.mk constraints/iecc_chan.func.sdc \
-	  constraints/iecc_chan.flow.sdc,$(FLOW_SETTINGS))
+	  constraints/iecc_chan.flow.sdc flow/iecc_chan/synth_canonicalize.tcl,$(FLOW_SETTINGS))
 
 $(CHAN_SYNTH_NETLIST): $(CHAN_DIR)/synth.key
 	$(CHAN_ORFS) clean_synth

@@ -18,6 +18,7 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 1
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(IECC_FLOW)/iecc_chan/synth_canonicalize.tcl
 
 # Timing views for every later stage
 export CORNERS        = slow fast
