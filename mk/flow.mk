@@ -17,6 +17,7 @@ CHAN_PLACED_ODB := $(CHAN_DIR)/placed.odb
 CHAN_CTS_ODB := $(CHAN_DIR)/cts.odb
 CHAN_GRT_ODB := $(CHAN_DIR)/grt.odb
 CHAN_ROUTE_ODB := $(CHAN_DIR)/route.odb
+CHAN_ECO_ODB := $(CHAN_DIR)/eco.odb
 CHAN_FINAL_ODB := $(CHAN_DIR)/final.odb
 CHAN_VIEWS := $(CHAN_DIR)/iecc_chan.lef $(foreach corner,slow typ fast,$(CHAN_DIR)/iecc_chan_$(corner).lib) \
   $(CHAN_DIR)/clock_latency.json
@@ -30,6 +31,7 @@ TOP_PLACED_ODB := $(TOP_DIR)/placed.odb
 TOP_CTS_ODB := $(TOP_DIR)/cts.odb
 TOP_GRT_ODB := $(TOP_DIR)/grt.odb
 TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
+TOP_ECO_ODB := $(TOP_DIR)/eco.odb
 TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
 # ORFS runs its stages one at a time even when this make runs several targets side by side.
@@ -54,8 +56,8 @@ endef
 
 FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 
-.PHONY: FORCE top-sources synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan final-chan abstract-chan \
-  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top final-top timing-top
+.PHONY: FORCE top-sources synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan eco-chan final-chan abstract-chan \
+  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -127,13 +129,26 @@ $(CHAN_ROUTE_ODB): $(CHAN_DIR)/route.key $(CHAN_GRT_ODB)
 	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CHAN_RESULTS)/5_route.odb $@
 
+# Partition ECO on the routed database: a buffer at each port that meets logic directly
+# (flow/eco_port_buffers.tcl), which reads and writes the flow's 5_route.odb.
+eco-chan: $(CHAN_ECO_ODB)
+
+$(CHAN_DIR)/eco.key: $(CHAN_DIR)/route.key FORCE
+	$(call stage_key,$(CHAN_DIR)/route.key flow/eco_port_buffers.tcl,$(FLOW_SETTINGS))
+
+$(CHAN_ECO_ODB): $(CHAN_DIR)/eco.key $(CHAN_ROUTE_ODB)
+	cp $(CHAN_ROUTE_ODB) $(CHAN_RESULTS)/5_route.odb
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(CHAN_RESULTS)/5_route.odb $@
+
 # Partition final database, netlist, parasitics and GDS
 final-chan: $(CHAN_FINAL_ODB)
 
-$(CHAN_DIR)/final.key: $(CHAN_DIR)/route.key FORCE
-	$(call stage_key,$(CHAN_DIR)/route.key,$(FLOW_SETTINGS))
+$(CHAN_DIR)/final.key: $(CHAN_DIR)/eco.key FORCE
+	$(call stage_key,$(CHAN_DIR)/eco.key,$(FLOW_SETTINGS))
 
-$(CHAN_FINAL_ODB): $(CHAN_DIR)/final.key $(CHAN_ROUTE_ODB)
+$(CHAN_FINAL_ODB): $(CHAN_DIR)/final.key $(CHAN_ECO_ODB)
+	cp $(CHAN_ECO_ODB) $(CHAN_RESULTS)/5_route.odb
 	$(CHAN_ORFS) do-finish do-gds
 	for kind in odb gds v sdc spef; do cp $(CHAN_RESULTS)/6_final.$$kind $(CHAN_DIR)/final.$$kind; done
 
@@ -250,13 +265,25 @@ $(TOP_ROUTE_ODB): $(TOP_DIR)/route.key $(TOP_GRT_ODB)
 	  do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Top ECO on the routed database: a buffer at each port that meets logic directly
+eco-top: $(TOP_ECO_ODB)
+
+$(TOP_DIR)/eco.key: $(TOP_DIR)/route.key FORCE
+	$(call stage_key,$(TOP_DIR)/route.key flow/eco_port_buffers.tcl,$(FLOW_SETTINGS))
+
+$(TOP_ECO_ODB): $(TOP_DIR)/eco.key $(TOP_ROUTE_ODB)
+	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
 final-top: $(TOP_FINAL_ODB)
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/route.key FORCE
-	$(call stage_key,$(TOP_DIR)/route.key,$(FLOW_SETTINGS))
+$(TOP_DIR)/final.key: $(TOP_DIR)/eco.key FORCE
+	$(call stage_key,$(TOP_DIR)/eco.key,$(FLOW_SETTINGS))
 
-$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_ROUTE_ODB)
+$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_ECO_ODB)
+	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
 	for kind in odb gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_DIR)/final.$$kind; done
 
