@@ -65,7 +65,14 @@ foreach bterm $missing {
   set pin_box [$bterm getBBox]
   set name "port_buffer_[incr serial]"
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set port_net [odb::dbNet_create $block "${name}_port"]
+  # The port's net keeps the port's name, and the logic's side is renamed if it had that name:
+  # a netlist with an inner wire named like a port joins the two (a loop through the buffer on
+  # scan_out[2] in the first try of this stage on chan-7).
+  set port_name [$bterm getName]
+  if {[$net getName] eq $port_name} {
+    $net rename "${name}_logic"
+  }
+  set port_net [odb::dbNet_create $block $port_name]
   $port_net setSigType SIGNAL
   $bterm disconnect
   $bterm connect $port_net
