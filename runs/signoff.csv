@@ -2,15 +2,31 @@ name,figure,value
 iecc_chan,bench_hit_read_cycles,4
 iecc_chan,bench_throughput_gbps,108.844
 iecc_chan,bench_wake_cycles,2
-iecc_chan,cell_area_um2,9098.26
+iecc_chan,cell_area_um2,9191.13
 iecc_chan,core_area_um2,12942.6
 iecc_chan,die_area_um2,13291.5
 iecc_chan,excepted_endpoints,0
 iecc_chan,exceptions,2
-iecc_chan,hold_slack_ns,0.007864
+iecc_chan,hold_slack_ns,0.006688
 iecc_chan,period_ns,1.176
-iecc_chan,power_mw,21.0963
-iecc_chan,setup_slack_ns,0.02325
-iecc_chan,synth_cells,57105
-iecc_chan,timed_endpoints,42600
-iecc_chan,wire_length_um,368123
+iecc_chan,power_mw,21.1488
+iecc_chan,setup_slack_ns,0.015735
+iecc_chan,synth_cells,57564
+iecc_chan,timed_endpoints,42572
+iecc_chan,wire_length_um,358864
+iecc,bench_hit_read_cycles,4
+iecc,bench_throughput_gbps,108.844
+iecc,bench_wake_cycles,2
+iecc,cell_area_um2,9696.28
+iecc,core_area_um2,158803
+iecc,die_area_um2,160624
+iecc,excepted_endpoints,186
+iecc,exceptions,13
+iecc,hold_slack_ns,-0.638347
+iecc,max_delays_ns,11.176
+iecc,period_ns,1.176
+iecc,power_mw,258.405
+iecc,setup_slack_ns,-1.56256
+iecc,synth_cells,65017
+iecc,timed_endpoints,54338
+iecc,wire_length_um,941652
