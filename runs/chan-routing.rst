@@ -100,3 +100,35 @@ gate-level runs. The ``rtl`` check stays open. It pairs registers by name, and s
 tracker's ``entry`` array to ``entry[0][k]`` and renames merged flops to ``_NNN_``, so 3,658 registers
 of the RTL find no partner and 1,807 pairs differ. ``equiv`` (final netlist against the synthesized
 one) passes. Keeping the register names through synthesis is the next step for this check.
+
+Run chan-7: the rtl check and SIGNOFF PASS
+==========================================
+
+Run chan-7 is ``make final-chan abstract-chan`` at commit 2d3521e and then 54dd81b (merged as
+4a7d4bc), on the RTL of the freeze. Two flow changes and an ECO stage:
+
+- ``flow/iecc_chan/synth_canonicalize.tcl`` runs ``memory_collect`` and ``memory_map`` before
+  synthesis, so that every word of a register array stays a register with its RTL name. Yosys had
+  packed the read tracker's 64 entries of 52 bits into two words of 1,664 bits (memory_share,
+  opt_mem_widen), and the request queue's 12 of 185 into four of 740, which broke the rtl check's
+  pairing. 459 more cells (57,564 synthesized), +0.1% of area.
+- ``flow/floorplan.py`` keeps the partition's outline of the freeze: sized from the new area, the die
+  would have been one row taller (276.21 um). Starting utilization is 62.01%.
+- ``flow/eco_port_buffers.tcl``, a stage between route and final: the first sign-off of chan-7
+  failed electrical on ``scan_out[0]``, which timing repair had left on the last scan flop's QN beside
+  a functional load (``1 ports meet logic with no buffer or pad between: scan_out[0]``). The stage
+  found scan_out[0] and scan_out[2], put a BUFx2 beside each pin, legalized, and routed the 31 nets it
+  touched again (0 router violations). Its first version left an inner net named ``scan_out[2]``
+  beside the new port net; the netlist joined the two, and structure, equiv and rtl failed (a loop
+  through the buffer). The port's net now keeps the port's name and the inner net is renamed.
+
+The third sign-off run (``signoff run signoff/iecc_chan.toml -j 6 --record``, 26 minutes) ends::
+
+  SIGNOFF PASS iecc_chan: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with setup +15.7 ps at SS (func), hold +6.7 ps at FF, shift setup +7.38 ns, rtl 5 of 5 (every
+register proved), static drop 0.28% on VDD and 0.25% on VSS, 21.1 mW, and a cell area of 9,191 um2.
+The clock insertion at SS is 204.9 to 239.0 ps (mean 223.5 ps, 34.2 ps of skew). The scan chains
+shift through the final netlist (``make scan-sim-chan``: 4 passed, 0 failed). Hold at FF has 6.7 ps,
+which is about what flat timing can take away inside a block: flat timing at the top will tell.
+The picture ``chan_routed.png`` is drawn from chan-7's final database.

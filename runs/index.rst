@@ -9,7 +9,9 @@ is read with ideal clocks there. chan-5 is read with ``flow/report_timing.tcl`` 
 hold at FF. chan-6 is read by the full sign-off run (setup at SS, hold the worst of SS, TT and FF in
 both modes). top-4 was an exploration of the top's placement and clock scripts, top-5 is the
 top's first run to routing, and top-6 routes top-5's clock-tree database again with new global
-route settings, read at global route with the flow's constraints.
+route settings, read at global route with the flow's constraints. chan-7 and top-6r (top-6's final
+database with its trunk nets renamed) are read by full sign-off runs; top-7 stopped in global
+routing and is read at the clock-tree stage (placement parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,33 @@ route settings, read at global route with the flow's constraints.
      - 6
      - 147 (detailed router, all on the clock trunk)
      - see top-routing.rst
+   * - chan-7
+     - 8a85370 (flow 4a7d4bc)
+     - final database, GDS, views, SIGNOFF PASS
+     - +15.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 9,191
+   * - top-6r
+     - ce0c7c7 (route of top-6)
+     - full sign-off run, SIGNOFF FAIL
+     - -1,563
+     - -722.1
+     - -237 (FF)
+     - 6
+     - 147 router, 145 DRC markers
+     - 9,696
+   * - top-7
+     - 8a85370 (flow fbaa306, 0e2d3e4)
+     - global route, stopped at overflow 574 to 1,116
+     - -54.8 (clock-tree stage)
+     - -0.13 (clock-tree stage, endpoints)
+     - not read
+     - 574 to 1,116
+     - not routed
+     - not read
 
 The records of the runs that decided something:
 
@@ -140,10 +169,11 @@ The records of the runs that decided something:
   and the top's placement that does not converge.
 - sizing.rst: the first synthesis, the bank reduction and the choice of ``QUEUE_DEPTH``.
 - floorplan-check.rst: the floorplan check, seen to fail on a moved pin.
-- chan-routing.rst: the partition's first clock tree and route (chan-5) and the partition with scan
-  through its full sign-off run (chan-6).
-- top-routing.rst: the top's clock trunk, balance and route (top-4, top-5, top-6).
+- chan-routing.rst: the partition's first clock tree and route (chan-5), the partition with scan
+  through its full sign-off run (chan-6), and the rtl fix and SIGNOFF PASS (chan-7).
+- top-routing.rst: the top's clock trunk, balance and route (top-4, top-5, top-6), the full sign-off
+  of top-6 (top-6r), and the register-file fence (top-7).
 
-The pictures ``top_placed.png`` and ``chan_placed.png`` are written by ``scripts/layout_picture.py``
-from the placed databases of top-3 and chan-4, and ``chan_routed.png`` from the final database of
-chan-6. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).
+The pictures are written by ``scripts/layout_picture.py``: ``chan_placed.png`` from the placed
+database of chan-4, ``top_placed.png`` from the clock-tree database of top-7, ``top_routed.png`` from
+the routed database of top-6 and ``chan_routed.png`` from the final database of chan-7. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).

@@ -223,3 +223,22 @@ as the congestion report gives it. Detailed routing was not started.
 What the next top run needs: horizontal capacity over partition 0 (fewer M6 straps over the
 partitions, whose own M5 grid carries their current, and a smaller adjustment there), or a register
 file that does not send 500 nets across it; and the scan links bounded instead of false.
+
+Flat timing of top-6r
+=====================
+
+``make flat-timing`` on the sign-off runs of top-6r and chan-6 (both levels' final netlists, each
+partition copy with the partition's SPEF under its instance, 4 threads, 35 minutes). The first try
+lost the SPEF names: sign-off's SPEF writes the flat names with | as the divider, and OpenSTA found
+none of them (10,577,854 names not found, 605,475 loaded drivers without parasitics), and no fast
+corner was timed because the kit ships two SIMPLE RVT FF libraries. With both fixed in
+``scripts/flat_timing.py`` every driver is annotated::
+
+  mode   corner  setup WNS   setup TNS  failing  hold WNS   hold TNS  failing  result
+  func   slow      -1562.6  -1163060.8     4626    -230.5   -27624.4      392  FAIL
+  func   fast       -912.1    -51075.9      494    -243.9   -44090.1      968  FAIL
+  shift  slow       4104.2         0.0        0    -638.3   -64273.4      469  FAIL
+  shift  fast       4299.4         0.0        0    -376.8   -67805.5     1045  FAIL
+
+Setup at SS equals sign-off's worst path (the register file's read selection). Hold in shift is
+worse flat than sign-off saw at the top, which times the partitions by their views.

@@ -10,14 +10,17 @@ with a trunk to nine regional gates).
 
 ![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-6)](runs/top_routed.png)
 
-**Status: not signed off.** The partition is routed to GDS with scan and its clock tree, and its full
-`signoff run` passes every timing, layout, electrical, equivalence and crossing check in both modes at
-SS and FF. It stays open on the `rtl` check, whose register pairing breaks because synthesis packs register
-arrays into wide words. The top is placed with scan and its designed clock trunk and routed in run
-top-6, to a final database and a GDS with the partitions merged: global routing ends at an overflow
-of 6 and detailed routing at 147 violations, all on the clock trunk's double-width nets. Its
-timing is far from closed (WNS -1.9 ns at global route), because the register file is spread over the
-die and long nets are routed on M2 and M3. The top's full sign-off has not run yet.
+![Top at the clock-tree stage with the register file fenced into the west strip (run top-7)](runs/top_placed.png)
+
+**Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
+routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
+(26 checks passed, both modes, SS, TT and FF). The top's last routed database (run top-6, 147 router
+violations on the clock trunk) has had its first full sign-off (run top-6r): it fails on timing
+(setup -1.56 ns, hold -0.24 ns), clock slew and port skew, slew, IR drop (10.9% against 2%), DRC on the
+trunk's double-width wires and two unbounded scan links, and passes the rest. The next top run
+(top-7) fences the register file into the west strip, which took its read path off the worst list at
+the clock-tree stage, but global routing then overflowed over partition 0 (574 to 1,116), where 867
+nets now cross, and was stopped. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -27,7 +30,8 @@ to (47.628, 275.400) um.
 
 ## Targets and results
 
-Figures come from commit c3d4fb0 (bench, coverage, mutants, the partition's sign-off), commit ce0c7c7
+Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7; the top's sign-off, run top-6r,
+on the route of commit ce0c7c7 with its trunk nets renamed), commit c3d4fb0 (bench, coverage, mutants), commit ce0c7c7
 (the top's route, run top-6, on the placement and clock tree of top-5) and the runs named in the last
 column. The table of runs and a record of each are in runs/.
 
@@ -36,19 +40,19 @@ column. The table of runs and a record of each are in runs/.
 | throughput, full-line hits, all channels | at least 108.8 GB/s | 108.84 GB/s | bench `test=workload` (controller latency 56 cycles) |
 | wake request to clocked channel | at most 3 cycles | 2 cycles | bench, worst over all runs |
 | corrected hit read, ctl_rsp to fab_rsp | at most 4 cycles | 4 cycles | bench, worst over all runs |
-| partition setup at SS, 1.176 ns (func) | WNS at least 0 | +23.2 ps | sign-off run of chan-6 |
-| partition hold at FF (func, shift) | at least 0 | +7.9 ps | sign-off run of chan-6 |
-| partition shift setup at SS, 10 ns | at least 0 | +7.26 ns | sign-off run of chan-6 |
-| partition starting utilization | 62% | 61.95% with the scan flops (48.2 x 275.9 um die) | flow/floorplan.py, chan-6 |
-| partition skew | at most 80 ps | 32.4 ps (206.4 to 238.8 ps of insertion at SS) | flow/clock_latency.tcl, chan-6 |
-| top setup and hold, both modes | WNS at least 0 | -1,906 ps setup, -271 ps hold at global route (flow constraints, SS), a miss; not yet read by sign-off | top-6, global route |
+| partition setup at SS, 1.176 ns (func) | WNS at least 0 | +15.7 ps | sign-off run of chan-7 |
+| partition hold at FF (func, shift) | at least 0 | +6.7 ps | sign-off run of chan-7 |
+| partition shift setup at SS, 10 ns | at least 0 | +7.38 ns | sign-off run of chan-7 |
+| partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | flow/floorplan.py, chan-7 |
+| partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
+| top setup and hold, both modes | WNS at least 0 | -1,563 ps setup at SS, -237 ps hold at FF, -228 ps recovery, a miss | sign-off run of top-6r |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
-| insertion to any flop or SRAM | at most 590 ps | about 780 ps at SS by placement estimate after balancing, a miss | top-5, clock balance |
-| trunk arrivals at the nine gates | within 25 ps | 11.7 ps (273.9 ps mean partition gates, 285.6 ps cache gate, after the root mux) | top-5, placement estimate |
+| insertion to any flop or SRAM | at most 590 ps | region means 759.5 to 783.8 ps at SS by placement estimate after balancing, a miss | top-7, clock balance |
+| trunk arrivals at the nine gates | within 25 ps | 12.1 ps (273.9 to 274.8 ps, mean 274.4 ps, at the partition gates, 286.0 ps cache gate, after the root mux) | top-7, placement estimate |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
-| partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,105 synthesized | sign-off run of chan-6 |
-| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties, over the limit | sizing record in runs/ |
-| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition passes sign-off's 1.0%; top not run | sign-off run of chan-6 |
+| partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,564 synthesized | sign-off run of chan-7 |
+| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties (65,017 synthesized), over the limit | sign-off run of top-6r |
+| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition 0.28% (VDD); top 10.9% VDD, 8.5% VSS, a miss (8.6% and 7.9% with the bump array of flow/bumps.py) | sign-off runs of chan-7 and top-6r |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | synthesis settings |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make coverage` |
 
@@ -58,25 +62,28 @@ Closed: the specification, the interface specification, the integration notes, t
 two Murphi models of the ordering rules (`make model`), the Python reference model, the whole RTL at
 full size, the testbench (twelve runs, every review finding and case covered, 100% line and branch
 coverage, mutants), constraints for both levels and both modes, scan insertion and stitching at both
-levels, and the partition's flow through routing, GDS and abstracts written one corner per session.
-The partition's scan chains shift correctly in its final netlist (`make scan-sim-chan`, 4 of 4), and
+levels, and the partition: its flow through routing, a port-buffer ECO, GDS and abstracts written one
+corner per session, signed off (`SIGNOFF PASS`, run chan-7). The partition's scan chains shift
+correctly in its final netlist (`make scan-sim-chan`, 4 of 4, chan-7), and so do the top's 36 chains
+in top-6r's final netlist (`make scan-sim-top`, 36 of 36), and
 the RTL leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending:
-- the partition's `rtl` check: synthesis packs register arrays into wide words, so the check pairs
-  registers by the wrong names (run chan-6). Mapping memories to flops before synthesis passed the
-  check on the synthesized partition, but the partition has not been rebuilt with it;
-- the top's timing and routing: run top-6 ends detailed routing with 147 violations and a WNS
-  of -1.9 ns at global route. The register file is spread over the die, and the router puts long
-  nets on M2 and M3. The next run fences the register file into the west strip with its repair
-  buffers, routes resistance-aware and repairs at global route (runs/top-routing.rst);
-- the top's full sign-off, flat timing, clock report, scan shift simulation and target checks, which
-  have not run on top-6's final database yet;
+- the top's timing, slew, clocks and IR drop (run top-6r): the register file was spread over the
+  die in top-6, and the fence that gathers it in the west strip (top-7) sends 867 nets across
+  partition 0, where global routing overflowed (574 to 1,116) and was stopped. The next run needs
+  horizontal capacity over partition 0 (fewer M6 straps over the partitions) or fewer nets across it;
+- the top's routing and DRC: 147 router violations and 145 DRC markers, all on the trunk's
+  double-width wires of top-6; the trunk's rule keeps the layers' width from top-7 on;
+- the scan links between mclk and pclk: false paths that match nothing in sign-off's netlist, to be
+  bounded by set_max_delay instead (a change to the functional constraints, so a new top run);
+- the top's IR drop: the solver attaches each partition's current at one node, and the grid of M6 and
+  M7 straps is weak for 1.6 W/mm2 (runs/top-routing.rst);
+- flat timing (run top-6r with chan-6): func setup -1,562.6 ps at SS, hold -243.9 ps at FF, shift
+  hold -638.3 ps at SS, after a fix to the script, which had lost every SPEF name on its first run;
 - clock insertion, about 780 ps at SS against 590 ps: the cache region's tree runs twice across the
   die (root to the centre gate, then out to the banks), and every other region is padded to its mean.
   The partitions' own flops already sit at about 613 ps before any padding (top-5, clock balance);
-- the top's global placement still ends at an overflow of 0.19 (GPL-0998), although legalization
-  succeeds with a largest move of 40 um;
 - the cell counts against the plan and the top's size limit (sizing record in runs/);
 - three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
   pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
