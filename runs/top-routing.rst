@@ -242,3 +242,9 @@ corner was timed because the kit ships two SIMPLE RVT FF libraries. With both fi
 
 Setup at SS equals sign-off's worst path (the register file's read selection). Hold in shift is
 worse flat than sign-off saw at the top, which times the partitions by their views.
+
+``make check-targets`` on the same runs (top-6r with chan-6) passes the partition's starting
+utilization (61.96%), the west strip (9.72 um) and plain channels (6.46 um), the SLVT share (0 of
+79,661 cells at the top, 0 of 68,861 in the partition) and the bench's wake (2 cycles) and hit-read
+(4 cycles) bounds, and fails the IR split: 0.25% + 10.92% = 11.18% on VDD and 0.27% + 8.50% = 8.76%
+on VSS, against 3%.

@@ -99,13 +99,14 @@ Verilog and Python 3 with pytest. `rumur` (Debian package) runs the models.
 |---|---|
 | `make ci` | the test command: reference-model tests, sign-off lock, design, bench and coverage at both levels, mutants, the partition through global placement with scan, early sign-off of both levels, the floorplan check |
 | `make -k signoff` | both levels to GDS from a clean checkout, full sign-off of the partition and then the top, and the project's own scripts (flat timing, clock report, targets, scan shift, four-state reset) |
-| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/ |
+| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through the port-buffer ECO on the routed database (`make eco-chan`, `make eco-top`) |
+| `make top-sources` | the top's bump feed points for sign-off (flow/bumps.py), which must equal signoff/iecc.power.toml |
 | `make views` | the partition's LEF and Liberty at SS, TT and FF, and the top's final database |
 | `make scan-sim-chan`, `make scan-sim-top`, `make reset-xcheck` | scan shift through every chain of a final netlist, and the four-state reset check |
 | `make flat-timing`, `make clock-report`, `make check-targets` | the project's own measurements on the full sign-off runs |
 | `make model` | the Murphi models (outside CI) |
 
 Sources: rtl/ (one module per file), tb/ (testbench), constraints/ (SDC by level and mode), flow/
-(ORFS settings, floorplan, grid, scan, clock trunk and balance scripts), scripts/ (checks and
+(ORFS settings, floorplan, bumps, grid, scan, register-file fence, clock trunk and balance, global route and ECO scripts), scripts/ (checks and
 measurements), signoff/ (sign-off configuration and locked limits), model/ (reference and Murphi
 models), tests/ (model tests and generated vectors), doc/, runs/.
