@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from flat_timing import CORNERS, ROOT, level_inputs, liberty, missing_inputs, run_sta
+from flat_timing import CORNERS, ROOT, escaped_spef, level_inputs, liberty, missing_inputs, run_sta
 
 INSERTION_MAX_PS = 590
 BLOCK_SKEW_PS = 100
@@ -194,10 +194,12 @@ def main():
             log = folder / f"{mode}_{corner}.log"
             try:
                 libs = liberty(corner, folder / "liberty" / corner)
+                spefs = {name: escaped_spef(files[name], folder / "spef" / f"{mode}_{corner}")
+                         for name in ("IECC_TOP_SPEF", "IECC_CHAN_SPEF")}
             except (OSError, ValueError) as error:
                 verdicts.item(False, f"inputs {stem}", str(error))
                 break
-            variables = {name: path.resolve() for name, path in files.items()} | {"IECC_MODE": mode, "IECC_LIBERTY": " ".join(str(path) for path in libs),
+            variables = {name: path.resolve() for name, path in (files | spefs).items()} | {"IECC_MODE": mode, "IECC_LIBERTY": " ".join(str(path) for path in libs),
                                  "IECC_CLOCK_SLEW_LIMIT": "" if slew_limit is None else slew_limit}
             code = run_sta(ROOT / "scripts/clock_report.tcl", variables, log, args.threads, args.memory_gb)
             found, problems = parse(log)

@@ -16,8 +16,9 @@ read_verilog $::env(IECC_TOP_NETLIST)
 link_design iecc
 
 # Parasitics
-# Sign-off writes | as the divider of a flat layout whose names hold slashes, so each file is read
-# with the divider it declares. Every partition copy takes the same SPEF under its own instance.
+# scripts/clock_report.py hands over copies of sign-off's SPEF files with the slashes in their flat
+# names escaped and / as the divider (scripts/flat_timing.py). Every partition copy takes the same
+# SPEF under its own instance.
 proc read_parasitics {} {
   global partitions
   set files [list {} $::env(IECC_TOP_SPEF)]
@@ -25,14 +26,12 @@ proc read_parasitics {} {
     lappend files $instance $::env(IECC_CHAN_SPEF)
   }
   foreach {instance spef} $files {
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
     if {$instance eq ""} {
       read_spef $spef
     } else {
       read_spef -path $instance $spef
     }
   }
-  sta::set_path_divider /
 }
 read_parasitics
 
