@@ -248,3 +248,21 @@ utilization (61.96%), the west strip (9.72 um) and plain channels (6.46 um), the
 79,661 cells at the top, 0 of 68,861 in the partition) and the bench's wake (2 cycles) and hit-read
 (4 cycles) bounds, and fails the IR split: 0.25% + 10.92% = 11.18% on VDD and 0.27% + 8.50% = 8.76%
 on VSS, against 3%.
+
+Clock report of top-6r
+======================
+
+``make clock-report`` on top-6r with chan-6 (flat, with the partitions' SPEF under each copy). Its
+first run lost the SPEF names as flat timing had (10,577,854 not found at each corner); with the same
+escaped copies every name was found. At SS (FF in brackets):
+
+- insertion up to 1,056.9 ps (757.5) at u_clock_ctrl/chan_enable[0]/CLK, against 590 ps: a miss;
+- skew over the block 442.5 ps (367.5), 543.1 to 985.6 ps, against 100 ps, and over the top's own
+  9,127 sinks the same; inside each partition 28.8 ps (28.1), against 80 ps;
+- trunk arrivals at the nine gates 264.8 to 288.9 ps, a spread of 24.1 ps (21.1), against 25 ps;
+- every gate enable meets clock-gating setup and hold at both corners (the least, 56.3 ps of setup
+  at u_gate_chan6 at SS);
+- the top's port registers up to +289.3 ps (+266.2) from their level's mean, against 30 ps; the
+  partitions' within 15.7 ps.
+
+Clock-path slew is not checked by the script, because no SDC sets a clock-path max transition.

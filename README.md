@@ -47,7 +47,7 @@ column. The table of runs and a record of each are in runs/.
 | partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
 | top setup and hold, both modes | WNS at least 0 | -1,563 ps setup at SS, -237 ps hold at FF, -228 ps recovery, a miss | sign-off run of top-6r |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
-| insertion to any flop or SRAM | at most 590 ps | region means 759.5 to 783.8 ps at SS by placement estimate after balancing, a miss | top-7, clock balance |
+| insertion to any flop or SRAM | at most 590 ps | up to 1,056.9 ps at SS on the routed top-6 (clock report); region means 759.5 to 783.8 ps by placement estimate in top-7; a miss | top-6r clock report, top-7 |
 | trunk arrivals at the nine gates | within 25 ps | 12.1 ps (273.9 to 274.8 ps, mean 274.4 ps, at the partition gates, 286.0 ps cache gate, after the root mux) | top-7, placement estimate |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
 | partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,564 synthesized | sign-off run of chan-7 |
@@ -79,6 +79,9 @@ Open, with their figures in signoff/pending:
   bounded by set_max_delay instead (a change to the functional constraints, so a new top run);
 - the top's IR drop: the solver attaches each partition's current at one node, and the grid of M6 and
   M7 straps is weak for 1.6 W/mm2 (runs/top-routing.rst);
+- the top's clock (clock report of top-6r): insertion up to 1,056.9 ps at SS against 590, block skew
+  442.5 ps against 100, the top's port registers up to 289.3 ps from their mean; the trunk's nine
+  gates within 24.1 ps and every gate enable's setup and hold pass;
 - flat timing (run top-6r with chan-6): func setup -1,562.6 ps at SS, hold -243.9 ps at FF, shift
   hold -638.3 ps at SS, after a fix to the script, which had lost every SPEF name on its first run;
 - clock insertion, about 780 ps at SS against 590 ps: the cache region's tree runs twice across the
