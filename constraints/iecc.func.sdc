@@ -104,10 +104,15 @@ set_false_path -hold -from [get_clocks mclk] -to [get_pins u_mrst_pclk_sync/*_q*
 # Scan links between mclk and pclk
 # Where a top chain passes between the pclk and mclk regions (through a lockup latch), the link ends
 # on a scan flop's SI pin, which this mode never selects. Those links are shift paths, timed on
-# scan_clk in the shift mode, and carry nothing between the two asynchronous clocks here. The scan
+# scan_clk in the shift mode, and carry nothing between the two asynchronous clocks here, so they
+# get the crossings' bound and no hold check. Sign-off matched no path with -through on the SI pins
+# (run top-6r), so the links are named by their SI endpoints, split by the capturing clock. The scan
 # inputs exist once the flops are swapped, after the floorplan, which reads this file again.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs]} {
-  set_false_path -from [get_clocks pclk] -through $scan_inputs -to [get_clocks mclk]
-  set_false_path -from [get_clocks mclk] -through $scan_inputs -to [get_clocks pclk]
+set pclk_scan_inputs [get_pins -quiet -of_objects [all_registers -clock pclk -edge_triggered] -filter "lib_pin_name == SI"]
+set mclk_scan_inputs [get_pins -quiet -of_objects [all_registers -clock mclk -edge_triggered] -filter "lib_pin_name == SI"]
+if {[llength $pclk_scan_inputs] && [llength $mclk_scan_inputs]} {
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to $mclk_scan_inputs
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks mclk] -to $pclk_scan_inputs
+  set_false_path -hold -from [get_clocks pclk] -to $mclk_scan_inputs
+  set_false_path -hold -from [get_clocks mclk] -to $pclk_scan_inputs
 }

@@ -32,6 +32,7 @@ TOP_CTS_ODB := $(TOP_DIR)/cts.odb
 TOP_GRT_ODB := $(TOP_DIR)/grt.odb
 TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
 TOP_ECO_ODB := $(TOP_DIR)/eco.odb
+TOP_REPAIR_ODB := $(TOP_DIR)/repair.odb
 TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
 # ORFS runs its stages one at a time even when this make runs several targets side by side.
@@ -57,7 +58,7 @@ endef
 FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 
 .PHONY: FORCE top-sources synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan eco-chan final-chan abstract-chan \
-  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top timing-top
+  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top eco-top repair-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -276,14 +277,25 @@ $(TOP_ECO_ODB): $(TOP_DIR)/eco.key $(TOP_ROUTE_ODB)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Top timing repair on the routed database, on extracted parasitics at both corners
+repair-top: $(TOP_REPAIR_ODB)
+
+$(TOP_DIR)/repair.key: $(TOP_DIR)/eco.key FORCE
+	$(call stage_key,$(TOP_DIR)/eco.key flow/eco_repair.tcl,$(FLOW_SETTINGS))
+
+$(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ECO_ODB)
+	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
 final-top: $(TOP_FINAL_ODB)
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/eco.key FORCE
-	$(call stage_key,$(TOP_DIR)/eco.key,$(FLOW_SETTINGS))
+$(TOP_DIR)/final.key: $(TOP_DIR)/repair.key FORCE
+	$(call stage_key,$(TOP_DIR)/repair.key,$(FLOW_SETTINGS))
 
-$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_ECO_ODB)
-	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_route.odb
+$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_REPAIR_ODB)
+	cp $(TOP_REPAIR_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
 	for kind in odb gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_DIR)/final.$$kind; done
 

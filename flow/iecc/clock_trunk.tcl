@@ -277,11 +277,12 @@ foreach iterm $cache_loads {
 global_connect
 
 # Trunk wires
-# The trunk's hops are 70 to 140 um long, so they are routed at double width (half the resistance)
-# with the spacing that the rules ask of a wide wire.
-# Only M6 and M7 are widened: on M4 and M5 the double-width wires left 147 spacing violations that
-# detailed routing could not clear in 64 iterations (run top-6), where they drop to the buffers' pins.
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.072 M7 0.072}
+# The trunk's hops are 70 to 140 um long, so they are routed at double spacing to limit coupling.
+# The kit allows only the widths of its width table (0.032, 0.16, 0.288 um on M6 and M7), and
+# sign-off's DRC flagged every double-width wire of run top-6 (M6.W.3, M7.W.3, and the same on M4 and
+# M5), so the rule keeps each layer's own width.
+create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]] || [string match u_gate_chan* [$inst getName]]} {
     foreach iterm [$inst getITerms] {

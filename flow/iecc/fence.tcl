@@ -7,13 +7,15 @@
 # of arrival on the global routes, with 405 ps of clock skew between the two ends), and the cells
 # crowded the macro channels.
 #
-# The fence is an exclusive region over the west strip's rows for global placement, which keeps the
-# register file in it and every other cell out. A gap at mid-height is left for the root muxes, the
-# trunk's first buffers, the APB slave and the buffers and reset synchronizers beside the west pins.
-# The legalizer keeps every cell outside the group out of an exclusive region too, so the clock,
+# Two exclusive regions cover the west strip for global placement. The register file takes its
+# rows north and south of a gap at mid-height, and the gap takes the root muxes, the APB slave and
+# the reset synchronizers beside the west pins. With the gap left open (run top-7), 260 cells of
+# bank 0's writeback and data port spilled into it from macro channel 0, and 80 of bank 0's nets
+# crossed partition 0 on M6 beside the register file's 600, where global routing overflowed.
+# The legalizer keeps every cell outside a group out of an exclusive region too, so the clock,
 # port and repair buffers that the later stages add beside the register file could not be placed
-# (DPL-0036, run top-7, with the fence cut into bands). The fence is therefore released before
-# legalization, once global placement has put the register file in the strip.
+# (DPL-0036, run top-7, with the fence cut into bands). The regions are therefore released before
+# legalization, once global placement has put their cells in the strip.
 
 proc iecc_fence_create {} {
   set block [ord::get_db_block]
@@ -27,6 +29,7 @@ proc iecc_fence_create {} {
   set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
   set south {}
   set north {}
+  set gap {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= [$first yMin] - $halo || [$box yMin] >= [$first yMax] + $halo} {
@@ -34,10 +37,7 @@ proc iecc_fence_create {} {
     }
     set site [[$row getSite] getWidth]
     set east [expr {[$box xMin] + (([$first xMin] - $halo - [$box xMin]) / $site) * $site}]
-    set part [expr {[$box yMax] <= $gap_low ? "south" : ([$box yMin] >= $gap_high ? "north" : "")}]
-    if {$part eq ""} {
-      continue
-    }
+    set part [expr {[$box yMax] <= $gap_low ? "south" : ([$box yMin] >= $gap_high ? "north" : "gap")}]
     set span [set $part]
     if {$span eq ""} {
       set $part [list [$box xMin] [$box yMin] $east [$box yMax]]
@@ -46,40 +46,56 @@ proc iecc_fence_create {} {
         [expr {max([lindex $span 3], [$box yMax])}]]
     }
   }
-  if {$south eq "" || $north eq ""} {
+  if {$south eq "" || $north eq "" || $gap eq ""} {
     error "iecc fence: no rows beside partition 0"
   }
-  set region [odb::dbRegion_create $block west_regs]
+  iecc_fence_region west_regs [list $south $north] {u_regs/*}
+  iecc_fence_region west_root [list $gap] {u_apb/* u_mclk_mux/* u_pclk_mux/* u_mrst_sync/* u_prst_sync/* u_mrst_pclk_sync/*}
+}
+
+proc iecc_fence_region {name spans patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   set area 0.0
-  foreach span [list $south $north] {
+  foreach span $spans {
     lassign $span x0 y0 x1 y1
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set area [expr {$area + ($x1 - $x0) * ($y1 - $y0) / double($dbu) / $dbu}]
   }
-  set group [odb::dbGroup_create $region west_regs]
+  set group [odb::dbGroup_create $region $name]
   set cells 0
   set cell_area 0.0
   foreach inst [$block getInsts] {
-    if {[string match u_regs/* [$inst getName]]} {
-      $group addInst $inst
-      incr cells
-      set master [$inst getMaster]
-      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr cells
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        break
+      }
     }
   }
-  puts [format "iecc fence: %d cells (%.0f um2) of u_regs in %.0f um2 of the west strip" $cells $cell_area $area]
+  if {$cells == 0} {
+    error "iecc fence: no cells for $name"
+  }
+  puts [format "iecc fence: %s holds %d cells (%.0f um2) in %.0f um2 of the west strip" $name $cells $cell_area $area]
 }
 
 proc iecc_fence_release {} {
   set block [ord::get_db_block]
-  set group [$block findGroup west_regs]
-  set region [$block findRegion west_regs]
-  if {$group eq "NULL" || $region eq "NULL"} {
-    error "iecc fence: no fence west_regs to release"
+  foreach name {west_regs west_root} {
+    set group [$block findGroup $name]
+    set region [$block findRegion $name]
+    if {$group eq "NULL" || $region eq "NULL"} {
+      error "iecc fence: no fence $name to release"
+    }
+    set cells [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    puts "iecc fence: $name released, $cells cells placed in it"
   }
-  set cells [llength [$group getInsts]]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-  puts "iecc fence: released, $cells cells placed in it"
 }

@@ -1,0 +1,120 @@
+# ECO on the routed database: slew, capacitance, setup and hold repair on extracted parasitics
+#
+# The top's global route stage has no repair after it (flow/iecc/global_route_stage.tcl), and
+# run top-6r reached sign-off with 2,429 slew misses and hold misses at FF that detailed routing had
+# added. This stage extracts the routed design, repairs it at both corners, legalizes only the new
+# and resized cells, and routes again the nets whose pins changed or moved. It reads and writes
+# 5_route.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+
+proc eco_parasitics {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+  }
+}
+
+proc eco_report {label} {
+  puts "eco repair: $label"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators -max_count 10
+}
+
+# Timing on the routed wires
+# The port budgets count from the mean clock arrival at the port registers, so the constraints are
+# read again once the extracted parasitics are in.
+eco_parasitics 5_5_eco_before
+set ::clock_tree_built 1
+source $::env(IECC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+eco_report "before repair"
+
+# Snapshot of every cell's master and place, to find what the repair and the legalizer change
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalization moves only the new and resized cells: every other cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a cell that is new, resized or moved are routed again.
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend changed_nets $net
+    }
+  }
+}
+set removed 0
+foreach name [array names before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco repair: $changed_cells cells new, resized or moved, $removed removed, [llength $changed_nets] nets routed again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco repair: design has unrouted nets"
+}
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+
+eco_parasitics 5_5_eco_after
+eco_report "after repair"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
