@@ -11,10 +11,14 @@ load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
+# The placement estimate is set up first, so that the repair has an estimate for every net that it
+# changes (without one it fell back to wire-load models, EST-0027, in the first try on top-6r), while
+# the extracted parasitics stand for every other net.
 proc eco_parasitics {stem} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stem.spef
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
   }
@@ -38,14 +42,14 @@ source $::env(IECC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 eco_report "before repair"
 
+remove_fillers
+global_route -start_incremental
+
 # Snapshot of every cell's master and place, to find what the repair and the legalizer change
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-remove_fillers
-global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100

@@ -216,7 +216,7 @@ $(TOP_DIR)/power_sources.toml: $(TOP_FLOORPLAN_ODB) flow/bumps.py
 place-top: $(TOP_PLACED_ODB)
 
 $(TOP_DIR)/place.key: $(TOP_DIR)/floorplan.key FORCE
-	$(call stage_key,$(TOP_DIR)/floorplan.key,$(FLOW_SETTINGS))
+	$(call stage_key,$(TOP_DIR)/floorplan.key flow/iecc/config.mk flow/iecc/post_global_place.tcl,$(FLOW_SETTINGS))
 
 $(TOP_PLACED_ODB): $(TOP_DIR)/place.key $(TOP_FLOORPLAN_ODB)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

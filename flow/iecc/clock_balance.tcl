@@ -16,8 +16,12 @@ if {![regexp {"mean_ps":\s*([0-9.]+)} $chan_clock -> ::chan_mean]} {
 
 # Branches
 # Each branch is the root pin of a subtree whose mean we measure and where pad buffers can go: the
-# ungated west net and channel taps, the banks' cache taps, and the partitions' gate outputs.
-set ::branch_roots [list clock_ungated_root]
+# ungated west net and channel taps, the banks' cache taps, the partitions' gate outputs and the
+# APB clock.
+# The APB clock's tree joins them: in shift mode scan_clk drives both trees, and in run top-6r the
+# APB slave's flops, clocked 0.6 ns before the mclk flops, missed hold into the register file's
+# synchronizers and at the APB ports there.
+set ::branch_roots [list clock_ungated_root u_pclk_mux/u_mux]
 for {set k 0} {$k < 4} {incr k} {
   lappend ::branch_roots clock_ungated_tap$k
 }

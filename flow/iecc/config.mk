@@ -65,11 +65,13 @@ export CAP_MARGIN         = 20
 # Scan
 # Flops become scan flops after the floorplan and are stitched by location after global placement
 # (flow/scan_replace.tcl, flow/scan_stitch.tcl), where the chains came out half as long as when
-# stitched from a rough placement ahead of it. The chain list feeds the shift simulation.
+# stitched from a rough placement ahead of it. The chain list feeds the shift simulation. Ahead of
+# the stitching, the channel pipeline registers are put beside their partitions
+# (flow/iecc/post_global_place.tcl).
 export IECC_SCAN_LEVEL  = top
 export IECC_SCAN_CHAINS = $(WORK_HOME)/scan_chains.json
 export POST_FLOORPLAN_TCL = $(IECC_FLOW)/iecc/post_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(IECC_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(IECC_FLOW)/iecc/post_global_place.tcl
 
 # Placement
 export PLACE_DENSITY      = 0.70

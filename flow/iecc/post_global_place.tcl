@@ -1,0 +1,84 @@
+# iecc after global placement: channel pipeline registers beside their partitions, then scan stitching
+
+# Channel pipeline registers
+# The carve-out bases and the error events pass one register in each macro channel (specification,
+# section Register block and crossing). Global placement leaves those registers anywhere on the
+# path between the register file and the partition, up to 400 um from their macro channel in run
+# top-6, so that the channel taps' trees stretched over the die and sign-off read 645 ps of clock
+# slew at them. Each register is put in the macro channel beside the partition pin that it serves,
+# and the legalizer finds it a site there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set inset [expr {round(3.0 * $dbu)}]
+set widths {cfg_base_q 28 err_fail_kind_q 2 err_fail_addr_q 40}
+
+proc chan_pin_of {net channel} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq "u_chan$channel"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The partition pin on a register's nets, directly or through one buffer or inverter
+proc served_pin {inst channel} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [chan_pin_of $net $channel]
+    if {$pin ne ""} {
+      return $pin
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+        continue
+      }
+      foreach far [$cell getITerms] {
+        set far_net [$far getNet]
+        if {$far_net ne "NULL" && $far_net ne $net} {
+          set pin [chan_pin_of $far_net $channel]
+          if {$pin ne ""} {
+            return $pin
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set moved 0
+set missing {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(cfg_enable_q|cfg_base_q|err_[a-z_]+_q)\[([0-9]+)\]} $name -> register bit]} {
+    continue
+  }
+  set width [expr {[dict exists $widths $register] ? [dict get $widths $register] : 1}]
+  set channel [expr {$bit / $width}]
+  set partition [$block findInst u_chan$channel]
+  set pin [served_pin $inst $channel]
+  if {$pin eq ""} {
+    lappend missing $name
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$partition getBBox]
+  if {[$partition getOrient] eq "MY"} {
+    set x [expr {[$box xMin] - $inset - [[$inst getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $inset}]
+  }
+  $inst setLocation $x $pin_y
+  incr moved
+}
+if {[llength $missing]} {
+  error "channel pipeline: no partition pin found for [llength $missing] registers: [lrange $missing 0 9]"
+}
+puts "channel pipeline: $moved registers placed beside their partitions"
+
+source $::env(IECC_FLOW)/scan_stitch.tcl
