@@ -54,7 +54,8 @@ check-floorplan: place-chan
 # the top, and runs the project's own scripts on the results.
 views: final-chan abstract-chan final-top
 
-signoff: signoff-chan signoff-top flat-timing clock-report check-targets scan-sim-chan scan-sim-top reset-xcheck
+signoff: signoff-chan signoff-top flat-timing clock-report check-targets ir-spread scan-sim-chan scan-sim-top \
+  reset-xcheck
 
 signoff-chan: final-chan
 	$(SIGNOFF) run signoff/iecc_chan.toml -j $(CORES) --record --out build/signoff/iecc_chan

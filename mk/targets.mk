@@ -15,7 +15,7 @@ TOP_FLOORPLAN_JSON ?= build/iecc/floorplan.json
 TOP_PLACED_DB ?= build/iecc/placed.odb
 BENCH_LOGS ?= build/signoff/*/bench/run.*.log
 
-.PHONY: flat-timing clock-report check-targets
+.PHONY: flat-timing clock-report check-targets ir-spread
 
 flat-timing:
 	python3 scripts/flat_timing.py --top-dir $(TOP_SIGNOFF_DIR) --chan-dir $(CHAN_SIGNOFF_DIR) \
@@ -32,3 +32,13 @@ check-targets:
 	  --top-netlist $(TOP_SIGNOFF_DIR)/layout/final.v --chan-netlist $(CHAN_SIGNOFF_DIR)/layout/final.v \
 	  --top-report $(TOP_SIGNOFF_DIR)/report.json --chan-report $(CHAN_SIGNOFF_DIR)/report.json \
 	  --bench-logs '$(BENCH_LOGS)'
+
+# The top's static drop with each partition's current spread over its supply pins, on the network
+# of sign-off's own drop analysis. scipy comes from the Debian package python3-scipy, so the script
+# runs in the system's Python.
+IR_SPREAD_DIR ?= build/ir_spread
+IR_PYTHON ?= /usr/bin/python3
+TOP_IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct = //p' signoff/iecc.limits.toml)
+
+ir-spread:
+	$(IR_PYTHON) scripts/ir_spread.py $(TOP_SIGNOFF_DIR) $(IR_SPREAD_DIR) $(TOP_IR_LIMIT_PCT)

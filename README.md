@@ -96,7 +96,8 @@ Open, with their figures in signoff/pending:
 
 The tools are the machine's: `signoff` (the project's sign-off command, `signoff help`),
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus
-Verilog and Python 3 with pytest. `rumur` (Debian package) runs the models.
+Verilog and Python 3 with pytest. `rumur` (Debian package) runs the models, and the system Python's scipy
+(Debian package python3-scipy) solves the top's supply network in `make ir-spread`.
 
 | command | what it does |
 |---|---|
