@@ -187,6 +187,37 @@ bumps at 38.4 x 38.7 um, the first column over the west strip); on top-6r's data
 to 8.6% on VDD and 7.9% on VSS (``--only ir``), with the worst top cells at 6.6%. The grid itself
 (M7 straps of 0.544 um every 10.8 um per rail) is the next thing to strengthen.
 
+The drop was then solved again outside sign-off (``make ir-spread``, ``scripts/ir_spread.py``). The
+solver's own network of top-6r, written by ``write_pg_spice`` from the same layout with the run's
+layer resistances, sources and instance power, links each partition's node to its 16 M5 supply pins
+only at y = 144.45 um, so a partition's 30 mA enter the grid along one row. Solved as sign-off
+solves it, the network gives sign-off's figures (10.9236% and 8.4973% against 10.924% and 8.4973%).
+With each partition's current shared evenly among the 832 nodes of its M5 pins it gives 5.00% on
+VDD (35.0 mV at bank 3's tag SRAM, whose current the solver also joins at one node) and 5.77% on
+VSS, still well over 2%. Breaking the VDD figure down by layer, the M7 nodes alone reach 31.9 mV, so
+the grid above the cells is short, not only the model. Trials on the same network (conductances
+scaled, not a layout) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to top-6r's network (VDD, partitions spread)
+     - worst drop
+   * - none, one feed point per strap at each pad's centre
+     - 35.0 mV (5.00%)
+   * - feed points along the 16 um of strap under each pad
+     - 26.1 mV (3.73%)
+   * - and M7 twice as conductive
+     - 23.9 mV (3.41%)
+   * - and M6 twice as conductive instead
+     - 20.4 mV (2.91%)
+   * - and M6 and M7 both twice as conductive
+     - 18.8 mV (2.69%); cells 10.8 mV (1.55%), the rest at SRAM nodes
+
+``flow/bumps.py`` now gives a feed point every micron along each strap under a pad. The grid needs
+about twice the M6 and M7 metal outside the partitions, where M6 is not the only horizontal layer,
+before the top can meet 2%; that is not in top-8.
+
 The scan chains of top-6r's final netlist shift through all 36 chains (``make scan-sim-top`` on
 sign-off's netlist, with the chain lists of top-5 and chan-6: 36 passed, 0 failed).
 
@@ -223,6 +254,15 @@ as the congestion report gives it. Detailed routing was not started.
 What the next top run needs: horizontal capacity over partition 0 (fewer M6 straps over the
 partitions, whose own M5 grid carries their current, and a smaller adjustment there), or a register
 file that does not send 500 nets across it; and the scan links bounded instead of false.
+
+A closer look at top-7's clock-tree database found two causes that the run above did not name.
+Probe routes of that database (two congestion iterations, no timing) showed that the router gives
+M6 only 4 tracks a gcell of 0.57 um over a partition, and the 10% reserve rounded that down to 3: the
+overflow was 7,859 with the reserve and 6,026 without it (M6 is the only horizontal layer over a
+partition). And 260 cells of bank 0's writeback and data port had spilled from macro channel 0 into
+the open gap of the west strip, so 80 of bank 0's nets crossed partition 0 too. top-8 therefore fences
+the gap as well and keeps no reserve on M6 and M7. A probe route of top-8's global placement with
+both changes overflowed in 936 gcells, against 6,140 with the 10% reserve on the same placement.
 
 Flat timing of top-6r
 =====================
