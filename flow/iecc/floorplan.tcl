@@ -114,7 +114,8 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # West edge
 # mclk enters at mid-height where the root mux and the trunk start. pclk, presetn and the APB pins
 # lie north of it, and scan_clk, mrst_n, scan_en and the chains south of it, on M4 and M6 in turn,
-# 0.192 um apart (four M4 or three M6 tracks).
+# 0.768 um apart. At 0.192 um (run top-8) the 159 pins took 31 um of the edge, and global routing
+# overflowed there by about 1,000 in the strip, vertically between the pins and the register file.
 set west_north [concat pclk presetn psel penable pwrite [bits paddr] [bits pwdata] [bits prdata] pready pslverr]
 set west_south [concat scan_clk mrst_n scan_en [bits scan_in] [bits scan_out]]
 
@@ -127,7 +128,7 @@ foreach {pins direction} [list $west_north 1 $west_south -1] {
     set layer [expr {$index % 2 ? "M6" : "M4"}]
     set width [expr {$layer eq "M6" ? 0.032 : 0.024}]
     place_pin -pin_name $name -layer $layer -pin_size [list $pin_length $width] \
-      -location [list 0 [expr {$middle + $direction * $index * 0.192}]] -force_to_die_boundary
+      -location [list 0 [expr {$middle + $direction * $index * 0.768}]] -force_to_die_boundary
     incr index
   }
 }

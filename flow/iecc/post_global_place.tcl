@@ -21,32 +21,35 @@ proc chan_pin_of {net channel} {
   return ""
 }
 
-# The partition pin on a register's nets, directly or through one buffer or inverter
+# The partition pin on a register's nets, directly or through a chain of buffers and inverters
+# (timing-driven placement may have added several)
 proc served_pin {inst channel} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [chan_pin_of $net $channel]
-    if {$pin ne ""} {
-      return $pin
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell eq $inst || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
-        continue
-      }
-      foreach far [$cell getITerms] {
-        set far_net [$far getNet]
-        if {$far_net ne "NULL" && $far_net ne $net} {
-          set pin [chan_pin_of $far_net $channel]
-          if {$pin ne ""} {
-            return $pin
+  set seen [dict create [$inst getName] 1]
+  set front [list $inst]
+  for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set pin [chan_pin_of $net $channel]
+        if {$pin ne ""} {
+          return $pin
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $seen [$neighbour getName]] || [[$neighbour getMaster] isBlock]
+              || ![regexp {^(BUF|INV|HB)} [[$neighbour getMaster] getName]]} {
+            continue
           }
+          dict set seen [$neighbour getName] 1
+          lappend next $neighbour
         }
       }
     }
+    set front $next
   }
   return ""
 }
