@@ -264,6 +264,41 @@ the open gap of the west strip, so 80 of bank 0's nets crossed partition 0 too. 
 the gap as well and keeps no reserve on M6 and M7. A probe route of top-8's global placement with
 both changes overflowed in 936 gcells, against 6,140 with the 10% reserve on the same placement.
 
+Run top-8
+=========
+
+top-8 is ``make`` from synthesis at commits bfc69ac and fc018ef, the first top run with chan-7's
+views. Against top-7 it fences the west strip's gap for the root muxes, the APB slave and the reset
+synchronizers, keeps no reserve on M6 and M7, bounds the scan links between mclk and pclk with
+set_max_delay, puts the 608 channel pipeline registers beside their partition pins after global
+placement, and pads the APB clock's tree with the other branches.
+
+The clock-tree stage took 8 minutes (top-7: 61). Its region means came out at 722.2 to 759.2 ps
+with 163 pad buffers, setup repair ended at -92.7 ps (u_bank1/u_lines/valid[31]/SI), and hold repair
+inserted 10,432 buffers, most of them on scan hops between clock regions.
+
+Global routing converged much further than in top-7 but not to zero::
+
+  iteration      5      10     15     20     25    end (after one GRT-0273 round)
+  overflow   2,201   1,909  1,307    909    865    214
+
+It took 41.5 minutes. What remained sat in the west strip just north of its gap (x below 10 um,
+y 160 to 200 um, vertical), beside the 159 west pins that the floorplan packed 0.192 um apart into
+31 um of the edge. The stage's own estimate then read -966.7 ps of setup, -262.5 ps of hold and slews
+up to 1.87 ns on the register file's nets in the strip, which had been routed around the crowding.
+top-8 was not detail-routed.
+
+Run top-9
+=========
+
+top-9 is top-8 with the west pins 0.768 um apart (``flow/iecc/floorplan.tcl``), so that they take
+about 120 um of the edge, and with the pipeline registers' search for their partition pin running
+through chains of buffers (two registers of top-9's first placement sat behind two buffers, and the
+hook stopped on them, as it must when a register has no pin). At the clock-tree stage setup ended at
+-45.9 ps (u_bank1/u_lines/dirty[16]/SI) with region means of 724.9 to 761.7 ps and 177 pad buffers,
+and hold repair closed every endpoint with 7,921 buffers (+0.029 ns). Global routing overflowed 333
+gcells at its fifth iteration, against 2,201 in top-8.
+
 Flat timing of top-6r
 =====================
 
