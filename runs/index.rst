@@ -11,7 +11,8 @@ both modes). top-4 was an exploration of the top's placement and clock scripts, 
 top's first run to routing, and top-6 routes top-5's clock-tree database again with new global
 route settings, read at global route with the flow's constraints. chan-7 and top-6r (top-6's final
 database with its trunk nets renamed) are read by full sign-off runs; top-7 stopped in global
-routing and is read at the clock-tree stage (placement parasitics).
+routing and is read at the clock-tree stage (placement parasitics); top-8 and top-9 are read at the
+end of their global route stage (global-route parasitics, the flow's constraints).
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +162,24 @@ routing and is read at the clock-tree stage (placement parasitics).
      - 574 to 1,116
      - not routed
      - not read
+   * - top-8
+     - 8a85370 (flow bfc69ac, fc018ef)
+     - global route, overflow 214, not detail-routed
+     - -966.7 (global route)
+     - -688.1 (global route)
+     - -262.5 (global route, SS)
+     - 214
+     - not routed
+     - not read
+   * - top-9
+     - 8a85370 (flow 864a0c0)
+     - global route, no overflow
+     - -40.5 (global route)
+     - -0.49 (global route)
+     - +1.5 (global route, SS)
+     - 0
+     - not yet routed
+     - not read
 
 The records of the runs that decided something:
 
@@ -172,7 +191,9 @@ The records of the runs that decided something:
 - chan-routing.rst: the partition's first clock tree and route (chan-5), the partition with scan
   through its full sign-off run (chan-6), and the rtl fix and SIGNOFF PASS (chan-7).
 - top-routing.rst: the top's clock trunk, balance and route (top-4, top-5, top-6), the full sign-off
-  of top-6 (top-6r), and the register-file fence (top-7).
+  of top-6 (top-6r), the register-file fence (top-7), the west strip's congestion at its pins (top-8)
+  and the run that routes without overflow (top-9); also the top's drop solved with the partitions'
+  current spread.
 
 The pictures are written by ``scripts/layout_picture.py``: ``chan_placed.png`` from the placed
 database of chan-4, ``top_placed.png`` from the clock-tree database of top-7, ``top_routed.png`` from

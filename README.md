@@ -14,13 +14,13 @@ with a trunk to nine regional gates).
 
 **Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
 routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
-(26 checks passed, both modes, SS, TT and FF). The top's last routed database (run top-6, 147 router
-violations on the clock trunk) has had its first full sign-off (run top-6r): it fails on timing
-(setup -1.56 ns, hold -0.24 ns), clock slew and port skew, slew, IR drop (10.9% against 2%), DRC on the
-trunk's double-width wires and two unbounded scan links, and passes the rest. The next top run
-(top-7) fences the register file into the west strip, which took its read path off the worst list at
-the clock-tree stage, but global routing then overflowed over partition 0 (574 to 1,116), where 867
-nets now cross, and was stopped. See runs/top-routing.rst.
+(26 checks passed, both modes, SS, TT and FF). The top's last full sign-off (run top-6r, on top-6's
+route) fails on timing, clock slew and port skew, slew, IR drop, DRC on the trunk's double-width
+wires and two unbounded scan links. Since then the register file is fenced into the west strip, the
+channel pipeline registers are placed beside their partitions, the west pins are spread, the trunk
+keeps the layers' widths and the scan links are bounded: run top-9 (chan-7's views) routes globally
+with no overflow and -40.5 ps of setup at global route, and is being detail-routed. See
+runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
