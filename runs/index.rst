@@ -196,5 +196,5 @@ The records of the runs that decided something:
   current spread.
 
 The pictures are written by ``scripts/layout_picture.py``: ``chan_placed.png`` from the placed
-database of chan-4, ``top_placed.png`` from the clock-tree database of top-7, ``top_routed.png`` from
+database of chan-4, ``top_placed.png`` from the clock-tree database of top-9, ``top_routed.png`` from
 the routed database of top-6 and ``chan_routed.png`` from the final database of chan-7. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).

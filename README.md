@@ -10,7 +10,7 @@ with a trunk to nine regional gates).
 
 ![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-6)](runs/top_routed.png)
 
-![Top at the clock-tree stage with the register file fenced into the west strip (run top-7)](runs/top_placed.png)
+![Top at the clock-tree stage, register file in the west strip and pipeline registers beside the partitions (run top-9)](runs/top_placed.png)
 
 **Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
 routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
