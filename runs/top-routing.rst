@@ -297,7 +297,21 @@ through chains of buffers (two registers of top-9's first placement sat behind t
 hook stopped on them, as it must when a register has no pin). At the clock-tree stage setup ended at
 -45.9 ps (u_bank1/u_lines/dirty[16]/SI) with region means of 724.9 to 761.7 ps and 177 pad buffers,
 and hold repair closed every endpoint with 7,921 buffers (+0.029 ns). Global routing overflowed 333
-gcells at its fifth iteration, against 2,201 in top-8.
+gcells at its fifth iteration, against 2,201 in top-8, and ended with no overflow after 6 minutes.
+At the end of the stage (global-route parasitics) setup read -40.5 ps (TNS -0.49 ns) and hold
++1.5 ps; the worst path with placement parasitics runs from bank 7's busy flag (u_bank7/cb_mem_busy)
+across the die to the register file's base write (u_regs/chan_base[202]), one cycle with no register
+between, and the bank's clock 311 ps later than the register file's. A few slews remained over
+320 ps, the worst 569 ps on the cache gate's enable.
+
+Detailed routing took 74 minutes over its 24 iterations::
+
+  iteration     0      1      2    3   4   5   6   7 ... 23
+  violations 20,720  2,544  1,747  22   7   3   3   1 ...  1
+
+and left one M2 spacing violation at a pin of bank 3's tag SRAM (u_bank3/tag_rdata[33]); the
+antenna check found no violation. The port-buffer ECO then put a buffer on scan_in[32], the one
+port that met logic directly.
 
 Flat timing of top-6r
 =====================
