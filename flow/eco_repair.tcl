@@ -1,4 +1,4 @@
-# ECO on the routed database: slew, capacitance, setup and hold repair on extracted parasitics
+# ECO on the routed database: slew, capacitance and hold repair, judged on extracted parasitics
 #
 # The top's global route stage has no repair after it (flow/iecc/global_route_stage.tcl), and
 # run top-6r reached sign-off with 2,429 slew misses and hold misses at FF that detailed routing had
@@ -11,14 +11,10 @@ load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
-# The placement estimate is set up first, so that the repair has an estimate for every net that it
-# changes (without one it fell back to wire-load models, EST-0027, in the first try on top-6r), while
-# the extracted parasitics stand for every other net.
 proc eco_parasitics {stem} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stem.spef
-  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
   }
@@ -51,8 +47,14 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The repair itself works on placement estimates. With the extracted parasitics read in, repair_design
+# stopped at once (EST-0104, inconsistent parasitics state, run top-9), and with no estimate at all
+# the resizer fell back to wire-load models (EST-0027, first try on top-6r). The result is read
+# again on a new extraction below.
+# Setup is left alone: on the extracted wires of top-9 it met (+13.0 ps at SS), while the placement
+# estimate read the cross-die paths up to 200 ps worse and would have resized them for nothing.
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalization moves only the new and resized cells: every other cell is locked around it.
