@@ -311,7 +311,24 @@ Detailed routing took 74 minutes over its 24 iterations::
 
 and left one M2 spacing violation at a pin of bank 3's tag SRAM (u_bank3/tag_rdata[33]); the
 antenna check found no violation. The port-buffer ECO then put a buffer on scan_in[32], the one
-port that met logic directly.
+port that met logic directly, and routed again to no violation at all (its five iterations took 35
+minutes, the first two over the whole die).
+
+The new repair stage (``flow/eco_repair.tcl``) extracted the routed design and read, at SS with
+both corners' libraries::
+
+  setup WNS +13.03 ps, TNS 0; hold WNS -47.38 ps, TNS -76.3 ps
+  slew: 53 pins over 320 ps, worst 474.8 ps on u_gate_cache/u_icg/ENA, most in bank 4's miss buffer
+
+It then stopped on its first repair (``EST-0104 inconsistent parasitics state``), because the
+extracted parasitics had been read over the placement estimate. The stage now repairs on placement
+estimates and reads the result on a new extraction, and it leaves setup alone: on these wires setup
+meets, while the placement estimate reads the cross-die path above 198 ps short. Its second try
+runs on the same routed database.
+
+Run top-9e is the port-buffer ECO's database taken straight to the final stage and GDS, without the
+repair stage, so that a full sign-off could start while the repair routes; its figures stand for
+top-9 before repair.
 
 Flat timing of top-6r
 =====================
