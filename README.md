@@ -14,12 +14,11 @@ with a trunk to nine regional gates).
 
 **Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
 routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
-(26 checks passed, both modes, SS, TT and FF). The top's last full sign-off (run top-6r, on top-6's
-route) fails on timing, clock slew and port skew, slew, IR drop, DRC on the trunk's double-width
-wires and two unbounded scan links. Since then the register file is fenced into the west strip, the
-channel pipeline registers are placed beside their partitions, the west pins are spread, the trunk
-keeps the layers' widths and the scan links are bounded: run top-9 (chan-7's views) routes globally
-with no overflow and -40.5 ps of setup at global route, and is being detail-routed. See
+(26 checks passed, both modes, SS, TT and FF). The top (run top-9, with chan-7's views) now routes
+globally with no overflow and in detail to no violation, and on its extracted wires setup meets at SS
+(+13.0 ps) before the repair stage. Its full sign-off (run top-9e, top-9 without the repair stage) is
+being recorded; the checks it has finished pass except slew (116 pins over 320 ps, worst 475 ps),
+clock slew (134 ps against 60 ps at TT) and IR drop (6.8% on VDD, 6.2% on VSS, against 2%). See
 runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
