@@ -12,7 +12,9 @@ top's first run to routing, and top-6 routes top-5's clock-tree database again w
 route settings, read at global route with the flow's constraints. chan-7 and top-6r (top-6's final
 database with its trunk nets renamed) are read by full sign-off runs; top-7 stopped in global
 routing and is read at the clock-tree stage (placement parasitics); top-8 and top-9 are read at the
-end of their global route stage (global-route parasitics, the flow's constraints).
+end of their global route stage (global-route parasitics, the flow's constraints), and top-9 after
+its route on its own extraction; top-9e (top-9's route without the repair stage) is read by a full
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +175,22 @@ end of their global route stage (global-route parasitics, the flow's constraints
      - not read
    * - top-9
      - 8a85370 (flow 864a0c0)
-     - global route, no overflow
-     - -40.5 (global route)
-     - -0.49 (global route)
-     - +1.5 (global route, SS)
+     - detailed route and port ECO, 0 router violations
+     - +13.0 (extracted, before repair)
+     - 0 (extracted)
+     - -47.4 (extracted, SS)
      - 0
-     - not yet routed
+     - 0 router violations
      - not read
+   * - top-9e
+     - 8a85370 (flow 864a0c0, route of top-9)
+     - full sign-off run, SIGNOFF FAIL
+     - +12.8
+     - 0
+     - -47.4 (SS), -23.5 (FF)
+     - 0
+     - 0 router, 0 DRC markers
+     - 9,842
 
 The records of the runs that decided something:
 

@@ -1,4 +1,20 @@
 name,figure,value
+iecc,bench_hit_read_cycles,4
+iecc,bench_throughput_gbps,108.844
+iecc,bench_wake_cycles,2
+iecc,cell_area_um2,9842.01
+iecc,core_area_um2,158803
+iecc,die_area_um2,160624
+iecc,excepted_endpoints,190
+iecc,exceptions,15
+iecc,hold_slack_ns,-0.171828
+iecc,max_delays_ns,11.176
+iecc,period_ns,1.176
+iecc,power_mw,258.185
+iecc,setup_slack_ns,0.01282
+iecc,synth_cells,65017
+iecc,timed_endpoints,54340
+iecc,wire_length_um,947540
 iecc_chan,bench_hit_read_cycles,4
 iecc_chan,bench_throughput_gbps,108.844
 iecc_chan,bench_wake_cycles,2
@@ -14,19 +30,3 @@ iecc_chan,setup_slack_ns,0.015735
 iecc_chan,synth_cells,57564
 iecc_chan,timed_endpoints,42572
 iecc_chan,wire_length_um,358864
-iecc,bench_hit_read_cycles,4
-iecc,bench_throughput_gbps,108.844
-iecc,bench_wake_cycles,2
-iecc,cell_area_um2,9696.28
-iecc,core_area_um2,158803
-iecc,die_area_um2,160624
-iecc,excepted_endpoints,186
-iecc,exceptions,13
-iecc,hold_slack_ns,-0.638347
-iecc,max_delays_ns,11.176
-iecc,period_ns,1.176
-iecc,power_mw,258.405
-iecc,setup_slack_ns,-1.56256
-iecc,synth_cells,65017
-iecc,timed_endpoints,54338
-iecc,wire_length_um,941652

@@ -330,6 +330,34 @@ Run top-9e is the port-buffer ECO's database taken straight to the final stage a
 repair stage, so that a full sign-off could start while the repair routes; its figures stand for
 top-9 before repair.
 
+Sign-off of top-9e
+==================
+
+``signoff run signoff/iecc.toml -j 7 --record`` on top-9e (64 minutes) ends ``SIGNOFF FAIL``, with
+the partition's views, GDS and PASS report of chan-7. The checks routing, drc, constrained,
+exceptions and levels fail only because nothing fails under their pending rows any more, which are
+now removed: the router's violations and the DRC markers of the trunk are gone (0 judged markers
+in the 325 windows that the deck ran), both scan links are bounded, every exception matches a path
+and the partition's run passes. What is still open:
+
+- slack: setup meets in every mode and corner (+12.8 ps at SS). Hold misses by 47.4 ps at SS on 3
+  endpoints (cfg_base_q[0] to u_regs/chan_enable[5]/SI, a scan hop back to the register file) and by
+  23.5 ps at FF on 12 (ctl_wake[3] to u_clock_ctrl/pm_sleep_req[3]). In shift, removal misses by
+  171.8 ps (mrst_n to u_mrst_sync, 8 of 20) and hold by 137.2 ps (27 endpoints, from scan_in[32]);
+  the flow's constraints time the functional mode only, so no stage repairs shift hold.
+- electrical: 116 pins over the 320 ps slew limit at SS (worst 474.8 ps, u_gate_cache/u_icg/ENA),
+  most on the high-fanout nets of bank 4's miss buffer; capacitance passes.
+- clocks: clock slew up to 134.0 ps at TT against 60 ps (105 of 9,191 pins); port skew, which missed
+  by 0.23 ns in top-6r, now passes in both modes.
+- ir: 6.79% on VDD and 6.18% on VSS against 2% (top-6r: 10.9% and 8.5%), with the feed points along
+  the straps. ``make ir-spread`` gives 3.93% and 3.63% with the partitions' current spread, and
+  agrees with sign-off to the last digit when solved as sign-off solves it.
+- size: 60,991 cells against 51,000.
+
+``make check-targets`` on this run passes utilization, channels, SLVT (0%) and the bench bounds, and
+fails the IR sums (VDD 0.28% + 6.79% = 7.06%, VSS 0.25% + 6.18% = 6.42%, against 3%). Flat timing,
+the clock report and the scan shift simulation were not run on top-9e.
+
 Flat timing of top-6r
 =====================
 

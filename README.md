@@ -14,12 +14,12 @@ with a trunk to nine regional gates).
 
 **Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
 routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
-(26 checks passed, both modes, SS, TT and FF). The top (run top-9, with chan-7's views) now routes
-globally with no overflow and in detail to no violation, and on its extracted wires setup meets at SS
-(+13.0 ps) before the repair stage. Its full sign-off (run top-9e, top-9 without the repair stage) is
-being recorded; the checks it has finished pass except slew (116 pins over 320 ps, worst 475 ps),
-clock slew (134 ps against 60 ps at TT) and IR drop (6.8% on VDD, 6.2% on VSS, against 2%). See
-runs/top-routing.rst.
+(26 checks passed, both modes, SS, TT and FF). The top (run top-9, with chan-7's views) routes
+globally with no overflow and in detail to no violation. Its full sign-off (run top-9e, top-9's route
+without the repair stage) ends `SIGNOFF FAIL`: setup meets at every corner (+12.8 ps at SS), and the
+routing, DRC, LVS, crossings, exceptions and port-skew checks pass, while hold (-47.4 ps at SS on 3
+endpoints, more in shift), slew (116 pins over 320 ps), clock slew (134 ps against 60 ps), IR drop
+(6.8% on VDD against 2%) and the cell count miss. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -29,10 +29,9 @@ to (47.628, 275.400) um.
 
 ## Targets and results
 
-Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7; the top's sign-off, run top-6r,
-on the route of commit ce0c7c7 with its trunk nets renamed), commit c3d4fb0 (bench, coverage, mutants), commit ce0c7c7
-(the top's route, run top-6, on the placement and clock tree of top-5) and the runs named in the last
-column. The table of runs and a record of each are in runs/.
+Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7), commit 864a0c0 (the top's
+flow for runs top-9 and top-9e; top-9e's full sign-off), commit c3d4fb0 (bench, coverage, mutants)
+and the runs named in the last column. The table of runs and a record of each are in runs/.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -44,14 +43,14 @@ column. The table of runs and a record of each are in runs/.
 | partition shift setup at SS, 10 ns | at least 0 | +7.38 ns | sign-off run of chan-7 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | flow/floorplan.py, chan-7 |
 | partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
-| top setup and hold, both modes | WNS at least 0 | -1,563 ps setup at SS, -237 ps hold at FF, -228 ps recovery, a miss | sign-off run of top-6r |
+| top setup and hold, both modes | WNS at least 0 | setup +12.8 ps at SS; hold -47.4 ps at SS, -23.5 ps at FF, shift hold -137.2 ps and removal -171.8 ps, a miss | sign-off run of top-9e |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
-| insertion to any flop or SRAM | at most 590 ps | up to 1,056.9 ps at SS on the routed top-6 (clock report); region means 759.5 to 783.8 ps by placement estimate in top-7; a miss | top-6r clock report, top-7 |
-| trunk arrivals at the nine gates | within 25 ps | 12.1 ps (273.9 to 274.8 ps, mean 274.4 ps, at the partition gates, 286.0 ps cache gate, after the root mux) | top-7, placement estimate |
+| insertion to any flop or SRAM | at most 590 ps | region means 724.9 to 761.7 ps by placement estimate (top-9); up to 1,056.9 ps at SS on the routed top-6 (clock report of top-6r); a miss | top-9, top-6r clock report |
+| trunk arrivals at the nine gates | within 25 ps | 12.1 ps (273.8 to 274.8 ps at the partition gates, 285.9 ps at the cache gate, after the root mux; placement estimate); 24.1 ps on the routed top-6 | top-9, top-6r clock report |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
 | partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,564 synthesized | sign-off run of chan-7 |
-| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties (65,017 synthesized), over the limit | sign-off run of top-6r |
-| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition 0.28% (VDD); top 10.9% VDD, 8.5% VSS, a miss (8.6% and 7.9% with the bump array of flow/bumps.py) | sign-off runs of chan-7 and top-6r |
+| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties (65,017 synthesized), over the limit | sign-off run of top-9e |
+| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition 0.28% (VDD); top 6.79% VDD, 6.18% VSS as sign-off solves it, 3.93% and 3.63% with the partitions' current spread (`make ir-spread`), a miss | sign-off runs of chan-7 and top-9e |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | synthesis settings |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make coverage` |
 
@@ -63,29 +62,24 @@ full size, the testbench (twelve runs, every review finding and case covered, 10
 coverage, mutants), constraints for both levels and both modes, scan insertion and stitching at both
 levels, and the partition: its flow through routing, a port-buffer ECO, GDS and abstracts written one
 corner per session, signed off (`SIGNOFF PASS`, run chan-7). The partition's scan chains shift
-correctly in its final netlist (`make scan-sim-chan`, 4 of 4, chan-7), and so do the top's 36 chains
+correctly in its final netlist (`make scan-sim-chan`, 4 of 4, chan-7), and so did the top's 36 chains
 in top-6r's final netlist (`make scan-sim-top`, 36 of 36), and
 the RTL leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending:
-- the top's timing, slew, clocks and IR drop (run top-6r): the register file was spread over the
-  die in top-6, and the fence that gathers it in the west strip (top-7) sends 867 nets across
-  partition 0, where global routing overflowed (574 to 1,116) and was stopped. The next run needs
-  horizontal capacity over partition 0 (fewer M6 straps over the partitions) or fewer nets across it;
-- the top's routing and DRC: 147 router violations and 145 DRC markers, all on the trunk's
-  double-width wires of top-6; the trunk's rule keeps the layers' width from top-7 on;
-- the scan links between mclk and pclk: false paths that match nothing in sign-off's netlist, to be
-  bounded by set_max_delay instead (a change to the functional constraints, so a new top run);
-- the top's IR drop: the solver attaches each partition's current at one node, and the grid of M6 and
-  M7 straps is weak for 1.6 W/mm2 (runs/top-routing.rst);
-- the top's clock (clock report of top-6r): insertion up to 1,056.9 ps at SS against 590, block skew
-  442.5 ps against 100, the top's port registers up to 289.3 ps from their mean; the trunk's nine
-  gates within 24.1 ps and every gate enable's setup and hold pass;
-- flat timing (run top-6r with chan-6): func setup -1,562.6 ps at SS, hold -243.9 ps at FF, shift
-  hold -638.3 ps at SS, after a fix to the script, which had lost every SPEF name on its first run;
-- clock insertion, about 780 ps at SS against 590 ps: the cache region's tree runs twice across the
+- the top's hold and slew (run top-9e, before the repair stage): hold -47.4 ps at SS and -23.5 ps at
+  FF on 15 endpoints, 116 pins over the slew limit, and in shift hold and removal misses from
+  scan_in[32] and mrst_n, which no stage repairs because the flow times the functional mode only.
+  The repair stage (`make repair-top`, flow/eco_repair.tcl) has not yet been signed off;
+- the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins;
+- the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
+  current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
+  the partitions (runs/top-routing.rst);
+- clock insertion, about 760 ps at SS against 590 ps: the cache region's tree runs twice across the
   die (root to the centre gate, then out to the banks), and every other region is padded to its mean.
-  The partitions' own flops already sit at about 613 ps before any padding (top-5, clock balance);
+  The partitions' own flops already sit at about 613 ps before any padding;
+- flat timing, the clock report and the scan shift simulation have not been run on top-9e (their
+  last figures, from top-6r, are in signoff/pending);
 - the cell counts against the plan and the top's size limit (sizing record in runs/);
 - three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
   pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
