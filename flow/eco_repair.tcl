@@ -1,10 +1,10 @@
-# ECO on the routed database: slew, capacitance and hold repair, judged on extracted parasitics
+# ECO on the routed database: slew, capacitance and hold repair
 #
 # The top's global route stage has no repair after it (flow/iecc/global_route_stage.tcl), and
 # run top-6r reached sign-off with 2,429 slew misses and hold misses at FF that detailed routing had
-# added. This stage extracts the routed design, repairs it at both corners, legalizes only the new
-# and resized cells, and routes again the nets whose pins changed or moved. It reads and writes
-# 5_route.odb.
+# added. This stage repairs the routed design at both corners, legalizes only the new and resized
+# cells, routes again the nets whose pins changed or moved, and reads the result on its extraction.
+# It reads and writes 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -29,14 +29,16 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators -max_count 10
 }
 
-# Timing on the routed wires
-# The port budgets count from the mean clock arrival at the port registers, so the constraints are
-# read again once the extracted parasitics are in.
-eco_parasitics 5_5_eco_before
+# Timing before repair, on placement estimates
+# Extraction stays out of this session until the database is written: on the routed database of
+# top-9, with the extracted parasitics in, the next detailed route started from 2.6 million violations
+# (as it had on top-6r's), while the port-buffer ECO, which extracts nothing, routed the same
+# database clean. The routed figures come from the final stage's extraction and from sign-off.
 set ::clock_tree_built 1
 source $::env(IECC_FLOW_SDC)
 set_propagated_clock [all_clocks]
-eco_report "before repair"
+estimate_parasitics -placement
+eco_report "before repair (placement estimate)"
 
 remove_fillers
 global_route -start_incremental
@@ -47,15 +49,13 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The repair itself works on placement estimates. With the extracted parasitics read in, repair_design
-# stopped at once (EST-0104, inconsistent parasitics state, run top-9), and with no estimate at all
-# the resizer fell back to wire-load models (EST-0027, first try on top-6r). The result is read
-# again on a new extraction below.
-# Setup is left alone: on the extracted wires of top-9 it met (+13.0 ps at SS), while the placement
-# estimate read the cross-die paths up to 200 ps worse and would have resized them for nothing.
-estimate_parasitics -placement
+# The repair works on placement estimates; with the extracted parasitics read in, repair_design stopped
+# at once (EST-0104, inconsistent parasitics state, run top-9). Setup is left alone: on the extracted
+# wires of top-9 it met (+13.0 ps at SS), while the placement estimate read the cross-die paths up to
+# 200 ps worse. Hold is repaired to a margin of 5 ps: with the flow's 15 ps, the estimate found 5,446
+# endpoints to mend where the extracted top-9 missed on 15.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin 5
 
 # Legalization moves only the new and resized cells: every other cell is locked around it.
 set locked {}
@@ -121,6 +121,7 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 global_connect
 check_placement
 
-eco_parasitics 5_5_eco_after
-eco_report "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+eco_parasitics 5_5_eco_after
+eco_report "after repair (extracted)"
