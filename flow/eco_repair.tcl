@@ -1,8 +1,8 @@
-# ECO on the routed database: slew, capacitance and hold repair
+# ECO on the routed database: slew and capacitance repair
 #
 # The top's global route stage has no repair after it (flow/iecc/global_route_stage.tcl), and
 # run top-6r reached sign-off with 2,429 slew misses and hold misses at FF that detailed routing had
-# added. This stage repairs the routed design at both corners, legalizes only the new and resized
+# added. This stage repairs the routed design's slew and capacitance at both corners, legalizes only the new and resized
 # cells, routes again the nets whose pins changed or moved, and reads the result on its extraction.
 # It reads and writes 5_route.odb.
 
@@ -50,12 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 # The repair works on placement estimates; with the extracted parasitics read in, repair_design stopped
-# at once (EST-0104, inconsistent parasitics state, run top-9). Setup is left alone: on the extracted
-# wires of top-9 it met (+13.0 ps at SS), while the placement estimate read the cross-die paths up to
-# 200 ps worse. Hold is repaired to a margin of 5 ps: with the flow's 15 ps, the estimate found 5,446
-# endpoints to mend where the extracted top-9 missed on 15.
+# at once (EST-0104, inconsistent parasitics state, run top-9). Only slew and capacitance are repaired.
+# On top-9 the estimate read setup at -198.3 ps and hold at -182.0 ps (TNS -32.0 ns), where the
+# extracted wires gave +13.0 ps and -47.4 ps on 3 endpoints: timing repair on the estimate added 4,998
+# hold buffers in a first try and would have resized the cross-die paths for nothing.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin 5
 
 # Legalization moves only the new and resized cells: every other cell is locked around it.
 set locked {}
