@@ -277,7 +277,7 @@ $(TOP_ECO_ODB): $(TOP_DIR)/eco.key $(TOP_ROUTE_ODB)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# Top timing repair on the routed database, on extracted parasitics at both corners
+# Top slew and capacitance repair on the routed database (flow/eco_repair.tcl)
 repair-top: $(TOP_REPAIR_ODB)
 
 $(TOP_DIR)/repair.key: $(TOP_DIR)/eco.key FORCE
