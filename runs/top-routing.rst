@@ -323,8 +323,16 @@ both corners' libraries::
 It then stopped on its first repair (``EST-0104 inconsistent parasitics state``), because the
 extracted parasitics had been read over the placement estimate. The stage now repairs on placement
 estimates and reads the result on a new extraction, and it leaves setup alone: on these wires setup
-meets, while the placement estimate reads the cross-die path above 198 ps short. Its second try
-runs on the same routed database.
+meets, while the placement estimate reads the cross-die path above 198 ps short.
+
+The second try inserted 139 buffers for 127 slew misses and 4,998 hold buffers: on the estimate, with
+the flow's 15 ps margin, 5,446 endpoints missed hold. Its detailed route then began at 2.6 million
+violations (iteration 0, 30 minutes), as the first try of the stage had on top-6r's database, and
+was stopped. Both sessions had extracted the design before the route, which the port-buffer ECO,
+routing the same database clean, does not. In the third try the estimate, read before the repair,
+gave setup -198.3 ps and hold -182.0 ps (TNS -32.0 ns) where the extraction gives +13.0 ps and
+-47.4 ps, so the stage now repairs slew and capacitance only, extracts only after the database is
+written, and leaves the last hold misses to a repair on extracted parasitics.
 
 Run top-9e is the port-buffer ECO's database taken straight to the final stage and GDS, without the
 repair stage, so that a full sign-off could start while the repair routes; its figures stand for

@@ -70,7 +70,9 @@ Open, with their figures in signoff/pending:
 - the top's hold and slew (run top-9e, before the repair stage): hold -47.4 ps at SS and -23.5 ps at
   FF on 15 endpoints, 116 pins over the slew limit, and in shift hold and removal misses from
   scan_in[32] and mrst_n, which no stage repairs because the flow times the functional mode only.
-  The repair stage (`make repair-top`, flow/eco_repair.tcl) has not yet been signed off;
+  The repair stage on the routed top (`make repair-top`, flow/eco_repair.tcl) mends slew and
+  capacitance only, since its placement estimate misreads routed hold by more than 130 ps; it has not
+  yet been signed off, and the last hold misses need a repair on extracted parasitics;
 - the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
   current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
