@@ -208,4 +208,4 @@ The records of the runs that decided something:
 
 The pictures are written by ``scripts/layout_picture.py``: ``chan_placed.png`` from the placed
 database of chan-4, ``top_placed.png`` from the clock-tree database of top-9, ``top_routed.png`` from
-the routed database of top-6 and ``chan_routed.png`` from the final database of chan-7. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).
+the final database of top-9e and ``chan_routed.png`` from the final database of chan-7. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).

@@ -362,6 +362,16 @@ and the partition's run passes. What is still open:
   agrees with sign-off to the last digit when solved as sign-off solves it.
 - size: 60,991 cells against 51,000.
 
+The tool's last line and its timing items, shortened::
+
+  fail hold/func/SS: -0.047379 ns (at least 0), cfg_base_q[0]$_DFF_P_/QN to u_regs/chan_enable[5]$_SDFFE_PN0P_/SI; 3 of 24524 endpoints miss
+  fail hold/func/FF: -0.023509 ns (at least 0), ctl_wake[3] to u_clock_ctrl/pm_sleep_req[3]$_SDFF_PN0_/D; 12 of 24524 endpoints miss
+  fail removal/shift/SS: -0.17183 ns (at least 0), mrst_n to u_mrst_sync/meta_q$_DFF_PN0_/RESETN; 8 of 20 endpoints miss
+  fail hold/shift/SS: -0.13723 ns (at least 0), scan_in[32] to u_apb/prdata_q[26]$_DFFE_PP_/SI; 27 of 24526 endpoints miss
+  fail drop/VDD: 6.7876 % (at most 2), 47.5 mV at u_chan7 (531.15, 144.45)
+  SIGNOFF FAIL iecc (not signed off): 19 passed; failed: routing, drc, constrained, exceptions, levels;
+    open: size, ir, slack, clocks, electrical
+
 ``make check-targets`` on this run passes utilization, channels, SLVT (0%) and the bench bounds, and
 fails the IR sums (VDD 0.28% + 6.79% = 7.06%, VSS 0.25% + 6.18% = 6.42%, against 3%). Flat timing,
 the clock report and the scan shift simulation were not run on top-9e.

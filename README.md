@@ -8,7 +8,7 @@ decode and correction, read-modify-write merge) sit under the top (`iecc`: an EC
 bank of two SRAMs per channel and an eight-entry miss buffer, the APB3 registers, and the clock control
 with a trunk to nine regional gates).
 
-![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-6)](runs/top_routed.png)
+![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-9e)](runs/top_routed.png)
 
 ![Top at the clock-tree stage, register file in the west strip and pipeline registers beside the partitions (run top-9)](runs/top_placed.png)
 
