@@ -49,11 +49,13 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The repair works on placement estimates; with the extracted parasitics read in, repair_design stopped
-# at once (EST-0104, inconsistent parasitics state, run top-9). Only slew and capacitance are repaired.
+# The repair works on placement estimates, made once the incremental global route has begun: made
+# before it, or with extracted parasitics read over them, repair_design stopped at once (EST-0104,
+# inconsistent parasitics state, run top-9). Only slew and capacitance are repaired.
 # On top-9 the estimate read setup at -198.3 ps and hold at -182.0 ps (TNS -32.0 ns), where the
 # extracted wires gave +13.0 ps and -47.4 ps on 3 endpoints: timing repair on the estimate added 4,998
 # hold buffers in a first try and would have resized the cross-die paths for nothing.
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Legalization moves only the new and resized cells: every other cell is locked around it.
