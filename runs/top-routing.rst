@@ -332,7 +332,12 @@ was stopped. Both sessions had extracted the design before the route, which the 
 routing the same database clean, does not. In the third try the estimate, read before the repair,
 gave setup -198.3 ps and hold -182.0 ps (TNS -32.0 ns) where the extraction gives +13.0 ps and
 -47.4 ps, so the stage now repairs slew and capacitance only, extracts only after the database is
-written, and leaves the last hold misses to a repair on extracted parasitics.
+written, and leaves the last hold misses to a repair on extracted parasitics. Made before the
+incremental global route had begun, its estimate stopped repair_design with EST-0104 once more; made
+after it, the repair mended 127 slew misses with 139 buffers and 31 resized cells, and 315 nets went
+back to the router, whose first iteration ended at about 2,600 violations and the second fell below
+1,700 halfway, a normal start. That route had not ended when the session stopped, so the repaired
+top has no final database and no sign-off yet.
 
 Run top-9e is the port-buffer ECO's database taken straight to the final stage and GDS, without the
 repair stage, so that a full sign-off could start while the repair routes; its figures stand for

@@ -71,8 +71,9 @@ Open, with their figures in signoff/pending:
   FF on 15 endpoints, 116 pins over the slew limit, and in shift hold and removal misses from
   scan_in[32] and mrst_n, which no stage repairs because the flow times the functional mode only.
   The repair stage on the routed top (`make repair-top`, flow/eco_repair.tcl) mends slew and
-  capacitance only, since its placement estimate misreads routed hold by more than 130 ps; it has not
-  yet been signed off, and the last hold misses need a repair on extracted parasitics;
+  capacitance only, since its placement estimate misreads routed hold by more than 130 ps; its run on
+  top-9 (139 buffers) was still routing at the last stop, so it has no final database or sign-off
+  yet, and the last hold misses need a repair on extracted parasitics;
 - the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
   current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
