@@ -30,10 +30,20 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
-set timed_inputs [get_ports {fab_* ctl_* scan_in* paddr* psel penable pwrite pwdata* mrst_n presetn} \
-  -filter "direction == input"]
+set timed_inputs [get_ports {fab_* ctl_* scan_in* paddr* psel penable pwrite pwdata*} -filter "direction == input"]
 set timed_outputs [all_outputs]
 set_input_delay {*}$scan_outside -max 2000 $timed_inputs
 set_input_delay {*}$scan_outside -min 0 $timed_inputs
 set_output_delay {*}$scan_outside -max 2000 $timed_outputs
 set_output_delay {*}$scan_outside -min 0 $timed_outputs
+
+# Resets
+# mrst_n and presetn assert and release asynchronously in this mode as in the functional one. Here they
+# reach the reset synchronizers' clear pins and the port gating. The synchronizers' flops are in no
+# chain (no scan flop has an asynchronous clear), and each synchronizer's output is forced inactive by
+# the test enable in shift (iecc_reset_sync), so a release close to a scan_clk edge cannot disturb a
+# chain; the release is only bounded, like an asynchronous input, within one shift cycle.
+set_input_delay -clock scan_clk 0 [get_ports {mrst_n presetn}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {mrst_n presetn}]
+# Removal and hold against scan_clk are meaningless for these asynchronous releases (reason above).
+set_false_path -hold -from [get_ports {mrst_n presetn}]

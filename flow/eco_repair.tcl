@@ -1,24 +1,17 @@
-# ECO on the routed database: slew and capacitance repair
+# ECO on the routed database: slew, capacitance and hold repair on extracted parasitics
 #
 # The top's global route stage has no repair after it (flow/iecc/global_route_stage.tcl), and
-# run top-6r reached sign-off with 2,429 slew misses and hold misses at FF that detailed routing had
-# added. This stage repairs the routed design's slew and capacitance at both corners, legalizes only the new and resized
-# cells, routes again the nets whose pins changed or moved, and reads the result on its extraction.
-# It reads and writes 5_route.odb.
+# detailed routing changes what the placement estimate read: on top-9 the estimate gave setup
+# -198.3 ps and hold -182.0 ps where the extracted wires gave +13.0 ps and -47.4 ps. This stage
+# therefore reads the routed design's own extraction (flow/eco_extract.tcl, a session of its own),
+# repairs slew, capacitance and then hold at both corners, in the functional and the shift mode at
+# once (IECC_ECO_SDC), legalizes only the new and resized cells, routes again the nets whose pins
+# changed or moved, and reads the result on a new extraction. It reads and writes 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
-
-proc eco_parasitics {stem} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
-  }
-}
 
 proc eco_report {label} {
   puts "eco repair: $label"
@@ -29,16 +22,17 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators -max_count 10
 }
 
-# Timing before repair, on placement estimates
-# Extraction stays out of this session until the database is written: on the routed database of
-# top-9, with the extracted parasitics in, the next detailed route started from 2.6 million violations
-# (as it had on top-6r's), while the port-buffer ECO, which extracts nothing, routed the same
-# database clean. The routed figures come from the final stage's extraction and from sign-off.
+# Timing before repair, on the extraction
+# The parasitics are read before the constraints, since the port budgets take the register nearest
+# the mean clock arrival as their reference. No estimate is made in this session: an estimate with
+# the extraction read over it stopped repair_design (EST-0104, inconsistent parasitics state).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(IECC_ECO_SPEF)
+}
 set ::clock_tree_built 1
-source $::env(IECC_FLOW_SDC)
+source $::env(IECC_ECO_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-eco_report "before repair (placement estimate)"
+eco_report "before repair (extracted)"
 
 remove_fillers
 global_route -start_incremental
@@ -49,14 +43,10 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The repair works on placement estimates, made once the incremental global route has begun: made
-# before it, or with extracted parasitics read over them, repair_design stopped at once (EST-0104,
-# inconsistent parasitics state, run top-9). Only slew and capacitance are repaired.
-# On top-9 the estimate read setup at -198.3 ps and hold at -182.0 ps (TNS -32.0 ns), where the
-# extracted wires gave +13.0 ps and -47.4 ps on 3 endpoints: timing repair on the estimate added 4,998
-# hold buffers in a first try and would have resized the cross-die paths for nothing.
-estimate_parasitics -placement
+# Slew and capacitance first, then hold with the flow's margin, never at the cost of setup.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(IECC_ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
+eco_report "after repair (extraction, new wires estimated)"
 
 # Legalization moves only the new and resized cells: every other cell is locked around it.
 set locked {}
@@ -124,5 +114,11 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-eco_parasitics 5_5_eco_after
+# Extraction only once the database is written (it drops the router's patches).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after.spef
+}
 eco_report "after repair (extracted)"

@@ -277,15 +277,23 @@ $(TOP_ECO_ODB): $(TOP_DIR)/eco.key $(TOP_ROUTE_ODB)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# Top slew and capacitance repair on the routed database (flow/eco_repair.tcl)
+# Top slew, capacitance and hold repair on the routed database, on its own extraction
+# (flow/eco_extract.tcl, then flow/eco_repair.tcl with the functional and shift constraints of
+# flow/iecc/eco_hold.sdc)
+TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_ENV = IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
+  IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+
 repair-top: $(TOP_REPAIR_ODB)
 
 $(TOP_DIR)/repair.key: $(TOP_DIR)/eco.key FORCE
-	$(call stage_key,$(TOP_DIR)/eco.key flow/eco_repair.tcl,$(FLOW_SETTINGS))
+	$(call stage_key,$(TOP_DIR)/eco.key flow/eco_extract.tcl flow/eco_repair.tcl flow/iecc/eco_hold.sdc \
+	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(FLOW_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN))
 
 $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ECO_ODB)
 	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
+	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
+	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged

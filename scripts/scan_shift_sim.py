@@ -266,6 +266,11 @@ def main():
     scan_width = ports["scan_in"][1]
     shift_clock = "clk" if args.level == "chan" else "scan_clk"
     held_high = {"rst_n", "mrst_n", "presetn"}
+    # At the top, the asynchronous resets are pulsed during the shift, and the chains must shift on
+    # regardless: the shift mode leaves removal against scan_clk untimed (constraints/iecc.shift.sdc),
+    # because the reset synchronizers are in no chain and the test enable holds their outputs
+    # inactive.
+    pulsed = {"mrst_n", "presetn"} if args.level == "top" else set()
 
     # Pattern and expected stream
     # Each chain shifts at least twice the longest chain's length of random bits after it has filled.
@@ -303,6 +308,8 @@ def main():
             connections.append(f"    .{name}(shift_clock)")
         elif name == "scan_en":
             connections.append(f"    .scan_en(1'b1)")
+        elif name in pulsed:
+            connections.append(f"    .{name}(reset_n)")
         elif direction == "input":
             level = "1" if name in held_high else "0"
             connections.append(f"    .{name}({{{width}{{1'b{level}}}}})")
@@ -326,9 +333,21 @@ def main():
             f"    if (errors[{out_bit}] == 0) $display(\"CHAIN {out_bit} PASS {compared}\");\n"
             f"    else $display(\"CHAIN {out_bit} FAIL %0d %0d\", errors[{out_bit}], first_error[{out_bit}]);")
 
+    # The first pulse is released in the time step of a rising scan_clk edge, the second midway
+    # between a falling and the next rising edge.
+    at_edge = []
+    between = []
+    if pulsed:
+        first, second = cycles // 3, 2 * cycles // 3
+        at_edge.append(f"      if (cycle == {first}) reset_n = 1'b0;")
+        at_edge.append(f"      if (cycle == {first + 3}) reset_n = 1'b1;")
+        between.append(f"      if (cycle == {second}) reset_n = 1'b0;")
+        between.append(f"      if (cycle == {second + 3}) reset_n <= #2 1'b1;")
+
     testbench = f"""`timescale 1ns/10ps
 module scan_shift_tb;
   reg shift_clock = 1'b0;
+  reg reset_n = 1'b1;
   reg [{scan_width - 1}:0] scan_in;
   wire [{scan_width - 1}:0] scan_out;
   reg [{scan_width - 1}:0] stimulus [0:{cycles - 1}];
@@ -354,8 +373,11 @@ module scan_shift_tb;
     end
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       scan_in = stimulus[cycle];
-      #{SHIFT_PERIOD_NS // 2} shift_clock = 1'b1;
+      #{SHIFT_PERIOD_NS // 2};
+{chr(10).join(at_edge)}
+      shift_clock = 1'b1;
       #{SHIFT_PERIOD_NS // 2} shift_clock = 1'b0;
+{chr(10).join(between)}
 {chr(10).join(checks)}
     end
 {chr(10).join(reports)}

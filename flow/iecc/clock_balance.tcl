@@ -2,6 +2,9 @@
 
 # ORFS sources this file inside a procedure, so what the procedures below share is global.
 set ::pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The last buffer of a chain drives the branch's tree in place of its root, so it is as strong as the
+# trunk's taps' tree buffers.
+set ::pad_last_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::row_height [expr {round(0.27 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set ::pad_serial 0
 
@@ -109,7 +112,8 @@ proc pad_after {driver count prefix} {
   $driver connect $feed
   for {set index 1} {$index <= $count} {incr index} {
     set name ${prefix}_[incr ::pad_serial]
-    set buffer [odb::dbInst_create $block $::pad_master $name]
+    set master [expr {$index < $count ? $::pad_master : $::pad_last_master}]
+    set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $feed
     if {$index < $count} {
       set feed [odb::dbNet_create $block ${name}_out]
@@ -172,6 +176,14 @@ set low [tcl::mathfunc::min {*}[dict values $means]]
 set high [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "clock balance: branch means from %.1f to %.1f ps after %d pad buffers" $low $high $::pad_serial]
 global_connect
+detailed_placement
+
+# Slew and capacitance
+# The flow repairs them before the tree only (3_4_place_resized). What moves after that, the gate
+# enable flops beside their gates (flow/iecc/clock_trunk.tcl) and the tree itself, is not repaired
+# again before routing: on top-9 the cache gate's enable reached 569 ps at global route (limit 320).
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
 source $::env(IECC_FLOW)/cts_post.tcl

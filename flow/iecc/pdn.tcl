@@ -7,8 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2, M5 and M6 straps every 5.4 um, and M7 straps every 10.8 um with VDD and VSS
-# 5.4 um apart, so that a 16 um bump pad crosses at least one strap of its rail.
+# Rails on M1 and M2, M5 and M6 straps every 5.4 um, and M7 straps every 5.4 um with VDD and VSS
+# 2.7 um apart (IECC_M7_STRAP), so that a 16 um bump pad crosses at least two straps of its rail.
 # The M5 straps also pass over the SRAMs and catch their M4 supply pins (three pairs over a
 # 16.72 um data macro); over the partitions M5 is theirs, and the M6 straps cross their M5 pins.
 lassign $::env(IECC_M7_STRAP) m7_pitch m7_offset m7_width m7_spacing
