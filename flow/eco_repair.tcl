@@ -12,6 +12,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
+# Each of the flow's stage scripts bars the platform's and the project's unused cells itself; without
+# this, hold repair on the partition took 10,386 HB4xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_report {label} {
   puts "eco repair: $label"

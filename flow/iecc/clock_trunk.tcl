@@ -306,5 +306,9 @@ for {set k 0} {$k < 4} {incr k} {
 for {set bank 0} {$bank < 8} {incr bank} {
   lappend tree_nets [[output_of $cache_tap($bank)] getName]
 }
+# The builder keeps a cluster's size but not its diameter: with groups of up to 30 sinks and 40 um,
+# the banks' leaf nets spanned up to 146 um of their macro channel, and the worst leaf slew read 198 ps
+# at SS by placement estimate (run top-10, clock-tree stage), where sign-off allows 60 ps at TT.
+# Groups of up to 12 keep a leaf's sinks close together.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets]
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -repair_clock_nets]
