@@ -136,6 +136,85 @@ proc report_means {label means} {
   puts $text
 }
 
+# Leaf splitting
+# The ungated taps' sinks are few and far apart (the ports' reset synchronizers beside each channel's
+# ports, the pipeline registers beside the partition pins), and the builder's leaf nets there spanned
+# up to 80 x 70 um: at the clock-tree stage of top-11 their flops read up to 168 ps of clock slew at SS
+# by placement estimate, where sign-off allows 60 ps at TT. A leaf whose sinks span more than 40 um
+# (half perimeter) gets a twin of its buffer, fed from the same net and placed among the half of its
+# sinks away from the buffer, which it then drives; both halves are checked again. The twin adds no
+# level, and the padding below measures the branches after it.
+proc leaf_sink_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc leaf_span {points} {
+  set xs {}; set ys {}
+  foreach p $points { lappend xs [lindex $p 1]; lappend ys [lindex $p 2] }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc split_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set work {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    set leaf 1
+    foreach iterm [$out getITerms] {
+      if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { set leaf 0 }
+    }
+    if {$leaf} { lappend work $inst }
+  }
+  set made 0
+  while {[llength $work]} {
+    set driver [lindex $work 0]
+    set work [lrange $work 1 end]
+    set net [[$driver findITerm Y] getNet]
+    set points [leaf_sink_points $net]
+    if {[llength $points] < 2 || [leaf_span $points] <= $limit_um} continue
+    set xs {}; set ys {}
+    foreach p $points { lappend xs [lindex $p 1]; lappend ys [lindex $p 2] }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) > ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set dloc [$driver getLocation]
+    set dpos [lindex $dloc [expr {$axis - 1}]]
+    # The driver keeps the half on its own side.
+    set low_mid [lindex [lindex $low end] $axis]
+    set high_mid [lindex [lindex $high 0] $axis]
+    set far [expr {abs($dpos - $low_mid) > abs($dpos - $high_mid) ? $low : $high}]
+    set name [$driver getName]_split[incr made]
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block ${name}_out]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sx 0; set sy 0
+    foreach p $far {
+      [lindex $p 0] disconnect
+      [lindex $p 0] connect $twin_net
+      incr sx [lindex $p 1]; incr sy [lindex $p 2]
+    }
+    $twin setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    lappend work $driver $twin
+  }
+  return $made
+}
+
+puts "clock balance: [split_leaves 40] leaf buffers added where a leaf's sinks spanned over 40 um"
+global_connect
+
 # Padding
 # Every branch below the latest one gets pad buffers until its mean is within 10 ps of it. We start
 # from an estimate of 30 ps a stage, which undershoots, and correct it with the measured gain of each
