@@ -6,7 +6,9 @@
 # therefore reads the routed design's own extraction (flow/eco_extract.tcl, a session of its own),
 # repairs slew, capacitance and then hold at both corners, in the functional and the shift mode at
 # once (IECC_ECO_SDC), legalizes only the new and resized cells, routes again the nets whose pins
-# changed or moved, and reads the result on a new extraction. It reads and writes 5_route.odb.
+# changed or moved, and reads the result on a new extraction. At the top it also puts a buffer at
+# each port that meets logic directly, as flow/eco_port_buffers.tcl does for the partition, so that
+# the routed top is routed again only once. It reads and writes 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -15,6 +17,36 @@ set block [ord::get_db_block]
 # Each of the flow's stage scripts bars the platform's and the project's unused cells itself; without
 # this, hold repair on the partition took 10,386 HB4xp67 delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# A port is served when every cell pin on its net is a buffer's: for an output, only its driver;
+# for an input, only loads.
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    set served 1
+    foreach iterm $iterms {
+      if {![is_buffer [$iterm getInst]] || ([$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal])} {
+        set served 0
+      }
+    }
+    if {!$served} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
 
 proc eco_report {label} {
   puts "eco repair: $label"
@@ -45,6 +77,44 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# Port buffers
+# Timing repair may remove a port's buffer (its unbuffer move), and sign-off's electrical check wants
+# one between each port and the logic: in top-9 scan_in[32] met logic directly.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set missing [unbuffered_ports]
+puts "eco repair: [llength $missing] ports without a buffer: [lmap b $missing {$b getName}]"
+set serial 0
+foreach bterm $missing {
+  set net [$bterm getNet]
+  set pin_box [$bterm getBBox]
+  set name "port_buffer_[incr serial]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  # The port's net keeps the port's name, and the logic's side is renamed if it had that name.
+  set port_name [$bterm getName]
+  if {[$net getName] eq $port_name} {
+    $net rename "${name}_logic"
+  }
+  set port_net [odb::dbNet_create $block $port_name]
+  $port_net setSigType SIGNAL
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
+  # Clamp the pin's place into the core; the legalizer takes it to the nearest free site.
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco repair: $name on [$bterm getName]"
+}
+global_connect
 
 # Slew and capacitance first, then hold with the flow's margin, never at the cost of setup.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -115,6 +185,10 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 global_connect
 check_placement
 
+set left [unbuffered_ports]
+if {[llength $left]} {
+  error "eco repair: still without a buffer: [lmap b $left {$b getName}]"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Extraction only once the database is written (it drops the router's patches).

@@ -31,7 +31,6 @@ TOP_PLACED_ODB := $(TOP_DIR)/placed.odb
 TOP_CTS_ODB := $(TOP_DIR)/cts.odb
 TOP_GRT_ODB := $(TOP_DIR)/grt.odb
 TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
-TOP_ECO_ODB := $(TOP_DIR)/eco.odb
 TOP_REPAIR_ODB := $(TOP_DIR)/repair.odb
 TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
@@ -58,7 +57,7 @@ endef
 FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 
 .PHONY: FORCE top-sources synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan eco-chan final-chan abstract-chan \
-  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top eco-top repair-top final-top timing-top
+  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top repair-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -266,32 +265,23 @@ $(TOP_ROUTE_ODB): $(TOP_DIR)/route.key $(TOP_GRT_ODB)
 	  do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# Top ECO on the routed database: a buffer at each port that meets logic directly
-eco-top: $(TOP_ECO_ODB)
-
-$(TOP_DIR)/eco.key: $(TOP_DIR)/route.key FORCE
-	$(call stage_key,$(TOP_DIR)/route.key flow/eco_port_buffers.tcl,$(FLOW_SETTINGS))
-
-$(TOP_ECO_ODB): $(TOP_DIR)/eco.key $(TOP_ROUTE_ODB)
-	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(TOP_RESULTS)/5_route.odb $@
-
-# Top slew, capacitance and hold repair on the routed database, on its own extraction
-# (flow/eco_extract.tcl, then flow/eco_repair.tcl with the functional and shift constraints of
-# flow/iecc/eco_hold.sdc)
+# Top repair on the routed database, on its own extraction (flow/eco_extract.tcl, then
+# flow/eco_repair.tcl with the functional and shift constraints of flow/iecc/eco_hold.sdc): a buffer
+# at each port that meets logic directly, then slew, capacitance and hold. The partition's port-buffer
+# stage (flow/eco_port_buffers.tcl) has its own detailed route, which took 35 minutes on top-9 for one
+# buffer, so the top puts its port buffers in with this repair and is routed again only once.
 TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_ENV = IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
   IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 repair-top: $(TOP_REPAIR_ODB)
 
-$(TOP_DIR)/repair.key: $(TOP_DIR)/eco.key FORCE
-	$(call stage_key,$(TOP_DIR)/eco.key flow/eco_extract.tcl flow/eco_repair.tcl flow/iecc/eco_hold.sdc \
+$(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
+	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/iecc/eco_hold.sdc \
 	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(FLOW_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN))
 
-$(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ECO_ODB)
-	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_route.odb
+$(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
+	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
 	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
 	cp $(TOP_RESULTS)/5_route.odb $@

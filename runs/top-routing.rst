@@ -423,3 +423,48 @@ escaped copies every name was found. At SS (FF in brackets):
   partitions' within 15.7 ps.
 
 Clock-path slew is not checked by the script, because no SDC sets a clock-path max transition.
+
+Runs top-10 to top-12
+=====================
+
+The build folder was empty at the start of these runs, so the partition was built again from a clean
+checkout first (``make final-chan abstract-chan``, 63 minutes to its views, inputs unchanged since
+chan-7). Its full sign-off run ends ``SIGNOFF PASS`` with chan-7's figures: setup +15.7 ps at SS,
+hold +6.7 ps at FF, 9,191.1 um2 of cells, 21.1 mW; its clock latency file reads 205.6 to 238.9 ps
+(mean 223.7 ps, against chan-7's 223.5 ps).
+
+top-10 is ``make grt-top`` at commit 1be3553, with these changes against top-9:
+
+- the M7 supply straps at twice the density (every 5.4 um a pair, VDD and VSS 2.7 um apart), which
+  doubles the sign-off feed points to 2,548 on VDD and 2,700 on VSS (``flow/bumps.py``);
+- slew and capacitance repair after the tree and the padding (``flow/iecc/clock_balance.tcl``): it
+  found 137 slew misses and put 186 buffers on 130 nets, among them the cache gate's enable, which
+  had reached 569 ps at top-9's global route because the gate is placed after the flow's own repair;
+- the last buffer of each pad chain a BUFx12f, so that a padded branch's tree keeps a strong driver;
+- the repair stage reworked (below), and the shift mode's resets bounded as asynchronous inputs.
+
+Its clock-tree stage took 6.3 minutes: region means 726.4 to 750.7 ps with 190 pad buffers, setup
+repair to -63.8 ps on placement parasitics, and 9,794 hold buffers. Global routing converged to no
+overflow (7 gcells still overflowed at its tenth iteration) with setup at -35.9 ps (TNS -0.22 ns) and
+hold at -8.7 ps on global-route parasitics, so the denser M7 grid cost no routability. A probe of the
+clock-tree database (placement parasitics, SS) then found 3,556 register clock pins over 40 ps of
+slew, the worst 198.4 ps: the builder had kept its groups of up to 30 sinks but not their 40 um
+diameter, and the banks' leaf nets spanned up to 146 um of their macro channel
+(``clknet_leaf_26_clock_cache_bank0_out_regs``, y from 107.3 to 253.4 um). top-10 was not routed in
+detail.
+
+top-11 (commit 47bd281) builds the trees with groups of up to 12 sinks within 20 um, from top-10's
+placement. The probe then read 359 pins over 40 ps, the worst 167.7 ps, now on the ungated taps'
+leaves, whose few sinks lie far apart: ``u_port_rst_sync0`` shares a leaf of 7 sinks spread over
+80 x 70 um. Global routing ended with no overflow, setup -29.7 ps (TNS -0.13 ns), hold -7.3 ps.
+
+top-12 (commit d4af25d) adds to top-11 a twin buffer for every leaf whose sinks span more than 40 um
+(half perimeter), fed from the leaf buffer's own input and driving the half of the sinks away from
+it: 87 twins. On top-11's clock-tree database the same step brought the worst clock-pin slew to
+80.3 ps at SS and the pins over 40 ps to 196. The region means came out at 728.8 to 750.7 ps with 187
+pad buffers, and 10,207 hold buffers went in. Global routing ended with no overflow, setup -30.0 ps
+(TNS -0.16 ns) and hold -8.9 ps, but with data slews up to 1,046.7 ps on global-route parasitics,
+the worst on the long net from the pipeline register ``err_fail_addr_q[19]`` (x = 80 um) to the
+register file's inverter in the west strip (x = 6 um); the repair stage on the routed design's own
+extraction is meant for these. top-11's detailed route was stopped in its first iteration, and
+top-12 went on to detailed routing.

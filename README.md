@@ -99,7 +99,7 @@ Verilog and Python 3 with pytest. `rumur` (Debian package) runs the models, and 
 |---|---|
 | `make ci` | the test command: reference-model tests, sign-off lock, design, bench and coverage at both levels, mutants, the partition through global placement with scan, early sign-off of both levels, the floorplan check |
 | `make -k signoff` | both levels to GDS from a clean checkout, full sign-off of the partition and then the top, and the project's own scripts (flat timing, clock report, targets, scan shift, four-state reset) |
-| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through the port-buffer ECO on the routed database (`make eco-chan`, `make eco-top`) and, at the top, the repair ECO of slew, capacitance and hold in both modes on the routed design's own extraction (`make repair-top`) |
+| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through an ECO on the routed database: at the partition a buffer at each port that meets logic directly (`make eco-chan`), at the top those port buffers and the repair of slew, capacitance and hold in both modes on the routed design's own extraction (`make repair-top`) |
 | `make top-sources` | the top's bump feed points for sign-off (flow/bumps.py), which must equal signoff/iecc.power.toml |
 | `make views` | the partition's LEF and Liberty at SS, TT and FF, and the top's final database |
 | `make scan-sim-chan`, `make scan-sim-top`, `make reset-xcheck` | scan shift through every chain of a final netlist, and the four-state reset check |
