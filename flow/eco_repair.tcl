@@ -161,6 +161,19 @@ foreach name [array names before] {
   }
 }
 set changed_nets [lsort -unique $changed_nets]
+# On the routed top-12 the incremental detailed route stopped 12 minutes in with DRT-1231 (an
+# unchanged flop's SE pin without an access point). The stage is then run again with
+# IECC_ECO_FULL_REROUTE = 1 (mk/flow.mk): every signal net's wires go, the global route's guides stay,
+# and the whole design is routed again.
+if {[info exists ::env(IECC_ECO_FULL_REROUTE)] && $::env(IECC_ECO_FULL_REROUTE)} {
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend changed_nets $net
+    }
+  }
+  puts "eco repair: every signal net is routed again"
+}
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

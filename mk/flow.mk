@@ -283,7 +283,12 @@ $(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
 $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
-	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
+	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair || \
+	  { grep -q DRT-1231 $(TOP_WORK)/logs/asap7/iecc/base/5_5_repair.log && \
+	    cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb && \
+	    $(TOP_ECO_ENV) IECC_ECO_FULL_REROUTE=1 $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+	      RUN_LOG_NAME_STEM=5_5_repair_full; }
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
