@@ -161,19 +161,6 @@ foreach name [array names before] {
   }
 }
 set changed_nets [lsort -unique $changed_nets]
-# On the routed top-12 the incremental detailed route stopped 12 minutes in with DRT-1231 (an
-# unchanged flop's SE pin without an access point). The stage is then run again with
-# IECC_ECO_FULL_REROUTE = 1 (mk/flow.mk): every signal net's wires go, the global route's guides stay,
-# and the whole design is routed again.
-if {[info exists ::env(IECC_ECO_FULL_REROUTE)] && $::env(IECC_ECO_FULL_REROUTE)} {
-  set changed_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend changed_nets $net
-    }
-  }
-  puts "eco repair: every signal net is routed again"
-}
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -182,6 +169,24 @@ foreach net $changed_nets {
 }
 puts "eco repair: $changed_cells cells new, resized or moved, $removed removed, [llength $changed_nets] nets routed again"
 global_route -end_incremental
+
+# On the routed top-12 the incremental detailed route stopped 12 minutes in with DRT-1231 (an
+# unchanged flop's SE pin without an access point). The stage is then run again with
+# IECC_ECO_FULL_REROUTE = 1 (mk/flow.mk): once the changed nets have their new global routes, every
+# other signal net's wires go too, the guides stay, and the whole design is routed again in detail.
+# Destroyed before the incremental global route instead, the wires sent all 91,893 nets back to it,
+# which had not ended after 25 minutes on one thread.
+if {[info exists ::env(IECC_ECO_FULL_REROUTE)] && $::env(IECC_ECO_FULL_REROUTE)} {
+  set all 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr all
+    }
+  }
+  puts "eco repair: wires of $all more signal nets destroyed, every signal net is routed again"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1

@@ -14,7 +14,8 @@ database with its trunk nets renamed) are read by full sign-off runs; top-7 stop
 routing and is read at the clock-tree stage (placement parasitics); top-8 and top-9 are read at the
 end of their global route stage (global-route parasitics, the flow's constraints), and top-9 after
 its route on its own extraction; top-9e (top-9's route without the repair stage) is read by a full
-sign-off run.
+sign-off run. top-10 to top-12 are read at the end of global routing (global-route parasitics, the
+flow's constraints), and top-12 also on its routed extraction with the flow's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,33 @@ sign-off run.
      - 0
      - 0 router, 0 DRC markers
      - 9,842
+   * - top-10
+     - 8a85370 (flow 1be3553)
+     - global route, not detail-routed
+     - -35.9 (global route)
+     - -0.22 (global route)
+     - -8.7 (global route, SS)
+     - 0
+     - not routed
+     - not read
+   * - top-11
+     - 8a85370 (flow 47bd281)
+     - global route; detailed route stopped in its first iteration
+     - -29.7 (global route)
+     - -0.13 (global route)
+     - -7.3 (global route, SS)
+     - 0
+     - not routed
+     - not read
+   * - top-12
+     - 8a85370 (flow d4af25d, repair stage 9a5f3f2 and later)
+     - detailed route, 0 router violations; repair stage
+     - -30.0 (global route); -36.7 (extracted, before repair)
+     - -0.16 (global route)
+     - -8.9 (global route, SS); -41.6 (extracted, before repair)
+     - 0
+     - 0 router violations (before repair)
+     - not read
 
 The records of the runs that decided something:
 

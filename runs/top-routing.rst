@@ -468,3 +468,30 @@ the worst on the long net from the pipeline register ``err_fail_addr_q[19]`` (x 
 register file's inverter in the west strip (x = 6 um); the repair stage on the routed design's own
 extraction is meant for these. top-11's detailed route was stopped in its first iteration, and
 top-12 went on to detailed routing.
+
+top-12's detailed route took 48.8 minutes and ended at no violation after 9 iterations::
+
+  iteration     0      1      2    3   4   5  6  7  8
+  violations 22,910  3,209  2,386  220  20  18  4  4  0
+
+with no antenna violation. Its repair stage (commit 9a5f3f2, the port buffers in the same stage)
+read the routed design's extraction with the flow's constraints and scan_clk (SS, both corners)::
+
+  setup WNS -341.9 ps, TNS -0.65 ns; hold WNS -160.7 ps, TNS -0.34 ns
+  slew up to 899.9 ps (_0938_/A, the net from err_fail_addr_q[19] to the west strip)
+
+With the flow's constraints alone (a probe on the same SPEF) setup reads -36.7 ps, worst from the
+register file's u_regs/flush_start[7] across the die to bank 7's tag SRAM (``ce_in``), whose clock
+arrives 276 ps before the launching flop's, and hold -41.6 ps (u_regs/chan_enable[7]/SI). The
+-341.9 ps path runs through a scan lockup latch (``scan_lockup_0_1868`` into bank 1's miss buffer)
+whose time borrowed from its D side the session computes with scan_clk's 2 ns input budget, though
+the two clocks are declared exclusive: a figure of the merged constraints, not of either mode. The
+stage found scan_in[32] without a buffer and put one in, mended 548 slew and 3 capacitance misses
+(406 buffers, 121 resized cells) and put in 191 hold buffers for 156 endpoints, leaving -8.3 ps at
+u_chan1/fab_rsp_ready (RSZ-0064) on the estimate of the new wires. Its incremental detailed route
+(1,336 nets) then stopped 12 minutes in::
+
+  [ERROR DRT-1231] Pin u_bank6/u_miss_buffer/g_entry\[0\].u_entry/waiter_word\[3\]$_DFFE_PP_/SE does not have access point
+
+The stage now runs again in that case with every signal net's wires destroyed and the global route's
+guides kept (``IECC_ECO_FULL_REROUTE``), which top-12 then took: 91,893 nets routed again.

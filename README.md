@@ -14,12 +14,15 @@ with a trunk to nine regional gates).
 
 **Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
 routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
-(26 checks passed, both modes, SS, TT and FF). The top (run top-9, with chan-7's views) routes
-globally with no overflow and in detail to no violation. Its full sign-off (run top-9e, top-9's route
-without the repair stage) ends `SIGNOFF FAIL`: setup meets at every corner (+12.8 ps at SS), and the
-routing, DRC, LVS, crossings, exceptions and port-skew checks pass, while hold (-47.4 ps at SS on 3
-endpoints, more in shift), slew (116 pins over 320 ps), clock slew (134 ps against 60 ps), IR drop
-(6.8% on VDD against 2%) and the cell count miss. See runs/top-routing.rst.
+(26 checks passed, both modes, SS, TT and FF); rebuilt from an empty build folder at commit 1be3553
+it passed again with the same figures. The top's last full sign-off is run top-9e (top-9's route
+without a repair stage): `SIGNOFF FAIL`, with setup met at every corner (+12.8 ps at SS), routing,
+DRC, LVS, crossings, exceptions and port skew passing, and hold (-47.4 ps at SS on 3 endpoints, more
+in shift), slew (116 pins over 320 ps), clock slew (134 ps against 60 ps), IR drop (6.8% on VDD
+against 2%) and the cell count missing. The top's newest run, top-12 (denser M7 grid, slew repair
+after the tree, smaller clock clusters and split leaves, a repair stage on the routed extraction in
+both modes), routes in detail to no violation; its repair stage and sign-off were still running at
+this commit, so no figure of top-12 after routing stands here yet. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -67,13 +70,14 @@ in top-6r's final netlist (`make scan-sim-top`, 36 of 36), and
 the RTL leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending:
-- the top's hold and slew (run top-9e, before the repair stage): hold -47.4 ps at SS and -23.5 ps at
+- the top's hold and slew (run top-9e, before any repair stage): hold -47.4 ps at SS and -23.5 ps at
   FF on 15 endpoints, 116 pins over the slew limit, and in shift hold and removal misses from
-  scan_in[32] and mrst_n, which no stage repairs because the flow times the functional mode only.
-  The repair stage on the routed top (`make repair-top`, flow/eco_repair.tcl) mends slew and
-  capacitance only, since its placement estimate misreads routed hold by more than 130 ps; its run on
-  top-9 (139 buffers) was still routing at the last stop, so it has no final database or sign-off
-  yet, and the last hold misses need a repair on extracted parasitics;
+  scan_in[32] and mrst_n. The repair stage (`make repair-top`, flow/eco_repair.tcl) now reads the
+  routed design's own extraction (flow/eco_extract.tcl) with the functional and shift constraints in
+  one session (flow/iecc/eco_hold.sdc), puts in the missing port buffers and repairs slew,
+  capacitance and hold; in shift the resets are now bounded as asynchronous inputs with no removal
+  check (constraints/iecc.shift.sdc), and the top's scan shift simulation pulses them during the
+  shift. Its first run, on top-12, has not reached sign-off;
 - the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
   current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
