@@ -495,3 +495,34 @@ u_chan1/fab_rsp_ready (RSZ-0064) on the estimate of the new wires. Its increment
 
 The stage now runs again in that case with every signal net's wires destroyed and the global route's
 guides kept (``IECC_ECO_FULL_REROUTE``), which top-12 then took: 91,893 nets routed again.
+
+That reroute converged slowly (the stage's own detailed route has no iteration limit)::
+
+  iteration     0      1      2      3    4    5    6    7    8    9   10   11
+  violations 24,094  4,512  3,429  1,069  905  656  655  655  630  492  401  357
+
+Run top-12e and its timing sign-off
+===================================
+
+top-12e is top-12's routed database (no repair stage) taken straight to the final stage and GDS, as
+top-9e was, so that its timing could be signed off while the repair reroutes:
+``signoff run signoff/iecc.toml -j 8 --only timing`` (the timing group only; drc, lvs, the benches,
+power and ir were not run on it). Its lines, shortened::
+
+  fail setup/func/SS: -0.036742 ns, u_regs/flush_start[7]$_SDFF_PN0_/QN to u_bank7/u_tag_ram/u_ram/ce_in; 28 of 24528 endpoints miss, by 0.3039 ns in all
+  fail hold/func/SS: -0.041548 ns, cfg_base_q[0]$_DFF_P_/QN to u_regs/chan_enable[7]$_SDFFE_PN0P_/SI; 2 of 24524 endpoints miss
+  fail hold/func/TT: -0.025149 ns, mrst_pipe_q$_DFF_P_/QN to u_regs/corr_count_q[23]$_SDFFE_PP0P_/SI; 2 of 24524 endpoints miss
+  fail hold/func/FF: -0.017132 ns, mrst_pipe_q$_DFF_P_/QN to u_regs/corr_count_q[23]$_SDFFE_PP0P_/SI; 14 of 24524 endpoints miss
+  fail hold/shift/SS: -0.16218 ns, scan_in[32] to u_apb/prdata_q[20]$_DFFE_PP_/SI; 5 of 24526 endpoints miss
+  fail hold/shift/FF: -0.073886 ns, scan_in[32] to u_apb/prdata_q[20]$_DFFE_PP_/SI; 27 of 24526 endpoints miss
+  fail slew/func/SS: 232 pins over; worst _0938_/A 0.8999 ns (at most 0.32)
+  fail capacitance/func/SS: 2 pins over; worst err_fail_addr_q[19]$_DFF_P_/QN 57.3 fF (at most 46.08)
+  PASS parasitics, corners
+
+The shift removal miss of top-9e (mrst_n, -171.8 ps) is gone with the resets bounded as asynchronous
+inputs. Setup now misses by 36.7 ps on a path that top-9 met: the register file's flush start
+crosses the die to bank 7's tag SRAM, whose clock pin hangs on a two-buffer macro branch of the bank
+tree and so sees the clock 276 ps before the bank's flops. The slew and capacitance misses are the
+long nets from the pipeline registers beside the partitions back to the register file in the west
+strip, driven by a scan flop's QN. These are what the repair stage reads on the extraction (it found
+the same 548 slew and 3 capacitance misses), and its run on top-12 had not ended at the stop.

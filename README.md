@@ -8,7 +8,7 @@ decode and correction, read-modify-write merge) sit under the top (`iecc`: an EC
 bank of two SRAMs per channel and an eight-entry miss buffer, the APB3 registers, and the clock control
 with a trunk to nine regional gates).
 
-![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-9e)](runs/top_routed.png)
+![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-12e)](runs/top_routed.png)
 
 ![Top at the clock-tree stage, register file in the west strip and pipeline registers beside the partitions (run top-9)](runs/top_placed.png)
 
@@ -20,9 +20,14 @@ without a repair stage): `SIGNOFF FAIL`, with setup met at every corner (+12.8 p
 DRC, LVS, crossings, exceptions and port skew passing, and hold (-47.4 ps at SS on 3 endpoints, more
 in shift), slew (116 pins over 320 ps), clock slew (134 ps against 60 ps), IR drop (6.8% on VDD
 against 2%) and the cell count missing. The top's newest run, top-12 (denser M7 grid, slew repair
-after the tree, smaller clock clusters and split leaves, a repair stage on the routed extraction in
-both modes), routes in detail to no violation; its repair stage and sign-off were still running at
-this commit, so no figure of top-12 after routing stands here yet. See runs/top-routing.rst.
+after the tree, smaller clock clusters and split leaves), routes globally with no overflow and in
+detail to no violation in 49 minutes. Its timing sign-off before any repair (run top-12e,
+`signoff run --only timing`) misses setup by 36.7 ps at SS (the register file's flush start to bank
+7's tag SRAM), hold by 41.5 ps at SS and, in shift, by 162.2 ps (scan_in[32] into the APB slave), and
+slew on 232 pins (worst 900 ps); the shift removal miss of top-9e is gone. The new repair stage on
+top-12 (port buffers, slew, capacitance and hold in both modes on the routed extraction) was still
+routing at the stop (357 violations after 12 iterations), so top-12 has no repaired database and no
+full sign-off. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -33,8 +38,9 @@ to (47.628, 275.400) um.
 ## Targets and results
 
 Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7), commit 864a0c0 (the top's
-flow for runs top-9 and top-9e; top-9e's full sign-off), commit c3d4fb0 (bench, coverage, mutants)
-and the runs named in the last column. The table of runs and a record of each are in runs/.
+flow for runs top-9 and top-9e; top-9e's full sign-off), commit d4af25d (the top's flow for runs
+top-12 and top-12e; top-12e's timing sign-off), commit c3d4fb0 (bench, coverage, mutants) and the
+runs named in the last column. The table of runs and a record of each are in runs/.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -46,7 +52,7 @@ and the runs named in the last column. The table of runs and a record of each ar
 | partition shift setup at SS, 10 ns | at least 0 | +7.38 ns | sign-off run of chan-7 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | flow/floorplan.py, chan-7 |
 | partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
-| top setup and hold, both modes | WNS at least 0 | setup +12.8 ps at SS; hold -47.4 ps at SS, -23.5 ps at FF, shift hold -137.2 ps and removal -171.8 ps, a miss | sign-off run of top-9e |
+| top setup and hold, both modes | WNS at least 0 | setup -36.7 ps at SS; hold -41.5 ps at SS, -17.1 ps at FF, shift hold -162.2 ps, a miss (top-9e: setup +12.8 ps, hold -47.4 ps, shift removal -171.8 ps) | timing sign-off of top-12e |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
 | insertion to any flop or SRAM | at most 590 ps | region means 724.9 to 761.7 ps by placement estimate (top-9); up to 1,056.9 ps at SS on the routed top-6 (clock report of top-6r); a miss | top-9, top-6r clock report |
 | trunk arrivals at the nine gates | within 25 ps | 12.1 ps (273.8 to 274.8 ps at the partition gates, 285.9 ps at the cache gate, after the root mux; placement estimate); 24.1 ps on the routed top-6 | top-9, top-6r clock report |
@@ -77,7 +83,9 @@ Open, with their figures in signoff/pending:
   one session (flow/iecc/eco_hold.sdc), puts in the missing port buffers and repairs slew,
   capacitance and hold; in shift the resets are now bounded as asynchronous inputs with no removal
   check (constraints/iecc.shift.sdc), and the top's scan shift simulation pulses them during the
-  shift. Its first run, on top-12, has not reached sign-off;
+  shift. Its run on top-12 found the same misses on the extraction, mended them on the estimate
+  (406 slew and 191 hold buffers, one port buffer), and was still routing again at the stop, after
+  its incremental route had stopped on DRT-1231;
 - the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
   current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
