@@ -526,3 +526,8 @@ tree and so sees the clock 276 ps before the bank's flops. The slew and capacita
 long nets from the pipeline registers beside the partitions back to the register file in the west
 strip, driven by a scan flop's QN. These are what the repair stage reads on the extraction (it found
 the same 548 slew and 3 capacitance misses), and its run on top-12 had not ended at the stop.
+
+The run's clocks, sdc, constrained and exceptions checks had not ended when the session stopped, so
+top-12e has no verdict on clock slew or port skew. Its TT timing table (``sta.tsv`` of the timing
+check, read by hand) lists no register clock pin over 46.2 ps of slew, against 134.0 ps in top-9e;
+that is a reading of the tool's table, not the clocks check.
