@@ -86,15 +86,17 @@ Open, with their figures in signoff/pending:
   shift. Its run on top-12 found the same misses on the extraction, mended them on the estimate
   (406 slew and 191 hold buffers, one port buffer), and was still routing again at the stop, after
   its incremental route had stopped on DRT-1231;
-- the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins;
+- the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins in top-9e; top-12e's clocks
+  check (smaller clusters and split leaves) had not ended at the stop;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
   current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
   the partitions (runs/top-routing.rst);
 - clock insertion, about 760 ps at SS against 590 ps: the cache region's tree runs twice across the
   die (root to the centre gate, then out to the banks), and every other region is padded to its mean.
   The partitions' own flops already sit at about 613 ps before any padding;
-- flat timing, the clock report and the scan shift simulation have not been run on top-9e (their
-  last figures, from top-6r, are in signoff/pending);
+- flat timing, the clock report and the scan shift simulation have not been run on top-9e or
+  top-12e (their last figures, from top-6r, are in signoff/pending), and the top's drop was not
+  solved again on the denser grid;
 - the cell counts against the plan and the top's size limit (sizing record in runs/);
 - three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
   pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
