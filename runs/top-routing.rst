@@ -527,7 +527,8 @@ long nets from the pipeline registers beside the partitions back to the register
 strip, driven by a scan flop's QN. These are what the repair stage reads on the extraction (it found
 the same 548 slew and 3 capacitance misses), and its run on top-12 had not ended at the stop.
 
-The run's clocks, sdc, constrained and exceptions checks had not ended when the session stopped, so
-top-12e has no verdict on clock slew or port skew. Its TT timing table (``sta.tsv`` of the timing
-check, read by hand) lists no register clock pin over 46.2 ps of slew, against 134.0 ps in top-9e;
-that is a reading of the tool's table, not the clocks check.
+The clocks check then passed every item (clock-pin slew at most 46.2 ps at TT against 60 ps, where
+top-9e read 134.0 ps; port skew 55.8 ps) and failed only on its pending row, under which nothing
+fails any more (now removed); sdc, constrained and exceptions pass. The run ends::
+
+  SIGNOFF FAIL iecc (not signed off): 5 passed; failed: clocks; open: slack, electrical; not run: lock, design, bench, ...

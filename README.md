@@ -24,7 +24,9 @@ after the tree, smaller clock clusters and split leaves), routes globally with n
 detail to no violation in 49 minutes. Its timing sign-off before any repair (run top-12e,
 `signoff run --only timing`) misses setup by 36.7 ps at SS (the register file's flush start to bank
 7's tag SRAM), hold by 41.5 ps at SS and, in shift, by 162.2 ps (scan_in[32] into the APB slave), and
-slew on 232 pins (worst 900 ps); the shift removal miss of top-9e is gone. The new repair stage on
+slew on 232 pins (worst 900 ps); its clocks check passes (clock-pin slew at most 46.2 ps at TT against
+60 ps, port skew 55.8 ps), as do sdc, constrained and exceptions, and the shift removal miss of top-9e
+is gone. The new repair stage on
 top-12 (port buffers, slew, capacitance and hold in both modes on the routed extraction) was still
 routing at the stop (357 violations after 12 iterations), so top-12 has no repaired database and no
 full sign-off. See runs/top-routing.rst.
@@ -86,8 +88,6 @@ Open, with their figures in signoff/pending:
   shift. Its run on top-12 found the same misses on the extraction, mended them on the estimate
   (406 slew and 191 hold buffers, one port buffer), and was still routing again at the stop, after
   its incremental route had stopped on DRT-1231;
-- the top's clock slew, up to 134 ps against 60 ps at TT on 105 clock pins in top-9e; top-12e's clocks
-  check (smaller clusters and split leaves) had not ended at the stop;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
   current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
   the partitions (runs/top-routing.rst);
