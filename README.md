@@ -56,7 +56,7 @@ runs named in the last column. The table of runs and a record of each are in run
 | partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
 | top setup and hold, both modes | WNS at least 0 | setup -36.7 ps at SS; hold -41.5 ps at SS, -17.1 ps at FF, shift hold -162.2 ps, a miss (top-9e: setup +12.8 ps, hold -47.4 ps, shift removal -171.8 ps) | timing sign-off of top-12e |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
-| insertion to any flop or SRAM | at most 590 ps | region means 724.9 to 761.7 ps by placement estimate (top-9); up to 1,056.9 ps at SS on the routed top-6 (clock report of top-6r); a miss | top-9, top-6r clock report |
+| insertion to any flop or SRAM | at most 590 ps | mean arrival at the top's registers 647.8 ps (mclk) and 707.3 ps (pclk) at SS in top-12e's timing sign-off; region means 724.9 to 761.7 ps by placement estimate (top-9); up to 1,056.9 ps at SS on the routed top-6 (clock report of top-6r); a miss | top-9, top-6r clock report |
 | trunk arrivals at the nine gates | within 25 ps | 12.1 ps (273.8 to 274.8 ps at the partition gates, 285.9 ps at the cache gate, after the root mux; placement estimate); 24.1 ps on the routed top-6 | top-9, top-6r clock report |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
 | partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,564 synthesized | sign-off run of chan-7 |
