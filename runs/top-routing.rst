@@ -496,10 +496,13 @@ u_chan1/fab_rsp_ready (RSZ-0064) on the estimate of the new wires. Its increment
 The stage now runs again in that case with every signal net's wires destroyed and the global route's
 guides kept (``IECC_ECO_FULL_REROUTE``), which top-12 then took: 91,893 nets routed again.
 
-That reroute converged slowly (the stage's own detailed route has no iteration limit)::
+That reroute converged slowly (the stage's own detailed route has no iteration limit) and was
+stopped with the session, at 5 violations, so top-12 has no repaired database::
 
-  iteration     0      1      2      3    4    5    6    7    8    9   10   11
-  violations 24,094  4,512  3,429  1,069  905  656  655  655  630  492  401  357
+  iteration     0      1      2      3    4    5    6    7    8    9   10   11   12   13   14
+  violations 24,094  4,512  3,429  1,069  905  656  655  655  630  492  401  357  197  147  147
+  iteration    15   16   17   18   19   20   21   22   23   24   25   26
+  violations   70   63   61    9    9    8    7    7    5    5    5    5
 
 Run top-12e and its timing sign-off
 ===================================

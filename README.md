@@ -28,7 +28,7 @@ slew on 232 pins (worst 900 ps); its clocks check passes (clock-pin slew at most
 60 ps, port skew 55.8 ps), as do sdc, constrained and exceptions, and the shift removal miss of top-9e
 is gone. The new repair stage on
 top-12 (port buffers, slew, capacitance and hold in both modes on the routed extraction) was still
-routing at the stop (357 violations after 12 iterations), so top-12 has no repaired database and no
+routing at the stop (5 violations after 27 iterations), so top-12 has no repaired database and no
 full sign-off. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
