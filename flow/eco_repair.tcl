@@ -6,9 +6,10 @@
 # therefore reads the routed design's own extraction (flow/eco_extract.tcl, a session of its own),
 # repairs slew, capacitance and then hold at both corners, in the functional and the shift mode at
 # once (IECC_ECO_SDC), legalizes only the new and resized cells, routes again the nets whose pins
-# changed or moved, and reads the result on a new extraction. At the top it also puts a buffer at
-# each port that meets logic directly, as flow/eco_port_buffers.tcl does for the partition, so that
-# the routed top is routed again only once. It reads and writes 5_route.odb.
+# changed or moved, and writes the result for detailed routing (flow/eco_route.tcl). At the top it
+# also puts a buffer at each port that meets logic directly, as flow/eco_port_buffers.tcl does for the
+# partition, so that the routed top is routed again only once. It reads 5_route.odb and writes
+# 5_5_eco_groute.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -18,44 +19,7 @@ set block [ord::get_db_block]
 # this, hold repair on the partition took 10,386 HB4xp67 delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc is_buffer {inst} {
-  return [regexp {^BUF} [[$inst getMaster] getName]]
-}
-
-# A port is served when every cell pin on its net is a buffer's: for an output, only its driver;
-# for an input, only loads.
-proc unbuffered_ports {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {![llength $iterms]} {
-      continue
-    }
-    set served 1
-    foreach iterm $iterms {
-      if {![is_buffer [$iterm getInst]] || ([$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal])} {
-        set served 0
-      }
-    }
-    if {!$served} {
-      lappend found $bterm
-    }
-  }
-  return $found
-}
-
-proc eco_report {label} {
-  puts "eco repair: $label"
-  report_worst_slack -max
-  report_tns -max
-  report_worst_slack -min
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators -max_count 10
-}
+source $::env(IECC_FLOW)/eco_common.tcl
 
 # Timing before repair, on the extraction
 # The parasitics are read before the constraints, since the port budgets take the register nearest
@@ -170,50 +134,6 @@ foreach net $changed_nets {
 puts "eco repair: $changed_cells cells new, resized or moved, $removed removed, [llength $changed_nets] nets routed again"
 global_route -end_incremental
 
-# On the routed top-12 the incremental detailed route stopped 12 minutes in with DRT-1231 (an
-# unchanged flop's SE pin without an access point). The stage is then run again with
-# IECC_ECO_FULL_REROUTE = 1 (mk/flow.mk): once the changed nets have their new global routes, every
-# other signal net's wires go too, the guides stay, and the whole design is routed again in detail.
-# Destroyed before the incremental global route instead, the wires sent all 91,893 nets back to it,
-# which had not ended after 25 minutes on one thread.
-if {[info exists ::env(IECC_ECO_FULL_REROUTE)] && $::env(IECC_ECO_FULL_REROUTE)} {
-  set all 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr all
-    }
-  }
-  puts "eco repair: wires of $all more signal nets destroyed, every signal net is routed again"
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco repair: design has unrouted nets"
-}
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-
-set left [unbuffered_ports]
-if {[llength $left]} {
-  error "eco repair: still without a buffer: [lmap b $left {$b getName}]"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# Extraction only once the database is written (it drops the router's patches).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after.spef
-}
-eco_report "after repair (extracted)"
+# The detailed route runs in a session of its own (flow/eco_route.tcl), so that a route that stops
+# can be run again from here without the repair.
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_groute.odb

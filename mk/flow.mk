@@ -237,9 +237,10 @@ $(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_PLACED_ODB)
 # Top global route
 grt-top: $(TOP_GRT_ODB)
 
-# The top has a global route stage of its own (flow/iecc/global_route_stage.tcl) without the flow's
-# repair after the route, which worked through the top's nets at about a thousand a minute (run
-# top-5). The routed database gets its repairs as an ECO instead.
+# The top has a global route stage of its own (flow/iecc/global_route_stage.tcl): slew and
+# capacitance repair on the routes, without the flow's timing repair after the route, which worked
+# through the top's nets at about a thousand a minute (run top-5). The routed database gets its hold
+# repair as an ECO instead.
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
 	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl,$(FLOW_SETTINGS))
 
@@ -277,18 +278,26 @@ TOP_ECO_ENV = IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_EC
 repair-top: $(TOP_REPAIR_ODB)
 
 $(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
-	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/iecc/eco_hold.sdc \
+	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+	  flow/eco_common.tcl flow/iecc/eco_hold.sdc \
 	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(FLOW_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN))
 
 $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
-	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair || \
-	  { grep -q DRT-1231 $(TOP_WORK)/logs/asap7/iecc/base/5_5_repair.log && \
-	    cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb && \
-	    $(TOP_ECO_ENV) IECC_ECO_FULL_REROUTE=1 $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
-	      RUN_LOG_NAME_STEM=5_5_repair_full; }
+	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
+	: > $(TOP_WORK)/eco_reroute_cells.txt
+	for attempt in 1 2 3 full; do \
+	  full=$$( [ $$attempt = full ] && echo 1 || echo 0 ); \
+	  $(TOP_ECO_ENV) IECC_ECO_REROUTE_FILE=$(CURDIR)/$(TOP_WORK)/eco_reroute_cells.txt IECC_ECO_FULL_REROUTE=$$full \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_route_$$attempt && break; \
+	  [ $$attempt != full ] || exit 1; \
+	  pin=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(TOP_WORK)/logs/asap7/iecc/base/5_5_route_$$attempt.log \
+	    | head -1 | cut -d' ' -f3); \
+	  [ -n "$$pin" ] || exit 1; \
+	  echo "$${pin%/*}" >> $(TOP_WORK)/eco_reroute_cells.txt; \
+	done
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged

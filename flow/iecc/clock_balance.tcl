@@ -215,6 +215,50 @@ proc split_leaves {limit_um} {
 puts "clock balance: [split_leaves 40] leaf buffers added where a leaf's sinks spanned over 40 um"
 global_connect
 
+# SRAM clock pins
+# The tree builder gives each bank's two SRAMs a short branch of their own, so they are clocked well
+# ahead of the bank's flops. In top-12e's timing sign-off the SRAMs' clocks arrived at 573.6 to
+# 594.1 ps at SS, and the register file's flush start missed setup into bank 7's tag SRAM (ce_in) by
+# 36.7 ps, while the SRAMs' own outputs had at least 464.7 ps of setup slack and their inputs at
+# least 86.7 ps of hold slack at SS and 43.5 ps at FF. Two pad buffers ahead of each SRAM's clock pin
+# (about 55 ps at SS, 35 ps at FF) move that margin from the read side to the write side; the repair
+# stage on the routed design mends the hold that the inputs may then lack.
+proc pad_before_sink {iterm count prefix} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  $iterm disconnect
+  set feed $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set name ${prefix}_[incr ::pad_serial]
+    set buffer [odb::dbInst_create $block $::pad_master $name]
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${name}_out]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    # Beside the pin, outside the macro on the side that its pin faces: the legalizer finishes it.
+    set step [expr {2 * [$block getDbUnitsPerMicron] * $index}]
+    set x [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? [$box xMin] - $step : [$box xMax] + $step}]
+    $buffer setLocation $x [$pin yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  $iterm connect $feed
+}
+
+set sram_pads 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    error "clock balance: SRAM [$inst getName] has no clocked clk pin"
+  }
+  pad_before_sink $clock_pin 2 [string map {/ _} [$inst getName]]_clock_pad
+  incr sram_pads 2
+}
+puts "clock balance: $sram_pads pad buffers ahead of the SRAMs' clock pins"
+global_connect
+
 # Padding
 # Every branch below the latest one gets pad buffers until its mean is within 10 ps of it. We start
 # from an estimate of 30 ps a stage, which undershoots, and correct it with the measured gain of each

@@ -2,8 +2,10 @@
 
 # The flow's script follows the route with incremental routes that don't take GLOBAL_ROUTE_ARGS, so
 # the few overflowing gcells that the route hands on to detailed routing stop them (GRT-0116), and
-# with -allow_congestion added they drop the routes (EST-0005, run top-6). The repair that they serve
-# is left out anyway (mk/flow.mk), so this stage routes once and writes the result.
+# with -allow_congestion added they drop the routes (EST-0005, run top-6). Its timing repair after the
+# route took about a minute per thousand nets at the top (run top-5). This stage routes once, repairs
+# slew and capacitance only, routes the changed nets again (which needs a route without overflow,
+# as top-10 to top-12 had) and writes the result.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -12,13 +14,36 @@ source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+proc grt_report {label} {
+  puts "global route: $label"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
+}
+
 # Timing estimate
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators -max_count 20
+grt_report "after the route"
+
+# Slew and capacitance on the routes
+# The placement estimate doesn't see the climb to M6 and M7 over the partitions: at global route the
+# pipeline registers' nets back to the west strip read up to 1,046 ps of slew (run top-12), and the
+# repair stage after detailed routing then buffered 490 nets, which the router took 27 iterations to
+# route again without converging. Here they are repaired on the routes themselves, only for slew and
+# capacitance (the flow's timing repair after the route took about a minute per thousand nets at the
+# top, run top-5), and only the changed nets are routed again.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+grt_report "after slew and capacitance repair"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
