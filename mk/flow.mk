@@ -28,6 +28,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/iecc/base
 TOP_SYNTH_NETLIST := $(TOP_DIR)/synth.v
 TOP_FLOORPLAN_ODB := $(TOP_DIR)/floorplan.odb
 TOP_PLACED_ODB := $(TOP_DIR)/placed.odb
+TOP_RESIZED_ODB := $(TOP_DIR)/resized.odb
 TOP_CTS_ODB := $(TOP_DIR)/cts.odb
 TOP_GRT_ODB := $(TOP_DIR)/grt.odb
 TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
@@ -57,7 +58,7 @@ endef
 FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 
 .PHONY: FORCE top-sources synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan eco-chan final-chan abstract-chan \
-  timing-chan synth-top floorplan-top place-top cts-top grt-top route-top repair-top final-top timing-top
+  timing-chan synth-top floorplan-top place-top cts-top resized-top grt-top route-top repair-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -223,15 +224,30 @@ $(TOP_PLACED_ODB): $(TOP_DIR)/place.key $(TOP_FLOORPLAN_ODB)
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/placed.sdc
 	cp $(TOP_WORK)/scan_chains.json $(TOP_DIR)/scan_chains.json
 
-# Top clock trunk and trees, after detailed placement
+# Top placement repair and detailed placement
+resized-top: $(TOP_RESIZED_ODB)
+
+$(TOP_DIR)/resized.key: $(TOP_DIR)/place.key FORCE
+	$(call stage_key,$(TOP_DIR)/place.key flow/iecc/fence.tcl flow/iecc/detail_place_pre.tcl,$(FLOW_SETTINGS))
+
+$(TOP_RESIZED_ODB): $(TOP_DIR)/resized.key $(TOP_PLACED_ODB)
+	cp $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/resized.sdc
+
+# Top clock trunk and trees, after detailed placement. A stage of its own, since the placement repair
+# before it takes about 36 minutes at the top (run top-12).
 cts-top: $(TOP_CTS_ODB)
 
-$(TOP_DIR)/cts.key: $(TOP_DIR)/place.key FORCE
-	$(call stage_key,$(TOP_DIR)/place.key flow/cts_pre.tcl flow/cts_post.tcl flow/iecc/clock_trunk.tcl \
-	  flow/iecc/clock_balance.tcl flow/iecc/fence.tcl flow/iecc/detail_place_pre.tcl,$(FLOW_SETTINGS))
+$(TOP_DIR)/cts.key: $(TOP_DIR)/resized.key FORCE
+	$(call stage_key,$(TOP_DIR)/resized.key flow/cts_pre.tcl flow/cts_post.tcl flow/iecc/clock_trunk.tcl \
+	  flow/iecc/clock_balance.tcl,$(FLOW_SETTINGS))
 
-$(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_PLACED_ODB)
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+$(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_RESIZED_ODB)
+	cp $(TOP_RESIZED_ODB) $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_DIR)/resized.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # Top global route
