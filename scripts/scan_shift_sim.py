@@ -156,7 +156,7 @@ def chain_summary(chains_file):
 
 def check_coverage(modules, module, chains, source):
     # A scan flop outside every chain would never be seen by the shift.
-    flops = len(re.findall(r"^\s*SDF\w+\s", modules[module], re.M))
+    flops = len(re.findall(rf"^\s*(?:SDF\w+|{BAD_RESET_CELL})\s", modules[module], re.M))
     listed = sum(chain["length"] for chain in chains)
     if flops != listed:
         fail(f"{module} has {flops} scan flops but {source} lists {listed}")
@@ -188,6 +188,41 @@ def break_link(text, chain):
     return text[:start] + broken + text[end:]
 
 
+BAD_RESET_CELL = "iecc_bad_reset_scan_flop"
+
+
+def reset_flop(text, chain, reset_port):
+    # Bad input for the reset pulses: the chain's middle flop becomes a scan flop that the pulsed
+    # reset clears asynchronously, as a chain flop behind an unforced reset would be. The chains must
+    # then fail.
+    flops = [element for element in chain["elements"] if element["kind"] == "flop"]
+    victim = flops[len(flops) // 2]
+    name = verilog_name(victim["instance"])
+    start = text.find(name + " (")
+    if start < 0:
+        start = text.find(name + "(")
+    if start < 0:
+        fail(f"--reset-flop could not find {victim['instance']} in the netlist")
+    line_start = text.rfind("\n", 0, start) + 1
+    cell = text[line_start:start].split()
+    if len(cell) != 1 or not cell[0].startswith("SDFH"):
+        fail(f"--reset-flop: {victim['instance']} is not a single SDFH cell ({cell})")
+    end = text.find(");", start)
+    block = text[start:end] + f",\n    .RN({reset_port})"
+    print(f"reset-flop: {victim['instance']} in chain {chain['scan_in']} cleared by {reset_port}")
+    return text[:line_start] + " " + BAD_RESET_CELL + " " + block + text[end:]
+
+
+BAD_RESET_MODEL = f"""module {BAD_RESET_CELL} (QN, CLK, D, SE, SI, RN);
+  output reg QN;
+  input CLK, D, SE, SI, RN;
+  always @(posedge CLK or negedge RN)
+    if (!RN) QN <= 1'b1;
+    else QN <= ~(SE ? SI : D);
+endmodule
+"""
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["chan", "top"], required=True)
@@ -198,6 +233,9 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--break", dest="break_chain", type=int,
                         help="tie low the scan input of the middle flop of this chain (index in the chain list)")
+    parser.add_argument("--reset-flop", dest="reset_flop", type=int,
+                        help="bad input: the middle flop of this chain (index in the chain list) is cleared by "
+                             "the pulsed reset mrst_n (top only)")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=5400)
@@ -220,6 +258,10 @@ def main():
         if not 0 <= args.break_chain < len(own_chains):
             fail(f"--break {args.break_chain} is not a chain of {args.chains}")
         texts[0] = break_link(texts[0], own_chains[args.break_chain])
+    if args.reset_flop is not None:
+        if args.level != "top" or not 0 <= args.reset_flop < len(own_chains):
+            fail(f"--reset-flop {args.reset_flop} is not a top chain of {args.chains}")
+        texts[0] = reset_flop(texts[0], own_chains[args.reset_flop], "mrst_n")
     netlist_files = []
     for index, text in enumerate(texts):
         path = args.work / f"netlist{index}.v"
@@ -235,7 +277,11 @@ def main():
     for body in modules.values():
         used |= instantiated_cells(body)
     used -= set(modules)
+    used.discard(BAD_RESET_CELL)
     models, defined = write_models(args.work, used, args.simulator)
+    if args.reset_flop is not None:
+        with models.open("a") as handle:
+            handle.write("\n" + BAD_RESET_MODEL)
     missing = sorted(cell for cell in used if cell not in defined and not PHYSICAL_CELLS.match(cell))
     if missing:
         fail(f"no model for cells {', '.join(missing[:10])}")
