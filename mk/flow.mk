@@ -257,12 +257,16 @@ grt-top: $(TOP_GRT_ODB)
 # capacitance repair on the routes, without the flow's timing repair after the route, which worked
 # through the top's nets at about a thousand a minute (run top-5). The routed database gets its hold
 # repair as an ECO instead.
+TOP_GRT_REPAIR ?= 1
+
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
-	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl,$(FLOW_SETTINGS))
+	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl,$(FLOW_SETTINGS) \
+	  grt_repair=$(TOP_GRT_REPAIR))
 
 $(TOP_GRT_ODB): $(TOP_DIR)/grt.key $(TOP_CTS_ODB)
 	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iecc/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
+	IECC_GRT_REPAIR=$(TOP_GRT_REPAIR) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iecc/global_route_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 # Top detailed route and fill cells

@@ -34,16 +34,19 @@ grt_report "after the route"
 # route again without converging. Here they are repaired on the routes themselves, only for slew and
 # capacitance (the flow's timing repair after the route took about a minute per thousand nets at the
 # top, run top-5), and only the changed nets are routed again.
-set_dont_use $::env(DONT_USE_CELLS)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
-grt_report "after slew and capacitance repair"
+# IECC_GRT_REPAIR = 0 leaves the repair to the stage after detailed routing.
+if {![info exists ::env(IECC_GRT_REPAIR)] || $::env(IECC_GRT_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+  grt_report "after slew and capacitance repair"
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
