@@ -253,11 +253,11 @@ $(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_RESIZED_ODB)
 # Top global route
 grt-top: $(TOP_GRT_ODB)
 
-# The top has a global route stage of its own (flow/iecc/global_route_stage.tcl): slew and
-# capacitance repair on the routes, without the flow's timing repair after the route, which worked
-# through the top's nets at about a thousand a minute (run top-5). The routed database gets its hold
-# repair as an ECO instead.
-TOP_GRT_REPAIR ?= 1
+# The top has a global route stage of its own (flow/iecc/global_route_stage.tcl), without the flow's
+# timing repair after the route, which worked through the top's nets at about a thousand a minute
+# (run top-5). Its slew and capacitance repair on the routes (TOP_GRT_REPAIR = 1) had not ended after
+# 65 minutes on top-13, so it is off, and the routed database gets its repairs as an ECO instead.
+TOP_GRT_REPAIR ?= 0
 
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
 	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl,$(FLOW_SETTINGS) \

@@ -27,14 +27,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 grt_report "after the route"
 
-# Slew and capacitance on the routes
-# The placement estimate doesn't see the climb to M6 and M7 over the partitions: at global route the
-# pipeline registers' nets back to the west strip read up to 1,046 ps of slew (run top-12), and the
-# repair stage after detailed routing then buffered 490 nets, which the router took 27 iterations to
-# route again without converging. Here they are repaired on the routes themselves, only for slew and
-# capacitance (the flow's timing repair after the route took about a minute per thousand nets at the
-# top, run top-5), and only the changed nets are routed again.
-# IECC_GRT_REPAIR = 0 leaves the repair to the stage after detailed routing.
+# Slew and capacitance on the routes (IECC_GRT_REPAIR = 1; mk/flow.mk leaves it off)
+# The placement estimate doesn't see what the routes see: at global route the pipeline registers'
+# nets back to the west strip read up to 1,046 ps of slew (run top-12), and the repair stage after
+# detailed routing then buffered 490 nets, which the router took 27 iterations to route again. This
+# repairs them on the routes themselves and routes only the changed nets again. On top-13 it was
+# stopped after 65 minutes unfinished: with global-route parasitics, each buffer it puts in makes
+# the router update the dirty routes (FastRoute's congestion history over the whole grid), so the
+# repair is left to the stage after detailed routing, which reads the extraction.
 if {![info exists ::env(IECC_GRT_REPAIR)] || $::env(IECC_GRT_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
