@@ -16,7 +16,7 @@ end of their global route stage (global-route parasitics, the flow's constraints
 its route on its own extraction; top-9e (top-9's route without the repair stage) is read by a full
 sign-off run. top-10 to top-12 are read at the end of global routing (global-route parasitics, the
 flow's constraints), and top-12 also on its routed extraction with the flow's constraints; top-12e
-(top-12's route without the repair stage) is read by a sign-off run of the timing group only.
+(top-12's route without the repair stage) is read by a full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +222,13 @@ flow's constraints), and top-12 also on its routed extraction with the flow's co
      - not read
    * - top-12e
      - 8a85370 (flow d4af25d, route of top-12)
-     - final database and GDS; sign-off of the timing group only
+     - full sign-off run, SIGNOFF FAIL
      - -36.7
      - -0.30
      - -41.5 (SS), -17.1 (FF); shift -162.2 (SS)
      - 0
-     - 0 router violations; drc not run
-     - not read
+     - 0 router, 0 DRC markers
+     - 10,199
 
 The records of the runs that decided something:
 
@@ -242,8 +242,9 @@ The records of the runs that decided something:
 - top-routing.rst: the top's clock trunk, balance and route (top-4, top-5, top-6), the full sign-off
   of top-6 (top-6r), the register-file fence (top-7), the west strip's congestion at its pins (top-8)
   and the run that routes without overflow (top-9), the denser grid, slew repair after the tree and
-  the clock leaves (top-10 to top-12), the repair stage on the routed extraction and the timing
-  sign-off of top-12e; also the top's drop solved with the partitions' current spread.
+  the clock leaves (top-10 to top-12), the repair stage on the routed extraction, the sign-off of
+  top-12e with flat timing, the clock report and the scan shift with pulsed resets; also the top's
+  drop solved with the partitions' current spread.
 
 The pictures are written by ``scripts/layout_picture.py``: ``chan_placed.png`` from the placed
 database of chan-4, ``top_placed.png`` from the clock-tree database of top-9, ``top_routed.png`` from

@@ -535,3 +535,51 @@ top-9e read 134.0 ps; port skew 55.8 ps) and failed only on its pending row, und
 fails any more (now removed); sdc, constrained and exceptions pass. The run ends::
 
   SIGNOFF FAIL iecc (not signed off): 5 passed; failed: clocks; open: slack, electrical; not run: lock, design, bench, ...
+
+Full sign-off of top-12e
+========================
+
+With the timing group known, the whole of ``signoff run signoff/iecc.toml -j 6 --record`` ran on
+top-12e (57 minutes), with chan-7's views, GDS and PASS report. It ends::
+
+  SIGNOFF FAIL iecc (not signed off): 24 passed; failed: clocks; open: size, ir, slack, electrical
+
+clocks fails only on its pending row, which the run read before the row was removed (every item
+passes, as in the timing run). drc passes (0 judged markers in 325 of the 1,624 windows), and so do
+lvs, routing, macros, gatesim, bench, coverage, mutants, power (263.8 mW), rtl and equiv. slack and
+electrical are the timing run's figures. IR drop, solved again on the denser M7 grid, is 4.44% on
+VDD and 4.57% on VSS against 2% (top-9e: 6.79% and 6.18%); the worst node still lies on the
+partitions' centre row (31.1 mV at u_chan0, y = 144.45 um), as the tool: row describes. size is
+unchanged (60,991 cells against 51,000).
+
+The project's own scripts on the same run, with chan-7:
+
+- ``make flat-timing`` (24 minutes)::
+
+    mode   corner  setup WNS   setup TNS  failing  hold WNS   hold TNS  failing  result
+    func   slow        -36.7     -1559.4      188     -41.5      -81.8        2  FAIL
+    func   fast        224.8         0.0        0     -17.1      -45.2       10  FAIL
+    shift  slow       4444.4         0.0        0    -160.1     -283.4        5  FAIL
+    shift  fast       4636.9         0.0        0     -60.0     -279.6       24  FAIL
+
+  The worst paths equal sign-off's. Flat, 160 more endpoints miss setup at SS than sign-off
+  counted, by up to 22.2 ps: inputs such as fab_rsp_ready[7] into a partition, whose port budget
+  counts from a partition flop chosen as the flat mean (u_chan6/u_read_tracker/read_sel[29], 697.2 ps)
+  while the top times them against the partition's view.
+- ``make clock-report``: insertion up to 779.5 ps at SS (u_regs/fail_addr_q[231]) against 590 ps,
+  476.7 ps at FF; block skew 193.9 ps at SS and 115.9 ps at FF against 100 ps, the same over the
+  top's own 9,127 sinks against 80 ps; 29.7 ps inside each partition; trunk arrivals at the nine
+  gates 263.8 to 286.7 ps (spread 22.9 ps, 3.9 ps at FF) against 25 ps; every gate enable meets
+  with at least 341.9 ps; the top's port registers up to +47.0 ps from their mean
+  (u_port_rst_sync0/sync_q) against 30 ps, the partitions' within 14.8 ps. top-6r had read
+  1,056.9 ps, 442.5 ps and +289.3 ps.
+- ``make check-targets``: utilization, channels, SLVT (0 of 83,100 cells at the top) and the bench
+  bounds pass; the IR sums fail (VDD 0.28% + 4.44% = 4.72%, VSS 0.25% + 4.57% = 4.82%, against 3%).
+- ``make ir-spread``: 3.15% on VDD and 3.01% on VSS with the partitions' current spread (top-9e
+  3.93% and 3.63%), and sign-off's 4.442% and 4.568% when solved as sign-off solves it. The denser
+  M7 straps gained 0.8 points, and 2% still needs more metal.
+- ``make scan-sim-top``: all 36 chains shift (36 passed, 0 failed) with mrst_n and presetn pulsed
+  twice during the shift, once released at a rising scan_clk edge and once between edges. With
+  ``--reset-flop 0`` (a bad input: u_regs/chan_base[85] in chain scan_in[32] is made a scan flop
+  that mrst_n clears) the same run fails that chain (5 wrong bits, first at cycle 3729), so the
+  pulses do reach the chains' cells and stand as the test of the shift exception on the resets.

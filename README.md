@@ -15,21 +15,19 @@ with a trunk to nine regional gates).
 **Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
 routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
 (26 checks passed, both modes, SS, TT and FF); rebuilt from an empty build folder at commit 1be3553
-it passed again with the same figures. The top's last full sign-off is run top-9e (top-9's route
-without a repair stage): `SIGNOFF FAIL`, with setup met at every corner (+12.8 ps at SS), routing,
-DRC, LVS, crossings, exceptions and port skew passing, and hold (-47.4 ps at SS on 3 endpoints, more
-in shift), slew (116 pins over 320 ps), clock slew (134 ps against 60 ps), IR drop (6.8% on VDD
-against 2%) and the cell count missing. The top's newest run, top-12 (denser M7 grid, slew repair
-after the tree, smaller clock clusters and split leaves), routes globally with no overflow and in
-detail to no violation in 49 minutes. Its timing sign-off before any repair (run top-12e,
-`signoff run --only timing`) misses setup by 36.7 ps at SS (the register file's flush start to bank
-7's tag SRAM), hold by 41.5 ps at SS and, in shift, by 162.2 ps (scan_in[32] into the APB slave), and
-slew on 232 pins (worst 900 ps); its clocks check passes (clock-pin slew at most 46.2 ps at TT against
-60 ps, port skew 55.8 ps), as do sdc, constrained and exceptions, and the shift removal miss of top-9e
-is gone. The new repair stage on
-top-12 (port buffers, slew, capacitance and hold in both modes on the routed extraction) was still
-routing at the stop (5 violations after 27 iterations), so top-12 has no repaired database and no
-full sign-off. See runs/top-routing.rst.
+it passed again with the same figures. The top's last full sign-off is run top-12e (top-12's route
+taken to GDS without the repair stage): `SIGNOFF FAIL`, with routing, DRC, LVS, gate-level
+simulation, crossings, exceptions, clock-pin slew (at most 46.2 ps at TT against 60 ps) and port skew
+passing, and setup (-36.7 ps at SS, the register file's flush start to bank 7's tag SRAM), hold
+(-41.5 ps at SS, -17.1 ps at FF, -162.2 ps in shift), slew (232 pins over 320 ps, worst 900 ps), IR
+drop (4.44% on VDD against 2%) and the cell count missing; its clocks check failed only on a pending
+row that the run read before the row was removed. The project's scripts on it: flat timing agrees
+with sign-off's worst paths, the clock report reads insertion up to 779.5 ps against 590 ps and block
+skew 193.9 ps against 100 ps with the trunk and gate enables passing, and all 36 scan chains shift
+with the resets pulsed. The repair stage (port buffers, slew, capacitance and hold in both modes on
+the routed extraction) has not yet produced a signed-off top: on top-12 its reroute had 5 violations
+left when stopped, and top-13b, which also pads the SRAMs' clock pins to take setup slack from their
+read side, has no sign-off yet. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -41,7 +39,8 @@ to (47.628, 275.400) um.
 
 Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7), commit 864a0c0 (the top's
 flow for runs top-9 and top-9e; top-9e's full sign-off), commit d4af25d (the top's flow for runs
-top-12 and top-12e; top-12e's timing sign-off), commit c3d4fb0 (bench, coverage, mutants) and the
+top-12 and top-12e), commit 69d552b (top-12e's full sign-off and the project's scripts on it),
+commit c3d4fb0 (bench, coverage, mutants) and the
 runs named in the last column. The table of runs and a record of each are in runs/.
 
 | target | limit | measured | from |
@@ -54,14 +53,14 @@ runs named in the last column. The table of runs and a record of each are in run
 | partition shift setup at SS, 10 ns | at least 0 | +7.38 ns | sign-off run of chan-7 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | flow/floorplan.py, chan-7 |
 | partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
-| top setup and hold, both modes | WNS at least 0 | setup -36.7 ps at SS; hold -41.5 ps at SS, -17.1 ps at FF, shift hold -162.2 ps, a miss (top-9e: setup +12.8 ps, hold -47.4 ps, shift removal -171.8 ps) | timing sign-off of top-12e |
+| top setup and hold, both modes | WNS at least 0 | setup -36.7 ps at SS; hold -41.5 ps at SS, -17.1 ps at FF, shift hold -162.2 ps, a miss (top-9e: setup +12.8 ps, hold -47.4 ps, shift removal -171.8 ps); flat across both levels the same worst paths | sign-off run and flat timing of top-12e |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
-| insertion to any flop or SRAM | at most 590 ps | mean arrival at the top's registers 647.8 ps (mclk) and 707.3 ps (pclk) at SS in top-12e's timing sign-off; region means 724.9 to 761.7 ps by placement estimate (top-9); up to 1,056.9 ps at SS on the routed top-6 (clock report of top-6r); a miss | top-9, top-6r clock report |
-| trunk arrivals at the nine gates | within 25 ps | 12.1 ps (273.8 to 274.8 ps at the partition gates, 285.9 ps at the cache gate, after the root mux; placement estimate); 24.1 ps on the routed top-6 | top-9, top-6r clock report |
+| insertion to any flop or SRAM | at most 590 ps | up to 779.5 ps at SS (476.7 ps at FF), a miss; block skew 193.9 ps at SS against 100 ps, a miss; partition skew 29.7 ps | clock report of top-12e |
+| trunk arrivals at the nine gates | within 25 ps | 22.9 ps at SS (263.8 to 286.7 ps), 3.9 ps at FF | clock report of top-12e |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
 | partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,564 synthesized | sign-off run of chan-7 |
-| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties (65,017 synthesized), over the limit | sign-off run of top-9e |
-| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition 0.28% (VDD); top 6.79% VDD, 6.18% VSS as sign-off solves it, 3.93% and 3.63% with the partitions' current spread (`make ir-spread`), a miss | sign-off runs of chan-7 and top-9e |
+| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties (65,017 synthesized), over the limit | sign-off run of top-12e |
+| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition 0.28% (VDD); top 4.44% VDD, 4.57% VSS as sign-off solves it, 3.15% and 3.01% with the partitions' current spread (`make ir-spread`), a miss | sign-off runs of chan-7 and top-12e |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | synthesis settings |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make coverage` |
 
@@ -73,30 +72,31 @@ full size, the testbench (twelve runs, every review finding and case covered, 10
 coverage, mutants), constraints for both levels and both modes, scan insertion and stitching at both
 levels, and the partition: its flow through routing, a port-buffer ECO, GDS and abstracts written one
 corner per session, signed off (`SIGNOFF PASS`, run chan-7). The partition's scan chains shift
-correctly in its final netlist (`make scan-sim-chan`, 4 of 4, chan-7), and so did the top's 36 chains
-in top-6r's final netlist (`make scan-sim-top`, 36 of 36), and
-the RTL leaves no control output unknown after reset (`make reset-xcheck`).
+correctly in its final netlist (`make scan-sim-chan`, 4 of 4, chan-7), and so do the top's 36 chains
+in top-12e's final netlist with mrst_n and presetn pulsed during the shift (`make scan-sim-top`, 36
+of 36; a chain flop that the reset clears makes it fail), and the RTL leaves no control output
+unknown after reset (`make reset-xcheck`). The top's full sign-off, flat timing, clock report and
+targets have run on top-12e, and every miss is listed below.
 
 Open, with their figures in signoff/pending:
-- the top's hold and slew (run top-9e, before any repair stage): hold -47.4 ps at SS and -23.5 ps at
-  FF on 15 endpoints, 116 pins over the slew limit, and in shift hold and removal misses from
-  scan_in[32] and mrst_n. The repair stage (`make repair-top`, flow/eco_repair.tcl) now reads the
-  routed design's own extraction (flow/eco_extract.tcl) with the functional and shift constraints in
-  one session (flow/iecc/eco_hold.sdc), puts in the missing port buffers and repairs slew,
-  capacitance and hold; in shift the resets are now bounded as asynchronous inputs with no removal
-  check (constraints/iecc.shift.sdc), and the top's scan shift simulation pulses them during the
-  shift. Its run on top-12 found the same misses on the extraction, mended them on the estimate
-  (406 slew and 191 hold buffers, one port buffer), and was still routing again at the stop, after
-  its incremental route had stopped on DRT-1231;
+- the top's setup, hold and slew (run top-12e, before any repair stage): setup -36.7 ps at SS into
+  bank 7's tag SRAM, whose clock pin sat on a short macro branch about 150 ps ahead of the bank's
+  flops; hold -41.5 ps at SS and -17.1 ps at FF, -162.2 ps in shift from scan_in[32]; 232 pins over
+  the slew limit on the pipeline registers' nets back to the west strip. The repair stage
+  (`make repair-top`: flow/eco_extract.tcl, flow/eco_repair.tcl, flow/eco_route.tcl) reads the routed
+  design's own extraction with the functional and shift constraints in one session
+  (flow/iecc/eco_hold.sdc), puts in the missing port buffers, repairs slew, capacitance and hold, and
+  routes the changed nets in a session of its own, again with the nets of a cell that stops the
+  router (DRT-1231) destroyed as well, and only then the whole design. The clock-tree stage now puts
+  two pad buffers ahead of each SRAM clock pin (flow/iecc/clock_balance.tcl). Run top-13b carries
+  both and has no sign-off yet;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
-  current spread the grid still reads 3.9%; the grid needs about twice the M6 and M7 metal outside
-  the partitions (runs/top-routing.rst);
-- clock insertion, about 760 ps at SS against 590 ps: the cache region's tree runs twice across the
-  die (root to the centre gate, then out to the banks), and every other region is padded to its mean.
-  The partitions' own flops already sit at about 613 ps before any padding;
-- flat timing, the clock report and the scan shift simulation have not been run on top-9e or
-  top-12e (their last figures, from top-6r, are in signoff/pending), and the top's drop was not
-  solved again on the denser grid;
+  current spread the grid still reads 3.15% on VDD after the M7 straps were doubled; the M6 metal
+  outside the partitions is the next step (runs/top-routing.rst);
+- clock insertion up to 779.5 ps at SS against 590 ps, and block skew 193.9 ps against 100 ps: the
+  cache region's tree runs twice across the die (root to the centre gate, then out to the banks),
+  and every other region is padded to its mean. The top's port registers sit up to 47.0 ps from
+  their mean against 30 ps;
 - the cell counts against the plan and the top's size limit (sizing record in runs/);
 - three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
   pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
