@@ -1089,6 +1089,7 @@ module iecc_tb;
     bit [39:0] addr;
     bit [39:0] line;
     bit [39:0] beats [2];
+    longint gap;
     for (int c = 0; c < CHANNELS; c++)
       set_backpressure(c, 0, 100, 100, 0, 20, 40);
     power_on();
@@ -1146,6 +1147,37 @@ module iecc_tb;
       push_line(c, line, 0);
     end
     wait_idle();
+
+    // reads behind partial writes of their lines, one in each RMW slot
+    for (int c = 0; c < CHANNELS; c++) begin
+      beats[0] = group_address(c, 0, 5, 8);
+      beats[1] = group_address(c, 0, 5, 12);
+      models[c].ready_hold_beat = beats[1][39:4];
+      models[c].ready_hold_cycles = 80;
+      models[c].ready_hold_armed = 1;
+      push_write(c, beats[0], 16'h0F0F);
+      push_write(c, beats[1], 16'hF0F0);
+      push_write(c, group_address(c, 0, 6, 8), 16'hFFFF);
+      push_write(c, group_address(c, 0, 6, 9), 16'hFFFF);
+      push_read(c, beats[0] + 40'd16);
+      push_read(c, beats[1] + 40'd16);
+    end
+    wait_idle();
+
+    // The scheduler holds ctl_req_ready low from the second old-beat read until long after both
+    // merges have gone to the bank, so the two merged writes wait behind two full writes. A read's
+    // lookup waits only for the merge of its line, so both reads must follow the merged writes in
+    // the next two cycles.
+    for (int c = 0; c < CHANNELS; c++) begin
+      beats[0] = group_address(c, 0, 5, 8);
+      beats[1] = group_address(c, 0, 5, 12);
+      for (int k = 0; k < 2; k++) begin
+        gap = models[c].request_cycle[beats[k][39:4] + 1] - models[c].request_cycle[beats[1][39:4]];
+        if (gap != k + 1)
+          fail($sformatf("channel %0d: read of %h reached ctl_req %0d cycles after the second merged write, expected %0d",
+                         c, beats[k] + 40'd16, gap, k + 1));
+      end
+    end
 
     // poison from an uncorrectable old beat
     for (int c = 0; c < CHANNELS; c++) begin

@@ -29,6 +29,7 @@ module iecc_tb_dram
   bit wake_next;
   int idle_cycles;
   int exit_left;
+  int hold_left;
   bit busy;
 
   initial begin
@@ -42,6 +43,7 @@ module iecc_tb_dram
     wake_next = 1;
     idle_cycles = 0;
     exit_left = 0;
+    hold_left = 0;
     busy = 0;
   end
 
@@ -61,6 +63,7 @@ module iecc_tb_dram
       wake_next = 1;
       idle_cycles = 0;
       exit_left = 0;
+      hold_left = 0;
     end else begin
 
       // request handshake
@@ -68,6 +71,10 @@ module iecc_tb_dram
         if (model.controller_request(ctl_req_addr, ctl_req_write, ctl_req_wdata, ctl_req_wstrb,
                                      model.random.range(model.latency_min, model.latency_max), entry))
           model.returns.push_back(entry);
+        if (model.ready_hold_armed && !ctl_req_write && ctl_req_addr[39:4] == model.ready_hold_beat) begin
+          hold_left = model.ready_hold_cycles;
+          model.ready_hold_armed = 0;
+        end
       end
 
       // response handshake
@@ -122,6 +129,9 @@ module iecc_tb_dram
         ready_next = 0;
         if (exit_left > 0)
           exit_left--;
+      end else if (hold_left > 0) begin
+        ready_next = 0;
+        hold_left--;
       end else begin
         ready_next = model.random.chance(model.request_ready);
       end

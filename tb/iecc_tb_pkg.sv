@@ -318,6 +318,10 @@ package iecc_tb_pkg;
     int line_writes [beat_t];
     int line_writebacks [beat_t];
     bit refresh_enter_busy;
+    bit ready_hold_armed;
+    beat_t ready_hold_beat;
+    int ready_hold_cycles;
+    longint request_cycle [beat_t];
 
     // expected registers
     int corr_count;
@@ -378,6 +382,9 @@ package iecc_tb_pkg;
       spurious_now = 0;
       hold_returns = 0;
       refresh_enter_busy = 0;
+      ready_hold_armed = 0;
+      ready_hold_beat = 0;
+      ready_hold_cycles = 0;
       last_due = 0;
       check_writebacks = 0;
       corr_count = 0;
@@ -734,6 +741,7 @@ package iecc_tb_pkg;
       beat_t first;
 
       beat = addr[39:4];
+      request_cycle[beat] = cycle;
       if (addr[3:0] != 0)
         fail($sformatf("%s: controller address %h has bits 3:0 set", name(), addr));
       if (!write && wstrb != 0)
@@ -900,6 +908,7 @@ package iecc_tb_pkg;
       spurious_now = 0;
       refresh_active = 0;
       refresh_enter_busy = 0;
+      ready_hold_armed = 0;
       last_due = 0;
     endfunction
 
