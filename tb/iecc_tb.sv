@@ -288,8 +288,12 @@ module iecc_tb;
           if (sleep_claimed[c] && ctl_req_valid[c] === 1'b1)
             fail($sformatf("channel %0d: ctl_req_valid rose after ctl_rsp_ready fell for sleep, with no wake event between", c));
           wake_quiet[c]++;
-          if (wake_quiet[c] >= 2 && ctl_rsp_ready[c] === 1'b0)
+          if (wake_quiet[c] >= 2 && ctl_rsp_ready[c] === 1'b0) begin
+            if (models[c].expected.size() > 0)
+              fail($sformatf("channel %0d: ctl_rsp_ready fell for sleep with %0d reads not yet answered on fab_rsp",
+                             c, models[c].expected.size()));
             sleep_claimed[c] = 1;
+          end
         end
       end
     for (int c = 0; c < CHANNELS; c++)
@@ -895,6 +899,7 @@ module iecc_tb;
   task automatic test_workload();
     longint beats_start;
     longint beats_end;
+    longint channel_start [CHANNELS];
     int window;
     bit [39:0] addr;
     for (int c = 0; c < CHANNELS; c++)
@@ -918,11 +923,19 @@ module iecc_tb;
     mclk_cycles(400);
     window = 2000;
     beats_start = total_data_beats();
+    for (int c = 0; c < CHANNELS; c++)
+      channel_start[c] = models[c].data_beats;
     mclk_cycles(window);
     beats_end = total_data_beats();
     throughput = real'(beats_end - beats_start) * 16.0 / (real'(window) * period_ns);
     throughput_measured = 1;
     $display("steady state: %0d beats in %0d cycles on %0d channels", beats_end - beats_start, window, CHANNELS);
+
+    // one beat per cycle on every channel
+    for (int c = 0; c < CHANNELS; c++)
+      if (models[c].data_beats - channel_start[c] < window - 8)
+        fail($sformatf("channel %0d: %0d beats in %0d cycles of full-line hits, expected one per cycle",
+                       c, models[c].data_beats - channel_start[c], window));
     final_checks();
   endtask
 
@@ -1558,11 +1571,13 @@ module iecc_tb;
     collect_wake(8'hFF, 8'h00);
 
     // The scheduler enters self-refresh while reads are outstanding and still returns them. The
-    // channel must answer them before it stops its clock, with no wake event to help.
+    // channel must answer them before it stops its clock, with no wake event to help. The second
+    // read comes some cycles after the first, so its beat passes the decode stages alone.
     for (int c = 0; c < CHANNELS; c++) begin
       set_backpressure(c, 0, 100, 100, 0, 60, 60);
+      sleep_watch[c] = 1;
       push_read(c, group_address(c, 0, 0, 2));
-      push_read(c, group_address(c, 0, 0, 3));
+      push_read(c, group_address(c, 0, 0, 3), 8);
     end
     waiting = 8'hFF;
     start = cycle;
@@ -1598,10 +1613,8 @@ module iecc_tb;
     // it takes the write. The channel is then empty but for the bank, which still has to fetch
     // the ECC line and merge the check bytes, so it must not signal sleep before that fetch.
     // We sweep the delay because the bank allocates its entry a few cycles after the merge leaves.
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c++)
       set_backpressure(c, 0, 100, 100, 0, 20, 20);
-      sleep_watch[c] = 1;
-    end
     for (int delay = 0; delay < 8; delay++) begin
       mid_mclk();
       for (int c = 0; c < CHANNELS; c++) begin
