@@ -4,8 +4,8 @@
 # The repair session destroyed the wires of every changed net and left their new global routes in
 # 5_5_eco_groute.odb. On the routed top-12 the incremental detailed route stopped 12 minutes in with
 # DRT-1231 (an unchanged flop's SE pin without an access point). A stopped route is run again from
-# the repaired database with the wires of every signal net on the named cells destroyed as well
-# (IECC_ECO_REROUTE_FILE, taken from the stopped runs' logs by mk/flow.mk), and as a last resort
+# the repaired database with the wires of every signal net on and around the named cells destroyed
+# as well (IECC_ECO_REROUTE_FILE, taken from the stopped runs' logs by mk/flow.mk), and as a last resort
 # with IECC_ECO_FULL_REROUTE = 1: every signal net's wires go, the guides stay, and the whole design
 # is routed again in detail (on top-12 that still had 5 violations after 27 iterations).
 
@@ -34,7 +34,11 @@ if {[info exists ::env(IECC_ECO_REROUTE_FILE)] && [file exists $::env(IECC_ECO_R
   set cells [regexp -all -inline {\S+} [read $file]]
   close $file
 }
-set destroyed 0
+# On top-13b the stopped pin (an unchanged flop's SI, whose net had a new hold buffer) had the same
+# neighbours before and after the repair, so the other nets' wires around it are cleared too: those
+# of every cell within 3 um of a named cell, in its row and the rows above and below (clock nets
+# aside).
+set named {}
 foreach name $cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -43,14 +47,32 @@ foreach name $cells {
   if {$inst eq "NULL"} {
     error "eco route: no cell $name"
   }
+  lappend named $inst
+}
+set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+set around {}
+foreach inst $named {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {![[$other getMaster] isBlock]
+        && [$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
+        && [$other_box yMax] >= [$box yMin] - $row && [$other_box yMin] <= [$box yMax] + $row} {
+      lappend around $other
+    }
+  }
+}
+set destroyed 0
+foreach inst [lsort -unique $around] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
       incr destroyed [destroy_wire $net]
     }
   }
 }
-puts "eco route: wires of $destroyed more nets destroyed on [llength $cells] cells: $cells"
+puts "eco route: wires of $destroyed more nets destroyed on [llength [lsort -unique $around]] cells around [llength $named] named cells: $cells"
 
 # Destroyed before the repair session's incremental global route instead, the wires sent all 91,893
 # nets back to it, which had not ended after 25 minutes on one thread (top-12).
