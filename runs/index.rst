@@ -237,6 +237,7 @@ The records of the runs that decided something:
   and the top's placement that does not converge.
 - sizing.rst: the first synthesis, the bank reduction and the choice of ``QUEUE_DEPTH``.
 - floorplan-check.rst: the floorplan check, seen to fail on a moved pin.
+- mutants.rst: the surviving mutants of both levels and the tests that answer them.
 - chan-routing.rst: the partition's first clock tree and route (chan-5), the partition with scan
   through its full sign-off run (chan-6), and the rtl fix and SIGNOFF PASS (chan-7).
 - top-routing.rst: the top's clock trunk, balance and route (top-4, top-5, top-6), the full sign-off

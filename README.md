@@ -98,9 +98,9 @@ Open, with their figures in signoff/pending:
   and every other region is padded to its mean. The top's port registers sit up to 47.0 ps from
   their mean against 30 ps;
 - the cell counts against the plan and the top's size limit (sizing record in runs/);
-- three surviving mutants at the top (a timing-only change of the RMW hold, the scan_clk input of the
-  pclk root mux, the reset term of the cache gate's enable) and three at the partition's last run,
-  which the bars allow for;
+- two surviving mutants at the top that no bench test can reach (the reset term of the cache gate's
+  enable, and the scan_clk input of the pclk root mux, which only a raised scan_en shows), and one
+  equivalent mutant in the partition (runs/mutants.rst); the other three survivors are now caught.
 
 ## Using it
 
