@@ -16,7 +16,8 @@ end of their global route stage (global-route parasitics, the flow's constraints
 its route on its own extraction; top-9e (top-9's route without the repair stage) is read by a full
 sign-off run. top-10 to top-12 are read at the end of global routing (global-route parasitics, the
 flow's constraints), and top-12 also on its routed extraction with the flow's constraints; top-12e
-(top-12's route without the repair stage) is read by a full sign-off run.
+(top-12's route without the repair stage) is read by a full sign-off run. top-13 and top-13b are
+read at the end of global routing, and top-13b also on its routed extraction by the repair stage.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,24 @@ flow's constraints), and top-12 also on its routed extraction with the flow's co
      - 0
      - 0 router, 0 DRC markers
      - 10,199
+   * - top-13
+     - 8a85370 (flow 80e9b70, placement of top-12)
+     - global route; repair on the global routes stopped unfinished
+     - -32.1 (global route)
+     - -0.15 (global route)
+     - -9.2 (global route, SS)
+     - 0
+     - not routed
+     - not read
+   * - top-13b
+     - 8a85370 (flow 6b960d4, clock tree of top-13)
+     - detailed route, 0 router violations; repair stage rerouting
+     - -32.1 (global route)
+     - -0.15 (global route)
+     - -9.2 (global route, SS); -159.2 (extracted, before repair)
+     - 0
+     - 0 router violations (before repair)
+     - not read
 
 The records of the runs that decided something:
 
@@ -244,8 +263,9 @@ The records of the runs that decided something:
   of top-6 (top-6r), the register-file fence (top-7), the west strip's congestion at its pins (top-8)
   and the run that routes without overflow (top-9), the denser grid, slew repair after the tree and
   the clock leaves (top-10 to top-12), the repair stage on the routed extraction, the sign-off of
-  top-12e with flat timing, the clock report and the scan shift with pulsed resets; also the top's
-  drop solved with the partitions' current spread.
+  top-12e with flat timing, the clock report and the scan shift with pulsed resets, the SRAM clock
+  pads and the ECO route's retries (top-13, top-13b); also the top's drop solved with the
+  partitions' current spread.
 
 The pictures are written by ``scripts/layout_picture.py``: ``chan_placed.png`` from the placed
 database of chan-4, ``top_placed.png`` from the clock-tree database of top-9, ``top_routed.png`` from

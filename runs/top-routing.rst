@@ -583,3 +583,47 @@ The project's own scripts on the same run, with chan-7:
   ``--reset-flop 0`` (a bad input: u_regs/chan_base[85] in chain scan_in[32] is made a scan flop
   that mrst_n clears) the same run fails that chain (5 wrong bits, first at cycle 3729), so the
   pulses do reach the chains' cells and stand as the test of the shift exception on the resets.
+
+Runs top-13 and top-13b
+=======================
+
+top-13 starts from top-12's placement (the placement repair is now a stage of its own, so that a
+change to the tree's scripts reruns only the tree) with two pad buffers ahead of each SRAM's clock
+pin. On top-12e the SRAMs' clocks arrived at 573.6 to 594.1 ps at SS, about 150 ps ahead of their
+banks' flops, and the only setup miss was the register file's flush start into bank 7's tag SRAM
+(ce_in, -36.7 ps), while the SRAMs' outputs kept at least 464.7 ps of setup slack and their inputs
+at least 86.7 ps of hold slack (43.5 ps at FF). At the clock-tree stage (placement estimate) the
+pads moved the SRAM clocks from about 870 to 940 ps, the SRAM inputs' setup slack up by 60 to 70 ps
+and their hold slack down to 6 to 19 ps, which the tree stage's hold repair then covered (10,372 hold
+buffers, against 10,207 on top-12). Branch means after padding are 728.8 to 750.7 ps, as on top-12.
+
+Global routing again has no overflow, with setup -32.1 ps (TNS -0.15 ns) and hold -9.2 ps on the
+global routes. top-13 then repaired slew and capacitance on the global routes, to spare the stage
+after detailed routing its 490 rerouted nets. It was stopped unfinished after 65 minutes: with
+global-route parasitics, each buffer it puts in makes the router update the dirty routes, and a
+stack sample showed FastRoute's congestion update over the whole grid under every repeater. That
+repair is now off (``TOP_GRT_REPAIR = 0``).
+
+top-13b is top-13's clock-tree database with the repair left to the stage after routing (commit
+6b960d4 with ``TOP_GRT_REPAIR=0``, the default from c883da9). Its detailed route took 54 minutes to
+0 violations (22,585, 3,204, 2,557, 147, 2, 0 over six iterations). On the routed extraction the
+repair stage read hold -159.2 ps (shift, scan_in[32]) and the merged constraints' spurious latch path
+(-343.4 ps), put a buffer on scan_in[32], mended 560 slew and 1 capacitance misses (426 buffers, 120
+resized cells) and 162 hold endpoints (213 buffers, -8.2 ps left at u_chan4/fab_rsp_ready, RSZ-0064),
+and routed 1,403 nets again globally (760 cells new, resized or moved). The incremental global route
+took about 23 minutes.
+
+Its first ECO detailed route went 15,811 and 4,029 violations over two iterations and then stopped::
+
+  [ERROR DRT-1231] Pin u_bank4/u_miss_buffer/overlay_check\[7\]$_DFFE_PP_/SI does not have access point
+
+The flop's SI net had a new hold buffer, and a probe of both databases found the same neighbours
+within 2 um and one row before and after the repair, so the stage's retry, which destroyed only the
+named cell's own nets, was stopped by hand in its first minute. The retry now clears the wires of
+every cell within 3 um of a named cell, in its row and the rows above and below, clock nets aside
+(commit 7b20b3b; 102 nets around this flop), and top-13b's route was continued by hand from the
+repaired database with that script (attempt 2b). It passed the iteration where the first attempt
+stopped, but converges slowly::
+
+  iteration     0      1      2      3      4      5
+  violations 16,007  3,984  3,341  2,892  2,835  2,737
