@@ -17,7 +17,8 @@ its route on its own extraction; top-9e (top-9's route without the repair stage)
 sign-off run. top-10 to top-12 are read at the end of global routing (global-route parasitics, the
 flow's constraints), and top-12 also on its routed extraction with the flow's constraints; top-12e
 (top-12's route without the repair stage) is read by a full sign-off run. top-13 and top-13b are
-read at the end of global routing, and top-13b also on its routed extraction by the repair stage.
+read at the end of global routing, and top-13b also on its routed extraction by the repair stage;
+top-13e (top-13b's route without the repair stage) is read by a sign-off run of the timing group.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +248,15 @@ read at the end of global routing, and top-13b also on its routed extraction by 
      - -9.2 (global route, SS); -159.2 (extracted, before repair)
      - 0
      - 0 router violations (before repair)
+     - not read
+   * - top-13e
+     - 8a85370 (flow 6b960d4, route of top-13b)
+     - final database and GDS; sign-off of the timing group only
+     - -4.1
+     - -0.004
+     - -40.3 (SS), -15.7 (FF); shift -161.0 (SS)
+     - 0
+     - 0 router violations; drc not run
      - not read
 
 The records of the runs that decided something:

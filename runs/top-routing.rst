@@ -627,3 +627,28 @@ stopped, but converges slowly::
 
   iteration     0      1      2      3      4      5
   violations 16,007  3,984  3,341  2,892  2,835  2,737
+
+The new cells sit mostly where routing is densest: of the 640 that the repair put in, 172 are in
+the west strip (x below 10 um, the register file) and 192 in macro channel 0 (x 60 to 90 um), so
+the slow convergence is most likely the register file's strip, where the slew misses are.
+
+Run top-13e and its timing sign-off
+===================================
+
+top-13e is top-13b's routed database (no repair stage) taken straight to the final stage and GDS,
+as top-12e was, to read the SRAM clock pads at sign-off while the repair reroutes:
+``signoff run signoff/iecc.toml -j 4 --only timing``. Setup now misses on one endpoint only, by
+4.1 ps, a path inside bank 1 (flush_busy through the line and writeback logic back to itself, 1.12
+ns of logic), where top-12e missed on 28 endpoints into bank 7's tag SRAM by up to 36.7 ps. Hold is
+unchanged, as no repair ran::
+
+  fail setup/func/SS: -0.004126 ns, u_bank1/u_flush/flush_busy$_SDFF_PN0_/QN to u_bank1/u_flush/flush_busy$_SDFF_PN0_/D; 1 of 24528 endpoints miss
+  fail hold/func/SS: -0.040285 ns, cfg_base_q[0]$_DFF_P_/QN to u_regs/chan_enable[7]$_SDFFE_PN0P_/SI; 2 of 24524 endpoints miss
+  fail hold/func/FF: -0.015668 ns, cfg_base_q[0]$_DFF_P_/QN to u_regs/chan_enable[7]$_SDFFE_PN0P_/SI; 19 of 24524 endpoints miss
+  fail hold/shift/SS: -0.161 ns, scan_in[32] to u_apb/prdata_q[20]$_DFFE_PP_/SI; 5 of 24526 endpoints miss
+  fail slew/func/SS: 228 pins over; worst u_regs/_13154_/A1 0.6938 ns (at most 0.32)
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[32]
+  PASS clocks 13 of 13, parasitics, corners, sdc, constrained, exceptions
+
+Capacitance now passes. The repair stage puts in the scan_in[32] buffer and mends slew and hold,
+and its setup margin of zero keeps it from making setup worse, but it does not repair setup.

@@ -27,7 +27,9 @@ skew 193.9 ps against 100 ps with the trunk and gate enables passing, and all 36
 with the resets pulsed. The repair stage (port buffers, slew, capacitance and hold in both modes on
 the routed extraction) has not yet produced a signed-off top: on top-12 its reroute had 5 violations
 left when stopped, and top-13b, which also pads the SRAMs' clock pins to take setup slack from their
-read side, has no sign-off yet. See runs/top-routing.rst.
+read side, has no sign-off yet. Its route without the repair stage (top-13e, timing group only)
+misses setup by 4.1 ps on one endpoint inside bank 1, where top-12e missed by 36.7 ps on 28 into
+bank 7's tag SRAM. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
