@@ -81,7 +81,11 @@ foreach bterm $missing {
 global_connect
 
 # Slew and capacitance first, then hold with the flow's margin, never at the cost of setup.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# IECC_ECO_REPAIR_DESIGN = 0 repairs hold alone: on top-13b the slew repair put 172 of its 640 new
+# cells into the west strip, and the incremental detailed route then converged very slowly.
+if {![info exists ::env(IECC_ECO_REPAIR_DESIGN)] || $::env(IECC_ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(IECC_ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
 eco_report "after repair (extraction, new wires estimated)"
 

@@ -292,15 +292,17 @@ $(TOP_ROUTE_ODB): $(TOP_DIR)/route.key $(TOP_GRT_ODB)
 # stage (flow/eco_port_buffers.tcl) has its own detailed route, which took 35 minutes on top-9 for one
 # buffer, so the top puts its port buffers in with this repair and is routed again only once.
 TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_REPAIR_DESIGN ?= 1
 TOP_ECO_ENV = IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
-  IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+  IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IECC_ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
 
 repair-top: $(TOP_REPAIR_ODB)
 
 $(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
 	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
 	  flow/eco_common.tcl flow/iecc/eco_hold.sdc \
-	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(FLOW_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN))
+	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(FLOW_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN) \
+	  repair_design=$(TOP_ECO_REPAIR_DESIGN))
 
 $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
