@@ -242,7 +242,7 @@ top-13e (top-13b's route without the repair stage) is read by a sign-off run of 
      - not read
    * - top-13b
      - 8a85370 (flow 6b960d4, clock tree of top-13)
-     - detailed route, 0 router violations; repair stage rerouting
+     - detailed route, 0 router violations; repair stage's reroute stopped at 2,205 violations
      - -32.1 (global route)
      - -0.15 (global route)
      - -9.2 (global route, SS); -159.2 (extracted, before repair)

@@ -625,8 +625,11 @@ every cell within 3 um of a named cell, in its row and the rows above and below,
 repaired database with that script (attempt 2b). It passed the iteration where the first attempt
 stopped, but converges slowly::
 
-  iteration     0      1      2      3      4      5
-  violations 16,007  3,984  3,341  2,892  2,835  2,737
+  iteration     0      1      2      3      4      5      6      7      8      9     10
+  violations 16,007  3,984  3,341  2,892  2,835  2,737  2,615  2,531  2,427  2,244  2,205
+
+It was stopped there after 1 hour 42 minutes, to give its memory to top-13h below, so top-13b has
+no repaired database.
 
 The new cells sit mostly where routing is densest: of the 640 that the repair put in, 172 are in
 the west strip (x below 10 um, the register file) and 192 in macro channel 0 (x 60 to 90 um), so
@@ -652,3 +655,14 @@ unchanged, as no repair ran::
 
 Capacitance now passes. The repair stage puts in the scan_in[32] buffer and mends slew and hold,
 and its setup margin of zero keeps it from making setup worse, but it does not repair setup.
+
+Run top-13h
+===========
+
+top-13h is top-13b's route through the repair stage with hold and port buffers alone
+(``TOP_ECO_REPAIR_DESIGN=0``, commit 8fe272f, 6 threads), run by hand with the stage's own steps
+while top-13b's reroute held the other eight cores. The repair read the same extraction, put a
+buffer on scan_in[32] and 209 hold buffers for 158 endpoints (-8.2 ps left at
+u_chan4/fab_rsp_ready, RSZ-0064), and changed 210 cells and 400 nets, against 760 and 1,403. Its
+incremental detailed route started at 1,194 violations, against 16,007.
+
