@@ -249,6 +249,15 @@ top-13e (top-13b's route without the repair stage) is read by a sign-off run of 
      - 0
      - 0 router violations (before repair)
      - not read
+   * - top-13h
+     - 8a85370 (flow 8fe272f, route of top-13b)
+     - repair stage (hold and port buffers), 0 router violations, final database and GDS
+     - see its sign-off
+     - see its sign-off
+     - -8.1 (extracted, merged constraints, SS)
+     - 0
+     - 0 router violations
+     - not read
    * - top-13e
      - 8a85370 (flow 6b960d4, route of top-13b)
      - final database and GDS; sign-off of the timing group only

@@ -664,5 +664,13 @@ top-13h is top-13b's route through the repair stage with hold and port buffers a
 while top-13b's reroute held the other eight cores. The repair read the same extraction, put a
 buffer on scan_in[32] and 209 hold buffers for 158 endpoints (-8.2 ps left at
 u_chan4/fab_rsp_ready, RSZ-0064), and changed 210 cells and 400 nets, against 760 and 1,403. Its
-incremental detailed route started at 1,194 violations, against 16,007.
+incremental detailed route ran through without a stop and converged in seven iterations (about 50
+minutes)::
+
+  iteration     0     1     2    3   4   5   6
+  violations 1,194   281   195   33   9   9   0
+
+On its own extraction (the merged constraints) hold reads -8.1 ps at SS, at u_chan4/fab_rsp_ready,
+and the slew misses of the west strip stay (693.7 ps at u_regs/_13154_/A1), as no slew repair ran.
+The final stage and GDS followed, and its full sign-off is below.
 
