@@ -25,11 +25,13 @@ row that the run read before the row was removed. The project's scripts on it: f
 with sign-off's worst paths, the clock report reads insertion up to 779.5 ps against 590 ps and block
 skew 193.9 ps against 100 ps with the trunk and gate enables passing, and all 36 scan chains shift
 with the resets pulsed. The repair stage (port buffers, slew, capacitance and hold in both modes on
-the routed extraction) has not yet produced a signed-off top: on top-12 its reroute had 5 violations
-left when stopped, and top-13b, which also pads the SRAMs' clock pins to take setup slack from their
-read side, has no sign-off yet. Its route without the repair stage (top-13e, timing group only)
-misses setup by 4.1 ps on one endpoint inside bank 1, where top-12e missed by 36.7 ps on 28 into
-bank 7's tag SRAM. See runs/top-routing.rst.
+the routed extraction) has not yet produced a signed-off top. With slew repair, its reroute
+converges too slowly (top-13b: 2,205 violations after 11 iterations, with a third of the new cells
+in the west strip; top-12's full reroute: 5 after 27). With hold and port buffers alone, top-13h (top-13b's route,
+whose SRAM clock pins are padded to take setup slack from their read side) routes again to 0
+violations in seven iterations and is written to GDS; its full sign-off is the next record. The same
+route without any repair (top-13e, timing group only) misses setup by 4.1 ps on one endpoint inside
+bank 1, where top-12e missed by 36.7 ps on 28 into bank 7's tag SRAM. See runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
