@@ -292,7 +292,9 @@ $(TOP_ROUTE_ODB): $(TOP_DIR)/route.key $(TOP_GRT_ODB)
 # stage (flow/eco_port_buffers.tcl) has its own detailed route, which took 35 minutes on top-9 for one
 # buffer, so the top puts its port buffers in with this repair and is routed again only once.
 TOP_ECO_HOLD_MARGIN := 10
-TOP_ECO_REPAIR_DESIGN ?= 1
+# Slew repair in this stage is off: on top-13b its reroute still had 2,205 violations after 11
+# iterations, while the hold-only repair of top-13h rerouted to none in seven.
+TOP_ECO_REPAIR_DESIGN ?= 0
 TOP_ECO_ENV = IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
   IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IECC_ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
 

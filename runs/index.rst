@@ -18,7 +18,8 @@ sign-off run. top-10 to top-12 are read at the end of global routing (global-rou
 flow's constraints), and top-12 also on its routed extraction with the flow's constraints; top-12e
 (top-12's route without the repair stage) is read by a full sign-off run. top-13 and top-13b are
 read at the end of global routing, and top-13b also on its routed extraction by the repair stage;
-top-13e (top-13b's route without the repair stage) is read by a sign-off run of the timing group.
+top-13e (top-13b's route without the repair stage) is read by a sign-off run of the timing group,
+and top-13h (top-13b's route with a hold-only repair stage) by a full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +252,13 @@ top-13e (top-13b's route without the repair stage) is read by a sign-off run of 
      - not read
    * - top-13h
      - 8a85370 (flow 8fe272f, route of top-13b)
-     - repair stage (hold and port buffers), 0 router violations, final database and GDS
-     - see its sign-off
-     - see its sign-off
-     - -8.1 (extracted, merged constraints, SS)
+     - repair stage (hold and port buffers); full sign-off run, SIGNOFF OPEN
+     - -27.0
+     - -0.04
+     - +22.0 (SS), -7.0 (FF); shift +10.8 (SS), -8.5 (FF)
      - 0
-     - 0 router violations
-     - not read
+     - 0 router, 0 DRC markers
+     - 10,229
    * - top-13e
      - 8a85370 (flow 6b960d4, route of top-13b)
      - final database and GDS; sign-off of the timing group only
@@ -288,4 +289,4 @@ The records of the runs that decided something:
 
 The pictures are written by ``scripts/layout_picture.py``: ``chan_placed.png`` from the placed
 database of chan-4, ``top_placed.png`` from the clock-tree database of top-9, ``top_routed.png`` from
-the final database of top-12e and ``chan_routed.png`` from the final database of chan-7. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).
+the final database of top-13h and ``chan_routed.png`` from the final database of chan-7. ``signoff.csv`` holds the figures that the full sign-off runs record (``--record``).

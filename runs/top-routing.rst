@@ -661,7 +661,9 @@ Run top-13h
 
 top-13h is top-13b's route through the repair stage with hold and port buffers alone
 (``TOP_ECO_REPAIR_DESIGN=0``, commit 8fe272f, 6 threads), run by hand with the stage's own steps
-while top-13b's reroute held the other eight cores. The repair read the same extraction, put a
+while top-13b's reroute held the other eight cores. Hold-only repair is now the stage's default,
+and ``make final-top`` runs the same steps with eight threads, so a rebuild need not repeat
+top-13h's figures to the picosecond. The repair read the same extraction, put a
 buffer on scan_in[32] and 209 hold buffers for 158 endpoints (-8.2 ps left at
 u_chan4/fab_rsp_ready, RSZ-0064), and changed 210 cells and 400 nets, against 760 and 1,403. Its
 incremental detailed route ran through without a stop and converged in seven iterations (about 50
@@ -673,4 +675,49 @@ minutes)::
 On its own extraction (the merged constraints) hold reads -8.1 ps at SS, at u_chan4/fab_rsp_ready,
 and the slew misses of the west strip stay (693.7 ps at u_regs/_13154_/A1), as no slew repair ran.
 The final stage and GDS followed, and its full sign-off is below.
+
+Sign-off of top-13h
+===================
+
+``signoff run signoff/iecc.toml -j 8 --record`` on top-13h (35 minutes) ends::
+
+  SIGNOFF OPEN iecc (not signed off): 25 passed; open: size, ir, slack, electrical
+
+Every failure is on a pending row, so this is the top's first sign-off that ends OPEN rather than
+FAIL. drc (0 judged markers in 325 windows), lvs, routing, macros, gatesim, bench, coverage, mutants,
+power (263.8 mW), clocks (13 of 13), exceptions, constrained and sdc pass. What is open::
+
+  fail setup/func/SS: -0.026972 ns, fab_req_valid[1] to u_clock_ctrl/chan_enable[1]$_DFF_P_/D; 3 of 24528 endpoints miss
+  fail hold/func/FF: -0.006999 ns, fab_rsp_ready[4] to u_chan4/fab_rsp_ready; 8 of 24524 endpoints miss
+  fail hold/shift/FF: -0.008518 ns, fab_rsp_ready[4] to u_chan4/fab_rsp_ready; 8 of 24526 endpoints miss
+  fail slew/func/SS: 228 pins over; worst u_regs/_13154_/A1 0.6937 ns (at most 0.32)
+  fail drop/VDD: 4.442 % (at most 2), 31.1 mV at u_chan0 (33.492, 144.45)
+  fail cells: 60991 cells (at most 51000), buffers and ties aside
+
+Hold now passes at SS and TT in both modes (+22.0 ps and +10.8 ps at SS). The new setup miss is
+the repair's own: it put five hold buffers on the path from fab_req_valid[1] into the clock control,
+whose port budget leaves it 586 ps, and its setup margin of zero was judged on estimated wires. The
+FF hold misses are at partition 4's fab_rsp_ready pin, which the repair left at -8.2 ps (RSZ-0064).
+Capacitance and the port buffers pass; the slew misses are those of top-13e, as no slew repair ran.
+
+The project's scripts on top-13h with chan-7:
+
+- ``make flat-timing``::
+
+    mode   corner  setup WNS   setup TNS  failing  hold WNS   hold TNS  failing  result
+    func   slow        -25.1     -1379.4      167      18.6        0.0        0  FAIL
+    func   fast        222.3         0.0        0      -1.8       -5.2        4  FAIL
+    shift  slow       4442.6         0.0        0      12.7        0.0        0  PASS
+    shift  fast       4635.2         0.0        0      -4.3      -17.9        6  FAIL
+
+  As on top-12e, most of the flat-only setup misses are partition inputs whose flat port reference
+  is a partition flop.
+- ``make clock-report``: insertion up to 780.5 ps at SS against 590 ps (479.9 ps at FF); block skew
+  116.9 ps at SS against 100 ps and 76.4 ps at FF, down from 193.9 and 115.9 ps on top-12e, because
+  the SRAMs were the earliest sinks (now 611.7 ps, against 533.4 ps); trunk spread 23.2 ps; the gate
+  enables and the partitions' skew (29.7 ps) pass; the top's port registers up to +48.2 ps from
+  their mean against 30 ps.
+- ``make check-targets``: only the IR sums fail (4.72% and 4.82% against 3%).
+- ``make ir-spread``: 3.15% on VDD and 3.01% on VSS, as on top-12e (same grid).
+- ``make scan-sim-top``: 36 of 36 chains shift with the resets pulsed.
 

@@ -8,30 +8,27 @@ decode and correction, read-modify-write merge) sit under the top (`iecc`: an EC
 bank of two SRAMs per channel and an eight-entry miss buffer, the APB3 registers, and the clock control
 with a trunk to nine regional gates).
 
-![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-12e)](runs/top_routed.png)
+![Routed top with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-13h)](runs/top_routed.png)
 
 ![Top at the clock-tree stage, register file in the west strip and pipeline registers beside the partitions (run top-9)](runs/top_placed.png)
 
 **Status: the partition is signed off; the top is not.** The partition (`iecc_chan`, run chan-7) is
 routed to GDS with scan, its clock tree and abstracts, and its full `signoff run` ends `SIGNOFF PASS`
 (26 checks passed, both modes, SS, TT and FF); rebuilt from an empty build folder at commit 1be3553
-it passed again with the same figures. The top's last full sign-off is run top-12e (top-12's route
-taken to GDS without the repair stage): `SIGNOFF FAIL`, with routing, DRC, LVS, gate-level
-simulation, crossings, exceptions, clock-pin slew (at most 46.2 ps at TT against 60 ps) and port skew
-passing, and setup (-36.7 ps at SS, the register file's flush start to bank 7's tag SRAM), hold
-(-41.5 ps at SS, -17.1 ps at FF, -162.2 ps in shift), slew (232 pins over 320 ps, worst 900 ps), IR
-drop (4.44% on VDD against 2%) and the cell count missing; its clocks check failed only on a pending
-row that the run read before the row was removed. The project's scripts on it: flat timing agrees
-with sign-off's worst paths, the clock report reads insertion up to 779.5 ps against 590 ps and block
-skew 193.9 ps against 100 ps with the trunk and gate enables passing, and all 36 scan chains shift
-with the resets pulsed. The repair stage (port buffers, slew, capacitance and hold in both modes on
-the routed extraction) has not yet produced a signed-off top. With slew repair, its reroute
-converges too slowly (top-13b: 2,205 violations after 11 iterations, with a third of the new cells
-in the west strip; top-12's full reroute: 5 after 27). With hold and port buffers alone, top-13h (top-13b's route,
-whose SRAM clock pins are padded to take setup slack from their read side) routes again to 0
-violations in seven iterations and is written to GDS; its full sign-off is the next record. The same
-route without any repair (top-13e, timing group only) misses setup by 4.1 ps on one endpoint inside
-bank 1, where top-12e missed by 36.7 ps on 28 into bank 7's tag SRAM. See runs/top-routing.rst.
+it passed again with the same figures. The top's last full sign-off is run top-13h (top-13's clock
+tree, with the SRAMs' clock pins padded, routed, then a repair stage of hold and port buffers):
+`SIGNOFF OPEN`, so every failure is a listed miss. DRC, LVS, routing, gate-level simulation, the
+benches, mutants, crossings, exceptions and the clocks check (clock-pin slew 46.3 ps at TT against
+60 ps, port skew 53.8 ps) pass, and hold passes at SS and TT in both modes. Open: setup -27.0 ps at
+SS on 3 endpoints (the repair's hold buffers on fab_req_valid[1] into the clock control), hold
+-7.0 ps at FF (-8.5 ps in shift) at partition 4's fab_rsp_ready pin, slew on 228 pins (worst 694 ps,
+the pipeline registers' nets into the west strip), IR drop (4.44% on VDD against 2%) and the cell
+count. The project's scripts on it: flat timing agrees with sign-off's worst paths, the clock report
+reads insertion up to 780.5 ps against 590 ps and block skew 116.9 ps at SS against 100 ps with the
+trunk and gate enables passing, and all 36 scan chains shift with the resets pulsed. The repair
+stage's slew repair is off in that run: with it, the incremental reroute converged too slowly
+(top-13b: 2,205 violations after 11 iterations, a third of the new cells in the west strip). See
+runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message. The top's outline at
@@ -43,7 +40,9 @@ to (47.628, 275.400) um.
 
 Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7), commit 864a0c0 (the top's
 flow for runs top-9 and top-9e; top-9e's full sign-off), commit d4af25d (the top's flow for runs
-top-12 and top-12e), commit 69d552b (top-12e's full sign-off and the project's scripts on it),
+top-12 and top-12e), commit 69d552b (top-12e's full sign-off and the project's scripts on it), commit 8fe272f (the
+top's repair stage for run top-13h, on the route of top-13b from commit 6b960d4; top-13h's full
+sign-off and the project's scripts on it),
 commit c3d4fb0 (bench, coverage, mutants) and the
 runs named in the last column. The table of runs and a record of each are in runs/.
 
@@ -57,14 +56,14 @@ runs named in the last column. The table of runs and a record of each are in run
 | partition shift setup at SS, 10 ns | at least 0 | +7.38 ns | sign-off run of chan-7 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | flow/floorplan.py, chan-7 |
 | partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
-| top setup and hold, both modes | WNS at least 0 | setup -36.7 ps at SS; hold -41.5 ps at SS, -17.1 ps at FF, shift hold -162.2 ps, a miss (top-9e: setup +12.8 ps, hold -47.4 ps, shift removal -171.8 ps); flat across both levels the same worst paths | sign-off run and flat timing of top-12e |
+| top setup and hold, both modes | WNS at least 0 | setup -27.0 ps at SS (3 endpoints); hold met at SS and TT, -7.0 ps at FF, shift hold -8.5 ps at FF, a miss (top-12e before repair: setup -36.7 ps, hold -41.5 ps, shift hold -162.2 ps); flat timing the same worst paths | sign-off run and flat timing of top-13h |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
-| insertion to any flop or SRAM | at most 590 ps | up to 779.5 ps at SS (476.7 ps at FF), a miss; block skew 193.9 ps at SS against 100 ps, a miss; partition skew 29.7 ps | clock report of top-12e |
-| trunk arrivals at the nine gates | within 25 ps | 22.9 ps at SS (263.8 to 286.7 ps), 3.9 ps at FF | clock report of top-12e |
+| insertion to any flop or SRAM | at most 590 ps | up to 780.5 ps at SS (479.9 ps at FF), a miss; block skew 116.9 ps at SS against 100 ps, a miss (76.4 ps at FF); partition skew 29.7 ps | clock report of top-13h |
+| trunk arrivals at the nine gates | within 25 ps | 23.2 ps at SS (265.6 to 288.8 ps), 4.1 ps at FF | clock report of top-13h |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | scripts/check_targets.py |
 | partition cells | about 22,000 (plan), 66,000 at most (size check) | 57,564 synthesized | sign-off run of chan-7 |
-| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties (65,017 synthesized), over the limit | sign-off run of top-12e |
-| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition 0.28% (VDD); top 4.44% VDD, 4.57% VSS as sign-off solves it, 3.15% and 3.01% with the partitions' current spread (`make ir-spread`), a miss | sign-off runs of chan-7 and top-12e |
+| top's own cells | about 17,000 (plan), 51,000 at most (size check) | 60,991 besides buffers and ties (65,017 synthesized), over the limit | sign-off run of top-13h |
+| static IR drop | 1.0% partition, 2.0% top, 3% sum | partition 0.28% (VDD); top 4.44% VDD, 4.57% VSS as sign-off solves it, 3.15% and 3.01% with the partitions' current spread (`make ir-spread`), a miss | sign-off runs of chan-7 and top-13h |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | synthesis settings |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make coverage` |
 
@@ -77,30 +76,26 @@ coverage, mutants), constraints for both levels and both modes, scan insertion a
 levels, and the partition: its flow through routing, a port-buffer ECO, GDS and abstracts written one
 corner per session, signed off (`SIGNOFF PASS`, run chan-7). The partition's scan chains shift
 correctly in its final netlist (`make scan-sim-chan`, 4 of 4, chan-7), and so do the top's 36 chains
-in top-12e's final netlist with mrst_n and presetn pulsed during the shift (`make scan-sim-top`, 36
-of 36; a chain flop that the reset clears makes it fail), and the RTL leaves no control output
-unknown after reset (`make reset-xcheck`). The top's full sign-off, flat timing, clock report and
-targets have run on top-12e, and every miss is listed below.
+in the final netlists of top-12e and top-13h with mrst_n and presetn pulsed during the shift (`make
+scan-sim-top`, 36 of 36; a chain flop that the reset clears makes it fail), and the RTL leaves no
+control output unknown after reset (`make reset-xcheck`). The top's full sign-off, flat timing,
+clock report and targets have run on top-13h, and every miss is listed below.
 
 Open, with their figures in signoff/pending:
-- the top's setup, hold and slew (run top-12e, before any repair stage): setup -36.7 ps at SS into
-  bank 7's tag SRAM, whose clock pin sat on a short macro branch about 150 ps ahead of the bank's
-  flops; hold -41.5 ps at SS and -17.1 ps at FF, -162.2 ps in shift from scan_in[32]; 232 pins over
-  the slew limit on the pipeline registers' nets back to the west strip. The repair stage
-  (`make repair-top`: flow/eco_extract.tcl, flow/eco_repair.tcl, flow/eco_route.tcl) reads the routed
-  design's own extraction with the functional and shift constraints in one session
-  (flow/iecc/eco_hold.sdc), puts in the missing port buffers, repairs slew, capacitance and hold, and
-  routes the changed nets in a session of its own, again with the nets of a cell that stops the
-  router (DRT-1231) destroyed as well, and only then the whole design. The clock-tree stage now puts
-  two pad buffers ahead of each SRAM clock pin (flow/iecc/clock_balance.tcl). Run top-13b carries
-  both and has no sign-off yet;
+- the top's timing and slew (run top-13h): setup -27.0 ps at SS, where the repair's hold buffers
+  went on a port path with a 586 ps budget (the next repair needs a setup margin for its hold pass);
+  hold -7.0 ps at FF and -8.5 ps in shift at partition 4's fab_rsp_ready pin, which the hold repair
+  could not mend (RSZ-0064); 228 pins over the slew limit on the pipeline registers' nets into the
+  west strip. The repair stage can mend that slew (flow/eco_repair.tcl), but the reroute then
+  converges too slowly, so the buffers are needed before routing, where the placement estimate does
+  not see the misses. The SRAM clock pads removed top-12e's setup miss into bank 7's tag SRAM;
 - the top's IR drop: the solver joins each partition's current at one row (a tool: row), and with the
   current spread the grid still reads 3.15% on VDD after the M7 straps were doubled; the M6 metal
   outside the partitions is the next step (runs/top-routing.rst);
-- clock insertion up to 779.5 ps at SS against 590 ps, and block skew 193.9 ps against 100 ps: the
-  cache region's tree runs twice across the die (root to the centre gate, then out to the banks),
-  and every other region is padded to its mean. The top's port registers sit up to 47.0 ps from
-  their mean against 30 ps;
+- clock insertion up to 780.5 ps at SS against 590 ps, and block skew 116.9 ps against 100 ps: the
+  cache region's path (trunk to the centre, four delay buffers that align its gate with the other
+  eight, four trunk buffers out to the banks, a five-level bank tree) sets the mean that every other
+  region is padded to. The top's port registers sit up to 48.2 ps from their mean against 30 ps;
 - the cell counts against the plan and the top's size limit (sizing record in runs/);
 - two surviving mutants at the top that no bench test can reach (the reset term of the cache gate's
   enable, and the scan_clk input of the pclk root mux, which only a raised scan_en shows), and one
@@ -117,7 +112,7 @@ Verilog and Python 3 with pytest. `rumur` (Debian package) runs the models, and 
 |---|---|
 | `make ci` | the test command: reference-model tests, sign-off lock, design, bench and coverage at both levels, mutants, the partition through global placement with scan, early sign-off of both levels, the floorplan check |
 | `make -k signoff` | both levels to GDS from a clean checkout, full sign-off of the partition and then the top, and the project's own scripts (flat timing, clock report, targets, scan shift, four-state reset) |
-| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through an ECO on the routed database: at the partition a buffer at each port that meets logic directly (`make eco-chan`), at the top those port buffers and the repair of slew, capacitance and hold in both modes on the routed design's own extraction (`make repair-top`) |
+| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through an ECO on the routed database: at the partition a buffer at each port that meets logic directly (`make eco-chan`), at the top those port buffers and the repair of hold in both modes on the routed design's own extraction (`make repair-top`; slew and capacitance too with `TOP_ECO_REPAIR_DESIGN=1`) |
 | `make top-sources` | the top's bump feed points for sign-off (flow/bumps.py), which must equal signoff/iecc.power.toml |
 | `make views` | the partition's LEF and Liberty at SS, TT and FF, and the top's final database |
 | `make scan-sim-chan`, `make scan-sim-top`, `make reset-xcheck` | scan shift through every chain of a final netlist, and the four-state reset check |
