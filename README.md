@@ -39,12 +39,11 @@ to (47.628, 275.400) um.
 ## Targets and results
 
 Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7), commit 864a0c0 (the top's
-flow for runs top-9 and top-9e; top-9e's full sign-off), commit d4af25d (the top's flow for runs
-top-12 and top-12e), commit 69d552b (top-12e's full sign-off and the project's scripts on it), commit 8fe272f (the
-top's repair stage for run top-13h, on the route of top-13b from commit 6b960d4; top-13h's full
-sign-off and the project's scripts on it),
-commit c3d4fb0 (bench, coverage, mutants) and the
-runs named in the last column. The table of runs and a record of each are in runs/.
+flow for runs top-9 and top-9e), commit d4af25d (the top's flow for runs top-12 and top-12e), commit
+6b960d4 (the top's flow for run top-13b), commit 8fe272f (the repair stage of run top-13h on
+top-13b's route, its full sign-off and the project's scripts on it), commit c3d4fb0 (bench,
+coverage, mutants; the surviving mutants in runs/mutants.rst) and the runs named in the last column.
+The table of runs and a record of each are in runs/.
 
 | target | limit | measured | from |
 |---|---|---|---|
