@@ -39,9 +39,9 @@ to (47.628, 275.400) um.
 ## Targets and results
 
 Figures come from commit 4a7d4bc (the partition's sign-off, run chan-7), commit 864a0c0 (the top's
-flow for runs top-9 and top-9e), commit d4af25d (the top's flow for runs top-12 and top-12e), commit
+flow for runs top-9 and top-9e), commit d4af25d (the top's flow for runs top-12 and top-12e; top-12e's sign-off at 69d552b), commit
 6b960d4 (the top's flow for run top-13b), commit 8fe272f (the repair stage of run top-13h on
-top-13b's route, its full sign-off and the project's scripts on it), commit c3d4fb0 (bench,
+top-13b's route, its full sign-off and the project's scripts on it), commit 5bc98cf (bench,
 coverage, mutants; the surviving mutants in runs/mutants.rst) and the runs named in the last column.
 The table of runs and a record of each are in runs/.
 
