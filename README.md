@@ -23,11 +23,11 @@ benches, mutants, crossings, exceptions and the clocks check (clock-pin slew 46.
 SS on 3 endpoints (the repair's hold buffers on fab_req_valid[1] into the clock control), hold
 -7.0 ps at FF (-8.5 ps in shift) at partition 4's fab_rsp_ready pin, slew on 228 pins (worst 694 ps,
 the pipeline registers' nets into the west strip), IR drop (4.44% on VDD against 2%) and the cell
-count. The project's scripts on it: flat timing agrees with sign-off's worst paths, the clock report
+count. The project's scripts on it: flat timing reads setup -25.1 ps at SS and hold -1.8 ps at FF, the clock report
 reads insertion up to 780.5 ps against 590 ps and block skew 116.9 ps at SS against 100 ps with the
 trunk and gate enables passing, and all 36 scan chains shift with the resets pulsed. The repair
 stage's slew repair is off in that run: with it, the incremental reroute converged too slowly
-(top-13b: 2,205 violations after 11 iterations, a third of the new cells in the west strip). See
+(top-13b: 2,205 violations after 11 iterations, over a quarter of the new cells in the west strip). See
 runs/top-routing.rst.
 
 **RTL freeze: commit 8a85370**, the RTL of runs chan-6 and top-5. From here an RTL change needs a
@@ -55,7 +55,7 @@ The table of runs and a record of each are in runs/.
 | partition shift setup at SS, 10 ns | at least 0 | +7.38 ns | sign-off run of chan-7 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | flow/floorplan.py, chan-7 |
 | partition skew | at most 80 ps | 34.2 ps (204.9 to 239.0 ps of insertion at SS) | flow/clock_latency.tcl, chan-7 |
-| top setup and hold, both modes | WNS at least 0 | setup -27.0 ps at SS (3 endpoints); hold met at SS and TT, -7.0 ps at FF, shift hold -8.5 ps at FF, a miss (top-12e before repair: setup -36.7 ps, hold -41.5 ps, shift hold -162.2 ps); flat timing the same worst paths | sign-off run and flat timing of top-13h |
+| top setup and hold, both modes | WNS at least 0 | setup -27.0 ps at SS (3 endpoints); hold met at SS and TT, -7.0 ps at FF, shift hold -8.5 ps at FF, a miss (top-12e before repair: setup -36.7 ps, hold -41.5 ps, shift hold -162.2 ps); flat timing setup -25.1 ps at SS, hold -1.8 ps at FF | sign-off run and flat timing of top-13h |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1) | flow/floorplan.py, top-5 |
 | insertion to any flop or SRAM | at most 590 ps | up to 780.5 ps at SS (479.9 ps at FF), a miss; block skew 116.9 ps at SS against 100 ps, a miss (76.4 ps at FF); partition skew 29.7 ps | clock report of top-13h |
 | trunk arrivals at the nine gates | within 25 ps | 23.2 ps at SS (265.6 to 288.8 ps), 4.1 ps at FF | clock report of top-13h |
