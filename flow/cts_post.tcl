@@ -7,6 +7,32 @@ source $::env(IECC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Port buffers stay through the setup repair, whose unbuffer move took some out (flow/cts_pre.tcl at
+# the partition, flow/iecc/clock_balance.tcl at the top mark them do-not-touch). Hold repair puts its
+# delay on a port's own net, ahead of that buffer, and stops with RSZ-3009 when the buffer there is
+# marked (ctl_rsp_rdata[4] in the partition and scan_in[32] at the top, in their first builds with the
+# marks), so the marks are lifted before the hold repair, which removes no buffer. They stay lifted:
+# the partition's global route stage repairs setup and hold in one call. A buffer that a later repair
+# takes out is put back by the ECO stage after routing (flow/eco_port_buffers.tcl, flow/eco_repair.tcl).
+set kept_port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend kept_port_buffers $inst
+    }
+  }
+}
+set kept_port_buffers [lsort -unique $kept_port_buffers]
+repair_timing_helper -setup
+foreach inst $kept_port_buffers {
+  $inst setDoNotTouch 0
+}
+puts "port buffers kept through the setup repair: [llength $kept_port_buffers]"
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

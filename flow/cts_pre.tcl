@@ -5,22 +5,14 @@
 set_wire_rc -clock -layer M5
 
 # Port buffers
-# The flow buffers every port in its placement repair, and timing repair's unbuffer move then took
-# some of those buffers out again (scan_out[0] in chan-7, scan_out[0] and scan_out[2] in chan-9), so
-# that the port-buffer ECO had to route the routed partition again (flow/eco_port_buffers.tcl). From
-# here on the buffer at each port is kept: timing repair leaves a cell marked do-not-touch in place.
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "port buffers kept: $kept"
+# The flow buffers every port before global placement, but the scan stitching after it joins the
+# chains to the scan ports directly, and the later repairs buffer only some of those: in chan-10
+# scan_out[0] and scan_out[2] were still without a buffer at global route (as chan-9's were after
+# routing), so that the port-buffer ECO had to route the routed partition again
+# (flow/eco_port_buffers.tcl). Any port without a buffer gets one here, and from here each is kept
+# through the setup repair after the tree (flow/cts_post.tcl): timing repair leaves a cell marked
+# do-not-touch in place.
+source $::env(IECC_FLOW)/eco_common.tcl
+insert_port_buffers
+global_connect
+puts "port buffers kept: [keep_port_buffers]"

@@ -1,4 +1,5 @@
-# Procedures shared by the repair stage's sessions (flow/eco_repair.tcl, flow/eco_route.tcl)
+# Procedures shared by the repair stage's sessions (flow/eco_repair.tcl, flow/eco_route.tcl) and the
+# top's tree stage (flow/iecc/clock_balance.tcl)
 
 proc is_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
@@ -28,6 +29,68 @@ proc unbuffered_ports {} {
     }
   }
   return $found
+}
+
+# A buffer at each port that lacks one (the port's net keeps the port's name), placed at the pin and
+# left for the caller's legalization; returns the ports served.
+proc insert_port_buffers {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set missing [unbuffered_ports]
+  puts "port buffers: [llength $missing] ports without a buffer: [lmap b $missing {$b getName}]"
+  set serial 0
+  while {[$block findInst "port_buffer_[expr {$serial + 1}]"] ne "NULL"} {
+    incr serial
+  }
+  foreach bterm $missing {
+    set net [$bterm getNet]
+    set pin_box [$bterm getBBox]
+    set name "port_buffer_[incr serial]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set port_name [$bterm getName]
+    if {[$net getName] eq $port_name} {
+      $net rename "${name}_logic"
+    }
+    set port_net [odb::dbNet_create $block $port_name]
+    $port_net setSigType SIGNAL
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    } else {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    }
+    # Clamp the pin's place into the core; the legalizer takes it to the nearest free site.
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "port buffers: $name on [$bterm getName]"
+  }
+  return $missing
+}
+
+# Marks the buffer at each signal port do-not-touch, so that timing repair's unbuffer move leaves it
+# in place; returns how many were marked.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  return $kept
 }
 
 proc eco_report {label} {

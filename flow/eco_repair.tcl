@@ -33,6 +33,30 @@ source $::env(IECC_ECO_SDC)
 set_propagated_clock [all_clocks]
 eco_report "before repair (extracted)"
 
+# Nothing to repair
+# The stage acts only where the routed design misses what it repairs: hold below IECC_ECO_TRIGGER (ps)
+# in either mode, a pin over the slew limit, or a port without its buffer. It repairs no setup, so a
+# setup miss is reported here and left to sign-off. Every change sends the top
+# back through a detailed route that walks the whole die three times whatever the change (36 to 42
+# minutes an iteration at 12 threads on top-15, for 208 changed cells), so a routed design that
+# misses nothing is kept as it is, and the tree stage's repair has to leave the margins that make
+# that the usual case (flow/iecc/clock_balance.tcl). Once the stage acts, it repairs to its margins.
+set trigger [expr {[info exists ::env(IECC_ECO_TRIGGER)] ? $::env(IECC_ECO_TRIGGER) : 0}]
+set hold_worst [worst_slack -min]
+set setup_worst [worst_slack -max]
+set slew_misses [slew_violators]
+set port_misses [unbuffered_ports]
+puts [format "eco repair: worst hold %.2f ps, worst setup %.2f ps, %d slew pins, %d ports without a buffer, trigger %s ps" \
+  $hold_worst $setup_worst [llength $slew_misses] [llength $port_misses] $trigger]
+file delete $::env(RESULTS_DIR)/5_5_eco_kept
+if {$hold_worst >= $trigger && ![llength $slew_misses] && ![llength $port_misses]} {
+  puts "eco repair: nothing misses, the routed database is kept"
+  set marker [open $::env(RESULTS_DIR)/5_5_eco_kept w]
+  puts $marker [format "worst hold %.2f ps, worst setup %.2f ps" $hold_worst $setup_worst]
+  close $marker
+  exit 0
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -44,40 +68,9 @@ foreach inst [$block getInsts] {
 
 # Port buffers
 # Timing repair may remove a port's buffer (its unbuffer move), and sign-off's electrical check wants
-# one between each port and the logic: in top-9 scan_in[32] met logic directly.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set missing [unbuffered_ports]
-puts "eco repair: [llength $missing] ports without a buffer: [lmap b $missing {$b getName}]"
-set serial 0
-foreach bterm $missing {
-  set net [$bterm getNet]
-  set pin_box [$bterm getBBox]
-  set name "port_buffer_[incr serial]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  # The port's net keeps the port's name, and the logic's side is renamed if it had that name.
-  set port_name [$bterm getName]
-  if {[$net getName] eq $port_name} {
-    $net rename "${name}_logic"
-  }
-  set port_net [odb::dbNet_create $block $port_name]
-  $port_net setSigType SIGNAL
-  $bterm disconnect
-  $bterm connect $port_net
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  } else {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  }
-  # Clamp the pin's place into the core; the legalizer takes it to the nearest free site.
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "eco repair: $name on [$bterm getName]"
-}
+# one between each port and the logic: in top-9 scan_in[32] met logic directly. The tree stage puts
+# them in and keeps them (flow/iecc/clock_balance.tcl), so this finds none on a top built since.
+set missing [insert_port_buffers]
 global_connect
 
 # Slew and capacitance first, then hold with the flow's margin, never at the cost of setup.

@@ -276,7 +276,8 @@ cts-top: $(TOP_CTS_ODB)
 # placed-stage LEF, which must equal the final one.
 $(TOP_DIR)/cts.key: $(TOP_DIR)/resized.key $(CHAN_DIR)/abstract.key FORCE
 	$(call stage_key,$(TOP_DIR)/resized.key $(CHAN_DIR)/abstract.key flow/cts_pre.tcl flow/cts_post.tcl \
-	  flow/iecc/clock_trunk.tcl flow/iecc/clock_balance.tcl,$(TOP_SETTINGS))
+	  flow/iecc/clock_trunk.tcl flow/iecc/clock_balance.tcl flow/eco_common.tcl \
+	  flow/iecc/eco_hold.sdc,$(TOP_SETTINGS))
 
 $(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_RESIZED_ODB) $(CHAN_VIEWS)
 	cmp $(CHAN_EARLY_DIR)/iecc_chan.lef $(CHAN_DIR)/iecc_chan.lef
@@ -293,14 +294,19 @@ grt-top: $(TOP_GRT_ODB)
 # (run top-5). Its slew and capacitance repair on the routes (TOP_GRT_REPAIR = 1) had not ended after
 # 65 minutes on top-13, so it is off, and the routed database gets its repairs as an ECO instead.
 TOP_GRT_REPAIR ?= 0
+# Drivers of nets whose slew on the global routes exceeds this fraction of the kit's 320 ps limit are
+# swapped for stronger cells before detailed routing (flow/iecc/global_route_stage.tcl).
+TOP_GRT_SLEW_FRACTION := 0.8
 
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
-	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl,$(TOP_SETTINGS) \
-	  grt_repair=$(TOP_GRT_REPAIR))
+	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl \
+	  flow/eco_common.tcl,$(TOP_SETTINGS) \
+	  grt_repair=$(TOP_GRT_REPAIR) slew_fraction=$(TOP_GRT_SLEW_FRACTION))
 
 $(TOP_GRT_ODB): $(TOP_DIR)/grt.key $(TOP_CTS_ODB)
 	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
-	IECC_GRT_REPAIR=$(TOP_GRT_REPAIR) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iecc/global_route_stage.tcl \
+	IECC_GRT_REPAIR=$(TOP_GRT_REPAIR) IECC_GRT_SLEW_FRACTION=$(TOP_GRT_SLEW_FRACTION) IECC_SLEW_LIMIT=320 \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iecc/global_route_stage.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
@@ -333,7 +339,10 @@ TOP_ECO_SETUP_MARGIN := 10
 # Slew repair in this stage is off: on top-13b its reroute still had 2,205 violations after 11
 # iterations, while the hold-only repair of top-13h rerouted to none in seven.
 TOP_ECO_REPAIR_DESIGN ?= 0
-TOP_ECO_ENV = IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
+# The stage changes the routed top only where it misses hold by this much (ps), a slew limit or
+# a port buffer (flow/eco_repair.tcl).
+TOP_ECO_TRIGGER := 0
+TOP_ECO_ENV = IECC_ECO_TRIGGER=$(TOP_ECO_TRIGGER) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
   IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IECC_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   IECC_ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
 
@@ -343,7 +352,8 @@ $(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
 	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
 	  flow/eco_common.tcl flow/iecc/eco_hold.sdc \
 	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(TOP_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN) \
-	  setup_margin=$(TOP_ECO_SETUP_MARGIN) repair_design=$(TOP_ECO_REPAIR_DESIGN) drt_cores=$(DRT_CORES))
+	  setup_margin=$(TOP_ECO_SETUP_MARGIN) repair_design=$(TOP_ECO_REPAIR_DESIGN) drt_cores=$(DRT_CORES) \
+	  trigger=$(TOP_ECO_TRIGGER))
 
 $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
@@ -351,7 +361,7 @@ $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
 	: > $(TOP_WORK)/eco_reroute_cells.txt
-	for attempt in 1 2 3 full; do \
+	[ -f $(TOP_RESULTS)/5_5_eco_kept ] || for attempt in 1 2 3 full; do \
 	  full=$$( [ $$attempt = full ] && echo 1 || echo 0 ); \
 	  $(TOP_ECO_ENV) IECC_ECO_REROUTE_FILE=$(CURDIR)/$(TOP_WORK)/eco_reroute_cells.txt IECC_ECO_FULL_REROUTE=$$full \
 	    $(TOP_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_route_$$attempt \

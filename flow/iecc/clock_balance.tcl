@@ -461,4 +461,22 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
+# Port buffers
+# The placement put a buffer at each port, and timing repair's unbuffer move took some out again
+# (scan_in[32] and scan_out[32] in top-15), so that the repair stage after routing had to add them and
+# route the top again. Any port left without one gets it back here, and each is kept through the
+# setup repair after the tree (flow/cts_post.tcl): timing repair leaves a cell marked do-not-touch in
+# place. The top's global route stage repairs no timing, so none is taken out after that.
+source $::env(IECC_FLOW)/eco_common.tcl
+insert_port_buffers
+global_connect
+puts "port buffers kept: [keep_port_buffers]"
+
+# Timing repair after the tree, in both modes
+# The flow's constraints time the functional mode, with scan_en free. Shift mode times the scan chains
+# on scan_clk against port budgets of its own, which only the repair stage after routing read (its
+# merged constraints, flow/iecc/eco_hold.sdc): in top-15 it found shift hold 137.6 ps short at the
+# APB slave's SI pins and put in 206 hold buffers, and the top then had to be routed again. The
+# repair after the tree reads the same merged constraints, so that shift hold is mended before routing.
+set ::env(IECC_FLOW_SDC) $::env(IECC_FLOW)/iecc/eco_hold.sdc
 source $::env(IECC_FLOW)/cts_post.tcl

@@ -48,6 +48,43 @@ if {![info exists ::env(IECC_GRT_REPAIR)] || $::env(IECC_GRT_REPAIR)} {
   grt_report "after slew and capacitance repair"
 }
 
+# Slew drivers on the routes
+# In top-15 one net of the register file, an OR4x1 driving three buffers over 89 um of the west strip,
+# read 230.7 ps of slew on the global routes and 344.5 ps on the routed extraction, against the
+# 320 ps limit, and only the repair stage after routing could swap its driver, at the cost of routing
+# the top again. The routes are the first estimate that sees such a net's real length, so the driver
+# of every net that reads over IECC_GRT_SLEW_FRACTION of the limit here is swapped for the next
+# stronger cell of its family (19 nets at 0.8 on top-15's routes, that net the worst of them). The
+# swap adds no net, so only the swapped cells' nets are routed again. The constraints are written
+# first, since the tighter limit is for this search only.
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+if {[info exists ::env(IECC_GRT_SLEW_FRACTION)] && $::env(IECC_GRT_SLEW_FRACTION) > 0} {
+  source $::env(IECC_FLOW)/eco_common.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set slew_limit [expr {$::env(IECC_GRT_SLEW_FRACTION) * $::env(IECC_SLEW_LIMIT)}]
+  set_max_transition $slew_limit [current_design]
+  global_route -start_incremental
+  set swapped [upsize_slew_drivers 3]
+  puts "global route: [llength $swapped] drivers over [format %.0f $slew_limit] ps swapped for stronger cells"
+  # Only the swapped cells may move in legalization.
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
+  estimate_parasitics -global_routing
+  grt_report "after the slew driver swap (limit [format %.0f $slew_limit] ps)"
+}
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
