@@ -10,7 +10,12 @@
 # is routed again in detail (on top-12 that still had 5 violations after 27 iterations).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco_groute.odb 5_route.sdc
+# The design is loaded without constraints, and IECC_ECO_SDC is read once the parasitics are in. Since
+# the top's tree stage reads the merged constraints, 5_route.sdc holds them already, and reading
+# IECC_ECO_SDC over it stopped the first timing update of top-17's repair session (ORD-2018 in
+# enqueueRefPinInputDelays, at the reference pin of an input delay).
+close [open $::env(RESULTS_DIR)/5_5_eco_empty.sdc w]
+load_design 5_5_eco_groute.odb 5_5_eco_empty.sdc
 source $::env(IECC_FLOW)/eco_common.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)

@@ -65,7 +65,8 @@ if {[info exists ::env(IECC_GRT_SLEW_FRACTION)] && $::env(IECC_GRT_SLEW_FRACTION
   set_max_transition $slew_limit [current_design]
   global_route -start_incremental
   set swapped [upsize_slew_drivers 3]
-  puts "global route: [llength $swapped] drivers over [format %.0f $slew_limit] ps swapped for stronger cells"
+  puts "global route: [llength [lsort -unique $swapped]] drivers over [format %.0f $slew_limit] ps swapped for\
+    stronger cells ([llength $swapped] swaps)"
   # Only the swapped cells may move in legalization.
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
