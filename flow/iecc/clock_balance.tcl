@@ -464,13 +464,14 @@ detailed_placement
 # Port buffers
 # The placement put a buffer at each port, and timing repair's unbuffer move took some out again
 # (scan_in[32] and scan_out[32] in top-15), so that the repair stage after routing had to add them and
-# route the top again. Any port left without one gets it back here, and each is kept through the
-# setup repair after the tree (flow/cts_post.tcl): timing repair leaves a cell marked do-not-touch in
-# place. The top's global route stage repairs no timing, so none is taken out after that.
+# route the top again. Any port left without one gets it back here, before the repair and again after
+# it. They are not marked do-not-touch as the partition's are (flow/cts_pre.tcl): a marked buffer
+# cannot be resized either, and in top-17 the BUFx2 behind fab_rsp_ready[7], 55.9 ps across the die
+# to partition 7, left setup 12.0 ps short after routing where top-16's repair had been free to mend
+# it. The top's global route stage repairs no timing, so no buffer is taken out after this stage.
 source $::env(IECC_FLOW)/eco_common.tcl
 insert_port_buffers
 global_connect
-puts "port buffers kept: [keep_port_buffers]"
 
 # Timing repair after the tree, in both modes
 # The flow's constraints time the functional mode, with scan_en free. Shift mode times the scan chains
@@ -480,3 +481,8 @@ puts "port buffers kept: [keep_port_buffers]"
 # repair after the tree reads the same merged constraints, so that shift hold is mended before routing.
 set ::env(IECC_FLOW_SDC) $::env(IECC_FLOW)/iecc/eco_hold.sdc
 source $::env(IECC_FLOW)/cts_post.tcl
+if {[llength [insert_port_buffers]]} {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
