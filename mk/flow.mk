@@ -297,15 +297,18 @@ TOP_GRT_REPAIR ?= 0
 # Drivers of nets whose slew on the global routes exceeds this fraction of the kit's 320 ps limit are
 # swapped for stronger cells before detailed routing (flow/iecc/global_route_stage.tcl).
 TOP_GRT_SLEW_FRACTION := 0.8
+# Hold is repaired on the global routes (flow/iecc/global_route_stage.tcl).
+TOP_GRT_HOLD_REPAIR := 1
 
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
 	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl \
 	  flow/eco_common.tcl,$(TOP_SETTINGS) \
-	  grt_repair=$(TOP_GRT_REPAIR) slew_fraction=$(TOP_GRT_SLEW_FRACTION))
+	  grt_repair=$(TOP_GRT_REPAIR) slew_fraction=$(TOP_GRT_SLEW_FRACTION) hold_repair=$(TOP_GRT_HOLD_REPAIR))
 
 $(TOP_GRT_ODB): $(TOP_DIR)/grt.key $(TOP_CTS_ODB)
 	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 	IECC_GRT_REPAIR=$(TOP_GRT_REPAIR) IECC_GRT_SLEW_FRACTION=$(TOP_GRT_SLEW_FRACTION) IECC_SLEW_LIMIT=320 \
+	  IECC_GRT_HOLD_REPAIR=$(TOP_GRT_HOLD_REPAIR) \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iecc/global_route_stage.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@

@@ -87,5 +87,40 @@ if {[info exists ::env(IECC_GRT_SLEW_FRACTION)] && $::env(IECC_GRT_SLEW_FRACTION
   grt_report "after the slew driver swap (limit [format %.0f $slew_limit] ps)"
 }
 
+# Hold on the routes
+# The tree stage repairs hold on the placement estimate, to its 15 ps margin. On top-17's routed
+# extraction 162 endpoints were back under the repair stage's 10 ps (worst -24.6 ps, a reset
+# synchronizer's removal check in shift), and that stage's 165 hold buffers meant routing the top
+# again, three passes over the whole die. The global routes already showed hold at -5.0 ps, so hold is
+# repaired here on them, in the merged constraints that the tree stage wrote, and only the new
+# buffers' nets are routed again.
+if {[info exists ::env(IECC_GRT_HOLD_REPAIR)] && $::env(IECC_GRT_HOLD_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  estimate_parasitics -global_routing
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+  estimate_parasitics -global_routing
+  grt_report "after the hold repair"
+}
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
