@@ -277,7 +277,7 @@ cts-top: $(TOP_CTS_ODB)
 $(TOP_DIR)/cts.key: $(TOP_DIR)/resized.key $(CHAN_DIR)/abstract.key FORCE
 	$(call stage_key,$(TOP_DIR)/resized.key $(CHAN_DIR)/abstract.key flow/cts_pre.tcl flow/cts_post.tcl \
 	  flow/iecc/clock_trunk.tcl flow/iecc/clock_balance.tcl flow/eco_common.tcl \
-	  flow/iecc/eco_hold.sdc,$(TOP_SETTINGS))
+	  flow/iecc/merged.sdc,$(TOP_SETTINGS))
 
 $(TOP_CTS_ODB): $(TOP_DIR)/cts.key $(TOP_RESIZED_ODB) $(CHAN_VIEWS)
 	cmp $(CHAN_EARLY_DIR)/iecc_chan.lef $(CHAN_DIR)/iecc_chan.lef
@@ -353,7 +353,7 @@ repair-top: $(TOP_REPAIR_ODB)
 
 $(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
 	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
-	  flow/eco_common.tcl flow/iecc/eco_hold.sdc \
+	  flow/eco_common.tcl flow/iecc/eco_hold.sdc flow/iecc/merged.sdc \
 	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(TOP_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN) \
 	  setup_margin=$(TOP_ECO_SETUP_MARGIN) repair_design=$(TOP_ECO_REPAIR_DESIGN) drt_cores=$(DRT_CORES) \
 	  trigger=$(TOP_ECO_TRIGGER))

@@ -478,8 +478,10 @@ global_connect
 # on scan_clk against port budgets of its own, which only the repair stage after routing read (its
 # merged constraints, flow/iecc/eco_hold.sdc): in top-15 it found shift hold 137.6 ps short at the
 # APB slave's SI pins and put in 206 hold buffers, and the top then had to be routed again. The
-# repair after the tree reads the same merged constraints, so that shift hold is mended before routing.
-set ::env(IECC_FLOW_SDC) $::env(IECC_FLOW)/iecc/eco_hold.sdc
+# repair after the tree reads the merged constraints too (flow/iecc/merged.sdc), so that shift hold is
+# mended before routing, but keeps the setup checks of the scan data, which sign-off's functional
+# mode times.
+set ::env(IECC_FLOW_SDC) $::env(IECC_FLOW)/iecc/merged.sdc
 source $::env(IECC_FLOW)/cts_post.tcl
 if {[llength [insert_port_buffers]]} {
   global_connect
