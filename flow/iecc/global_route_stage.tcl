@@ -98,7 +98,8 @@ if {[info exists ::env(IECC_GRT_HOLD_REPAIR)] && $::env(IECC_GRT_HOLD_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  estimate_parasitics -global_routing
+  # The parasitics of the last route are in already: estimating them again here stopped the stage
+  # with EST-0104 (inconsistent parasitics state) in top-18.
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
