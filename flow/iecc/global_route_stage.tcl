@@ -98,14 +98,16 @@ if {[info exists ::env(IECC_GRT_HOLD_REPAIR)] && $::env(IECC_GRT_HOLD_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  # The parasitics of the last route are in already: estimating them again here stopped the stage
-  # with EST-0104 (inconsistent parasitics state) in top-18.
+  # The parasitics of the last route are in already. As in the flow's own global route stage, the
+  # repair runs outside an incremental route, which wraps only the legalization: estimating the
+  # parasitics again here (top-18), or repairing inside an incremental route (top-19), stopped the
+  # stage with EST-0104 (inconsistent parasitics state).
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
   }
-  global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  global_route -start_incremental
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
