@@ -93,7 +93,9 @@ if {[info exists ::env(IECC_GRT_SLEW_FRACTION)] && $::env(IECC_GRT_SLEW_FRACTION
 # synchronizer's removal check in shift), and that stage's 165 hold buffers meant routing the top
 # again, three passes over the whole die. The global routes already showed hold at -5.0 ps, so hold is
 # repaired here on them, in the merged constraints that the tree stage wrote, and only the new
-# buffers' nets are routed again.
+# buffers' nets are routed again. mk/flow.mk leaves it off (TOP_GRT_HOLD_REPAIR = 0): in top-18 and
+# in both starts of top-19 repair_timing stopped here with EST-0104, after the slew driver swap's
+# incremental route.
 if {[info exists ::env(IECC_GRT_HOLD_REPAIR)] && $::env(IECC_GRT_HOLD_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
