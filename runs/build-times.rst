@@ -141,3 +141,55 @@ attempt 2b), and stopped after 20 minutes, at 30% of its iteration 0 (390 violat
 it would have ended too late in the session for the sign-off, and top-15 is built on chan-7's views
 and the partition's old obstruction, so the machine went to the top on chan-9's views instead
 (top-16, which had not reached its detailed route when this record was written).
+
+chan-10 and top-17
+==================
+
+chan-10 is the partition built by ``make`` on main from commit 9c49ef5 (port buffers put in and
+kept through the tree's setup repair), beside top-17, at a lower priority and with its
+out-of-memory score raised. top-17 is the top on chan-9's views with the same commit's top flow
+(runs/top-routing.rst). Wall-clock times from the flows' logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition (chan-10)
+     - top (top-17)
+   * - synthesis
+     - 2.0 min
+     - top-16's, not run again
+   * - floorplan, grid
+     - 1.4 min
+     - top-16's
+   * - global placement
+     - 6.4 min
+     - top-16's
+   * - placement repair and legalization
+     - 1.9 min
+     - top-16's
+   * - clock-tree stage
+     - 11.5 min (third start: the first stopped on RSZ-3009 in hold repair with the port buffers
+       marked, the second left ``scan_out[0]`` and ``scan_out[2]`` without a buffer)
+     - 16.3 min (second start; the first stopped on RSZ-3009 after 12.5 min)
+   * - global route
+     - 30.0 min, beside the top's detailed route (chan-9: 17.4 min)
+     - 18.1 min, 7.6 of them pin access, with the slew driver swap
+   * - detailed route
+     - taken by the out-of-memory killer after 11 minutes (13.1 GB), when it was started beside
+       top-17e's sign-off, a CI run and top-18's tree stage (a scheduling fault of this session)
+     - 107.7 min on 12 threads (23.1 GB), 0 violations
+   * - repair stage
+     - not reached
+     - 8 min for extraction and repair; the reroute was stopped after 15 minutes
+   * - final (fill, merge, reports)
+     - not reached
+     - 8 min (top-17e: top-17's route without the repair stage)
+   * - sign-off
+     - not reached
+     - 96 min at ``-j 8`` (top-17e; drc alone 31 min of it at the end), beside a CI run, two tree
+       stages and the flat timing and clock report sessions
+
+The top's repair stage would have added a reroute of about two hours (three full passes of the
+router at about 40 minutes each), which is why it now keeps the routed database when nothing misses
+and why hold is now repaired on the global routes as well.

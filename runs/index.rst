@@ -29,7 +29,11 @@ read by a full sign-off run. chan-8 and top-15 are read at the end of global rou
 way, and by their detailed routes' own violation counts; top-15 also by its repair stage on its
 routed extraction. chan-9 (the partition on its minimum budgets from the top) is read by a full
 sign-off run, and chan-9a and chan-9b, two earlier starts of it that were stopped in the clock-tree
-stage, by the hold repair's progress line at the stop.
+stage, by the hold repair's progress line at the stop. top-16, chan-10, top-18 and top-19 are read at
+the end of their tree stage (placement parasitics) and global route (global-route parasitics), in the
+constraints each stage read; top-17 also on its routed extraction by the repair stage (the merged
+constraints of flow/iecc/eco_hold.sdc); top-17e (top-17's route without the repair stage) by a full
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +263,60 @@ stage, by the hold repair's progress line at the stop.
      - -9.2 (global route, SS); -159.2 (extracted, before repair)
      - 0
      - 0 router violations (before repair)
+     - not read
+   * - top-19
+     - 8a85370 (flow 637ea5c, placement of top-16, chan-9's views)
+     - clock-tree stage with the merged constraints that keep the scan data's setup checks, global route with the slew driver swap and the hold repair; not routed in detail
+     - -404.4 after the tree's repair (placement estimate, the scan link from scan_lockup_0_1868, 1 endpoint); -272.1 (global route)
+     - not read
+     - -6.2 (global route, before its hold repair)
+     - 0
+     - not routed
+     - not read
+   * - top-18
+     - 8a85370 (flow f5dc8fa, placement of top-16)
+     - clock-tree stage with unmarked top port buffers; global route stopped on EST-0104 in the new hold repair
+     - +1.8 after the tree's repair (scan data's setup false); -39.8 (global route)
+     - not read
+     - -5.0 (global route)
+     - 0
+     - not routed
+     - not read
+   * - top-17e
+     - 8a85370 (top-17's route without the repair stage)
+     - GDS and full sign-off run: SIGNOFF FAIL (slack; electrical and ir open)
+     - -38.3 (func, SS, scan link to u_bank1/u_lines/dirty[46]/SI; 10 endpoints)
+     - -0.11 (func setup, all endpoints)
+     - -2.25 (func, FF, SRAM ce_in); -19.9 (shift, SS, scan_in[32])
+     - 0
+     - 0 router violations; sign-off's drc passes (325 of 1,624 windows)
+     - not read
+   * - top-17
+     - 8a85370 (flow 9c49ef5, placement of top-16, chan-9's views)
+     - tree stage in both modes, global route with the slew driver swap, detailed route to 0 violations in 7 iterations; repair stage (extraction: setup -12.0, hold -24.6, one slew pin; 165 hold buffers); its reroute stopped after 15 minutes
+     - -20.2 after the tree's repair; -39.8 (global route); -12.0 (extracted)
+     - -0.072 (extracted)
+     - +15.0 after the tree's repair; -5.0 (global route); -24.6 (extracted)
+     - 0
+     - 0 router violations
+     - not read
+   * - chan-10
+     - 8a85370 (flow 9c49ef5, by make on main)
+     - synthesis to global route with the port buffers put in and kept; detailed route taken by the out-of-memory killer after 11 minutes
+     - +27.1 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - not routed
+     - not read
+   * - top-16
+     - 8a85370 (flow 243ac23, chan-9's views)
+     - synthesis to global route; detailed route stopped in iteration 2 at the end of a session
+     - -39.8 (global route)
+     - -0.38 (global route)
+     - -0.95 (global route)
+     - 0
+     - 2,255 after iteration 1
      - not read
    * - top-15
      - 8a85370 (flow a4e127b)

@@ -25,60 +25,66 @@ partition stages have the same keys as chan-7's, and its full sign-off gave the 
 
 ## Since release 1.0
 
-Main now holds the work toward release 1.1, which has not yet been through a whole top route and
-sign-off. Its figures so far come from run top-15 (commit a4e127b, built by `make` from synthesis,
-routed in detail and stopped in its repair stage's reroute), from trials on its databases, and from
-run chan-9 (the partition on its new budgets, flow 7a8667b, signed off):
+Main holds the work toward release 1.1. No top has yet been routed and signed off with every
+change below, and the release run (one `make -k signoff` from an empty folder) has not been made.
+The newest figures come from runs top-17, top-17e and top-19 on chan-9's views (runs/top-routing.rst)
+and chan-10 (runs/build-times.rst); the rest from top-15 and chan-9:
 
-- The build: every project script names what it reads, each level's sign-off is a keyed file
-  target, and the top's sign-off, flat timing and clock report share a memory lock, so
-  `make -j N -k signoff` is safe. The top is floorplanned and placed on views of the placed
-  partition, whose LEF now equals the final one, so the top's first stages run beside the
-  partition's route. The partition's clock-tree repair works on its worst endpoint alone and the
-  stage takes 11 minutes instead of 33 with the same slack (runs/chan-cts-repair.rst). Stage times
-  are in runs/build-times.rst; a whole `make -k signoff` from an empty folder has not yet been timed.
-- The top's grid: M5 every 5.4 um on M3 tracks in the core, M5 pairs every 1.35 um over each SRAM,
-  M6 every 5.4 um and M7 every 2.7 um. pdngen leaves no SRAM pin without its vias (no PDN-0110, 125
-  before), a detailed route of the west strip and macro channel 0 ends at no violation after five
-  iterations, and the drop stand-in reads 1.63% and 1.62% on a placed top, about 1.70% and 1.68%
-  when routed, against 2.5% (runs/top-grid.rst). Sign-off's drop has not been run on it.
-- Global route: the router halved M6 over every partition, because it counts VIA67's M6 pad as a
-  fat via over a block that obstructs M5, and the register file's nets detoured round partition 0
-  on M2 and M4. The top's route now sees the partition as a core cell (runs/top-m6-capacity.rst).
-  top-15 routes globally with no overflow and no slew or capacitance violation at SS or FF
-  (top-14: 9 pins over 320 ps after routing), setup -21.4 ps and hold +0.9 ps in the flow's
-  constraints. Its detailed route converged (below).
-- The clock: the port reset synchronizers sit at their partitions' clock pins, ungated leaf buffers
-  at their sinks, and branches are padded to the cache banks' mean. By the clock-tree-stage
-  estimate of top-15 the ungated region spreads 26.7 ps at SS and 22.1 ps at FF, and the top's port
-  registers lie within 12.1 ps (SS) and 14.5 ps (FF) of the top's mean, against 30 ps
-  (runs/top-clock-ungated.rst). The estimate reads the worst insertion 595.5 ps at a cache flop,
-  against 590 ps, where it read 18.7 ps above the routed figure on top-14.
-- The partition's minimum budgets: each interface's minimum input or output delay now comes from
-  what the top delivers at the partition's pins, at FF and SS in both modes, by `make port-budgets`
-  (scripts/port_budgets.py; specification, section Port budgets, Minimum budgets). On top-15's
-  global route the fabric and controller inputs arrived up to 6.4 ps before the partition's mean
-  (budgets -15 ps, against 0 before), and the top's hold checks behind the cache-side outputs,
-  at the SRAMs and the ungated region's late registers, need those outputs 79.8 ps after it
-  (budget -85 ps); the scan ports have budgets of their own, at 0 ps (runs/port-budgets.rst). The
-  partition rebuilt on them, run chan-9 (flow 7a8667b), ends `SIGNOFF PASS` (27 checks, recorded,
-  and 28 with the record check in `signoff run --release` on the same database):
-  setup +13.7 ps at SS, hold +6.2 ps at FF, 21.24 mW, 9,303.6 um2 of cells (chan-7: +15.7 ps,
-  +6.7 ps, 21.15 mW, 9,191.1 um2); its tree stage took 8,672 hold buffers (chan-8: 10,837). Read
-  through chan-9's views on top-15's global route, the top's worst hold slack at any partition pin
-  is +29.0 ps, above its repair margins, where chan-7's views had the top put 215 hold buffers on
-  partition-pin nets.
-- top-15's detailed route converged: 22,212 violations after iteration 0, 2,353 after iteration 1
-  and 6 from iteration 4 on, in 117 minutes on 12 threads (23.2 GB). The six are M2 spacing to
-  partition 0's obstruction, which had been widened to its west edge; the partition's LEF now leaves
-  its west 0.1 um open and stops if its own shapes reach into it (runs/top-routing.rst). The repair
-  stage on top-15's extraction found setup +2.8 ps, hold -137.6 ps (fixed by 206 hold buffers) and one
-  net over the slew limit (three pins up to 344.5 ps at SS, an OR4x1 in the west strip); the stage
-  now swaps such a net's driver for the next stronger cell, which clears that net on the same
-  extraction. Detailed routes take 12 threads (`DRT_CORES`), since each runs when little else does.
-- The views: each output arc of both levels' Liberty now carries its routed net, and the
-  partition's views pass `make check-views` (worst arc 0.1 ps short, against 7.3 ps); the top's
-  views have not been checked on a routed top (runs/views.rst).
+- The new grid routes: top-17 (the top flow of commit 9c49ef5) routed in detail to **zero
+  violations** in seven iterations and 108 minutes on 12 threads (23.1 GB). The six M2 markers at
+  partition 0's west edge that top-15 kept are gone, since the partition's LEF leaves its west
+  0.1 um open.
+- top-17e is top-17's route taken to GDS and signed off without the repair stage. Its full
+  `signoff run` passes lvs, routing, gatesim, bench, equiv, clocks, power, mutants and the rest, and
+  fails `slack` and is open on `electrical` and `ir`:
+  - setup at SS in the functional mode is -38.3 ps, on the scan link from `scan_lockup_0_1868` to
+    `u_bank1/u_lines/dirty[46]/SI` (10 endpoints). Sign-off times the SI pins in that mode, and
+    top-17's tree stage had read constraints that declare those checks false;
+  - hold is -2.25 ps at FF at an SRAM's `ce_in` (4 endpoints) and -19.9 ps at SS in shift at
+    `scan_in[32]` to `u_apb/prdata_q[25]/SI` (4 endpoints);
+  - one pin is over the slew limit, 321.4 ps against 320 ps at `u_bank0/u_writeback/_0827_/Y` (an
+    INVx1);
+  - sign-off's drop reads 3.29% on VDD and 3.33% on VSS, against 2.5% (top-14: 4.45% and 4.57%);
+    this is still the `tool:` row.
+  The repair stage on top-17's own extraction found the same kinds of miss: hold -24.6 ps (162
+  endpoints under its 10 ps margin), the INVx1, and setup -12.0 ps on `fab_rsp_ready[4,5,7]`, where
+  this commit's do-not-touch mark on the top's port buffers had kept the tree stage's repair from
+  resizing a BUFx2 that drives 55.9 ps across the die.
+- Fixes since, each at its cause (runs/top-routing.rst, runs top-17 to top-19):
+  - both levels' tree stages buffer every port that lacks a buffer, and repair setup with the
+    partition's port buffers marked and hold with the marks lifted (hold repair stopped on RSZ-3009
+    at a marked port buffer, in chan-10 and top-17); the top's port buffers are no longer marked but
+    put back after the repair;
+  - the top's tree stage repairs in the functional and shift modes at once (flow/iecc/merged.sdc),
+    keeping the scan data's setup checks that sign-off times, so that shift hold (137.6 ps short at
+    the APB slave's SI pins after routing in top-15) is mended before routing;
+  - the top's global route stage swaps the driver of each net over 0.8 of the slew limit on the
+    routes (8 cells on top-17; the OR4x1 of top-15 read 230.7 ps there and 344.5 ps routed); a hold
+    repair on the global routes is written but off, since it stopped with EST-0104 in top-18 and
+    top-19;
+  - the top's repair stage after routing keeps the routed database when nothing misses hold, slew or
+    a port buffer, because each change costs a reroute of about two hours (three full passes of the
+    router over the die);
+  - the repair and reroute sessions load the routed top without its written constraints and read
+    the merged ones once (reading them over the merged constraints stopped top-17's repair with
+    ORD-2018).
+- Open in the tree stage (top-19, the top flow of 637ea5c, not routed): with the scan data's setup timed, the
+  link from `scan_lockup_0_1868` to `u_bank1/u_lines/dirty[46]/SI` reads -389 ps on the placement
+  estimate (the latch passes on 442 ps borrowed at its D, and the link crosses the die through three
+  BUFx16f wire buffers, about 325 ps), which the repair cannot mend; sign-off read -38.3 ps on the
+  same link in top-17e. Stitching the chains inside their clock regions (planned for release 1.2)
+  removes such links; until then it is a setup miss with its cause named.
+- The partition: chan-10, built by `make` on main, took its tree stage with the port buffers kept
+  (1,194) and its global route with none missing and setup +27.1 ps; its detailed route was taken by
+  the out-of-memory killer when it was started beside top-17e's sign-off (runs/build-times.rst), so
+  the partition's last sign-off is still chan-9's (`SIGNOFF PASS`, flow 7a8667b).
+- From before this work: the grid (M5 every 5.4 um in the core, M5 pairs every 1.35 um over each
+  SRAM, M6 every 5.4 um, M7 every 2.7 um; no PDN-0110), the router's M6 over the partitions, the
+  ungated clock region rebuilt (top-17's clock estimate: port registers within +14.5 ps at SS and
+  -11.2 ps at FF, against 30 ps), the partition's minimum budgets from the top (chan-9: `SIGNOFF
+  PASS`, setup +13.7 ps, hold +6.2 ps, 21.24 mW), views with each output arc's routed net, and a build
+  whose every script names what it reads (runs/port-budgets.rst, runs/top-clock-ungated.rst,
+  runs/views.rst).
 
 ## Targets and results
 
@@ -124,43 +130,39 @@ top-14's final netlist with mrst_n and presetn pulsed (`make scan-sim-top`, 36 o
 leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending (release 1.0's runs unless another is named):
+- the release run itself: no top has yet been routed and signed off with every change of this
+  commit. The last routed top, top-17e (top-17's route without its repair stage, on chan-9), ends
+  `SIGNOFF FAIL`: setup -38.3 ps at SS on a scan link that leaves its clock region, hold -19.9 ps in
+  shift at `scan_in[32]` and -2.25 ps at an SRAM input, one slew pin at 321.4 ps, and the `tool:` IR
+  row (runs/top-routing.rst). The repair stage mends the hold and slew misses, at the cost of a
+  reroute of about two hours, and the tree stage now times the scan link (top-19), where it reads
+  -389 ps on the placement estimate and cannot mend it: the chains must be stitched inside their
+  clock regions;
 - the top's IR drop: sign-off's solver joins each partition's whole current at one row of its M5
-  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). With the
-  current spread, top-14's grid reads 3.16% and 3.02%; the grid now in the flow is expected at
-  about 1.70% and 1.68% (stand-in on a placed top), and has not been through sign-off;
-- 9 pins over the slew limit at SS in top-14 (worst 427.0 ps), register file nets in the west strip
-  that detoured round partition 0; top-15 shows none at global route, with the router's M6 fixed;
-- the top's port registers: +50.8 ps at SS (+40.3 ps at FF) from the top's mean in top-14 against
-  30 ps; within 15 ps in top-15's clock-tree estimate, not yet routed;
-- flat timing: shift hold at FF -1.2 ps on 10 endpoints of partition 0 fed from ports in top-14;
-  the partition's minimum budgets are now set from the top (above) and chan-9 is signed off on them,
-  but no top has been built and routed on chan-9's views, so flat timing and the budgets against an
-  extracted top have not been run;
-- the top's views have not been checked since the clock-to-output fix (the partition's pass);
-- `make` at this commit builds the partition as chan-9 with one change not yet built, the buffer
-  at each port kept from the tree stage on (commit e5716fe); chan-8 (the bounded clock-tree repair,
-  all budgets at 0) is superseded;
-- top-15 has no final database: its repair stage's reroute stopped once on DRT-1231 and once by the
-  out-of-memory killer, and its third start was stopped for top-16 (runs/build-times.rst), so the
-  top's routed figures (IR drop, slew, port registers, views, budgets against its extraction) are not
-  measured again since top-14;
-- the whole build: the stage times add up to about seven hours from an empty folder, against the
-  5.5 hours a release run may take; the top's ECO reroute, which visits the whole die in every
-  iteration and took as long as the first route, is the largest stage that can go;
+  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-17e it
+  reads 3.29% and 3.33%; with the current spread (`make ir-spread`) 1.71% and 1.97%, which pass 2.5%,
+  and 1.99% and 2.24% with the partition's share, which pass 3%;
+- slew: one pin over the limit at SS in top-17e (321.4 ps, an INVx1 that the repair stage swaps);
+  the west strip's register-file nets no longer miss since the global route stage swaps their
+  drivers (top-14: 9 pins, worst 427.0 ps);
+- the clock: on top-17e the top's port registers lie within +28.4 ps (SS) of the top's mean, against
+  30 ps (top-14: +50.8 ps), and insertion, block skew and trunk pass, but the skew inside the top is
+  81.6 ps at SS against 80 ps;
+- flat timing with chan-9's views and the partition's budgets against an extracted top have not yet
+  been read on a top that passes its own sign-off;
+- the partition on main's flow (chan-10) has not been routed (its route was taken by the
+  out-of-memory killer), so the partition's sign-off is still chan-9's;
+- the whole build: from an empty folder about 6 hours by the stage times (runs/build-times.rst),
+  against the 5.5 hours a release run may take, and two hours more whenever the routed top needs its
+  repair stage;
+- the top's views have not been checked on a routed top since the clock-to-output fix;
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-top-16, the top on chan-9's views with the flow of commit 243ac23, was started after chan-9: its
-global route ended with no overflow after two extra iterations (1,085,907 um, setup -39.8 ps and
-hold -0.95 ps in the flow's constraints), and its detailed route, on 12 threads, ended iteration 0 at
-23,978 violations and iteration 1 at 2,255 (top-15: 22,212 and 2,353); it was in iteration 2 when
-this commit was made, so whether the open west strip removes top-15's six last markers is not yet
-known.
-
-The next steps: build the top on chan-9's views with the open west strip, the slew driver swap
-and the routes on 12 threads (started as top-16), cut the top's ECO reroute down, run
-`make port-budgets`, flat timing and the clock report on that routed top, and then one
-`make -k signoff` from an empty folder for release 1.1.
+The next steps: route top-19's successor in detail and read its repair stage and sign-off, stitch the
+top's scan chains inside their clock regions so that no link crosses the die, find why the hold
+repair on the global routes stops with EST-0104, then route chan-10, and make one `make -k signoff`
+from an empty folder for release 1.1.
 
 ## Using it
 
