@@ -7,8 +7,9 @@ source $::env(IECC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Port buffers stay through the setup repair, whose unbuffer move took some out (flow/cts_pre.tcl at
-# the partition, flow/iecc/clock_balance.tcl at the top mark them do-not-touch). Hold repair puts its
+# Port buffers stay through the setup repair, whose unbuffer move took some out (flow/cts_pre.tcl marks
+# the partition's do-not-touch; the top's are left unmarked, since a marked buffer cannot be resized
+# either, and put back after the repair, flow/iecc/clock_balance.tcl). Hold repair puts its
 # delay on a port's own net, ahead of that buffer, and stops with RSZ-3009 when the buffer there is
 # marked (ctl_rsp_rdata[4] in the partition and scan_in[32] at the top, in their first builds with the
 # marks), so the marks are lifted before the hold repair, which removes no buffer. They stay lifted:
