@@ -35,8 +35,9 @@ and chan-10 (runs/build-times.rst); the rest from top-15 and chan-9:
   partition 0's west edge that top-15 kept are gone, since the partition's LEF leaves its west
   0.1 um open.
 - top-17e is top-17's route taken to GDS and signed off without the repair stage. Its full
-  `signoff run` passes lvs, routing, gatesim, bench, equiv, clocks, power, mutants and the rest, and
-  fails `slack` and is open on `electrical` and `ir`:
+  `signoff run` ends `SIGNOFF FAIL`: it passes drc, lvs, routing, gatesim, bench, equiv, clocks,
+  power, mutants and the rest (26 checks), fails `slack` (and `record` with it), and is open on
+  `electrical` and `ir`:
   - setup at SS in the functional mode is -38.3 ps, on the scan link from `scan_lockup_0_1868` to
     `u_bank1/u_lines/dirty[46]/SI` (10 endpoints). Sign-off times the SI pins in that mode, and
     top-17's tree stage had read constraints that declare those checks false;
@@ -48,7 +49,7 @@ and chan-10 (runs/build-times.rst); the rest from top-15 and chan-9:
     this is still the `tool:` row.
   The repair stage on top-17's own extraction found the same kinds of miss: hold -24.6 ps (162
   endpoints under its 10 ps margin), the INVx1, and setup -12.0 ps on `fab_rsp_ready[4,5,7]`, where
-  this commit's do-not-touch mark on the top's port buffers had kept the tree stage's repair from
+  commit 9c49ef5's do-not-touch mark on the top's port buffers had kept the tree stage's repair from
   resizing a BUFx2 that drives 55.9 ps across the die.
 - Fixes since, each at its cause (runs/top-routing.rst, runs top-17 to top-19):
   - both levels' tree stages buffer every port that lacks a buffer, and repair setup with the
@@ -68,11 +69,11 @@ and chan-10 (runs/build-times.rst); the rest from top-15 and chan-9:
   - the repair and reroute sessions load the routed top without its written constraints and read
     the merged ones once (reading them over the merged constraints stopped top-17's repair with
     ORD-2018).
-- Open in the tree stage (top-19, the top flow of 637ea5c, not routed): with the scan data's setup timed, the
-  link from `scan_lockup_0_1868` to `u_bank1/u_lines/dirty[46]/SI` reads -389 ps on the placement
-  estimate (the latch passes on 442 ps borrowed at its D, and the link crosses the die through three
-  BUFx16f wire buffers, about 325 ps), which the repair cannot mend; sign-off read -38.3 ps on the
-  same link in top-17e. Stitching the chains inside their clock regions (planned for release 1.2)
+- Open in the tree stage (top-19, the top flow of 637ea5c, not routed): with the scan data's setup
+  timed, the link from `scan_lockup_0_1868` to `u_bank1/u_lines/dirty[46]/SI` reads -389 ps on the
+  placement estimate (the latch passes on 442 ps borrowed at its D, and the link crosses the die
+  through three BUFx16f wire buffers, about 325 ps), which the repair cannot mend; sign-off read
+  -38.3 ps on the same link in top-17e. Stitching the chains inside their clock regions (planned for release 1.2)
   removes such links; until then it is a setup miss with its cause named.
 - The partition: chan-10, built by `make` on main, took its tree stage with the port buffers kept
   (1,194) and its global route with none missing and setup +27.1 ps; its detailed route was taken by
