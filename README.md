@@ -152,8 +152,8 @@ Open, with their figures in signoff/pending (release 1.0's runs unless another i
 - flat timing: on top-17e with chan-9, setup at SS misses by 47.0 ps on 917 endpoints inside the
   partitions behind `fab_rsp_ready[4,5,7]` (the marked port buffer, since removed), and hold at FF
   by 2.25 ps at the SRAM input that sign-off names; in shift at SS, hold misses at 4 APB slave
-  flops (-31.0 ps from `scan_in[32]`), at FF only at that SRAM input, and at no partition in either
-  corner (top-14 missed at partition 0's inputs);
+  flops (-31.0 ps from `scan_in[32]`), at FF by up to 2.25 ps at three SRAM inputs and a cache
+  flop, and at no partition in either corner (top-14 missed at partition 0's inputs);
   the partition's budgets have not been read against an extracted top;
 - the partition on main's flow (chan-10) has not been routed (its route was taken by the
   out-of-memory killer), so the partition's sign-off is still chan-9's;
