@@ -17,7 +17,9 @@ proc scan_clock_root {net} {
   }
 }
 
-proc scan_serpentine {flops long_axis aspect} {
+# A serpentine over the flops: bands across the long axis, taken in order along it (descending with
+# backward set), each band walked across, the first band in increasing order unless first_reverse.
+proc scan_serpentine {flops long_axis aspect {backward 0} {first_reverse 0}} {
   set points {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
@@ -27,14 +29,18 @@ proc scan_serpentine {flops long_axis aspect} {
       lappend points [list $inst $x $y]
     }
   }
-  set points [lsort -integer -index 1 $points]
+  if {$backward} {
+    set points [lsort -integer -decreasing -index 1 $points]
+  } else {
+    set points [lsort -integer -increasing -index 1 $points]
+  }
 
   # Bands hold equal counts rather than equal widths, so that flops bunched by a rough
   # placement still get an order that follows their neighbours.
   set count [llength $points]
   set band [expr {max(1, int(round(2.0 * sqrt($count * $aspect))))}]
   set order {}
-  set reverse 0
+  set reverse $first_reverse
   for {set first 0} {$first < $count} {incr first $band} {
     set slice [lrange $points $first [expr {$first + $band - 1}]]
     if {$reverse} {
@@ -157,16 +163,48 @@ dict for {region members} $regions {
   }
   lappend region_order [list $region [expr {$sum / [llength $members]}]]
 }
+#
+# Where the sequence passes from one region to the next, the link runs through a lockup latch that
+# gives it only half a period in the functional mode, since sign-off times the scan data there too.
+# Each region after the first is therefore walked in whichever of its four serpentines (along the
+# long axis forward or backward, the first band either way) begins nearest the flop that ended the
+# region before. With every region walked forward, the ungated region ended at the die's east edge
+# and the cache region began at its west edge, and that link (scan_lockup_0_1868 to
+# u_bank1/u_lines/dirty[46]/SI, five wire buffers) missed setup by 38.3 ps at SS in run top-17e.
 set sequence {}
 set region_of [dict create]
+set previous_end ""
 foreach entry [lsort -integer -index 1 $region_order] {
   set region [lindex $entry 0]
   set members [dict get $regions $region]
-  puts "scan_stitch: region $region has [llength $members] scan flops"
-  foreach inst [scan_serpentine $members $long_axis $aspect] {
+  set best_order {}
+  set best_distance -1
+  foreach {backward first_reverse} {0 0 0 1 1 0 1 1} {
+    set order [scan_serpentine $members $long_axis $aspect $backward $first_reverse]
+    if {$previous_end eq ""} {
+      set best_order $order
+      break
+    }
+    lassign [[lindex $order 0] getLocation] x0 y0
+    lassign [$previous_end getLocation] x1 y1
+    set distance [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best_order $order
+    }
+  }
+  if {$best_distance < 0} {
+    puts "scan_stitch: region $region has [llength $members] scan flops"
+  } else {
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "scan_stitch: region %s has %d scan flops, entered %.1f um from the region before" \
+      $region [llength $members] [expr {double($best_distance) / $dbu}]]
+  }
+  foreach inst $best_order {
     lappend sequence $inst
     dict set region_of [$inst getName] $region
   }
+  set previous_end [lindex $best_order end]
 }
 
 # Chains

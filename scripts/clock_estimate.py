@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 from clock_report import (GATES, PORT_OFFSET_PS, REGION_SKEW_PS, SRAMS, TRUNK_SPREAD_PS, Verdicts, judge, parse,
-                          region_figures, region_variables)
+                          region_figures, region_variables, spread_text)
 from flat_timing import CORNERS, FLOW_HOME, ROOT, liberty, run_sta
 
 LATENCY_KEYS = ["corner", "pins", "mean_ps", "min_ps", "max_ps"]
@@ -34,10 +34,7 @@ def judge_top(corner, found, verdicts, gates):
         return
     for name in ("cache", "ungated"):
         region = found["region"][name]
-        verdicts.info(f"region {name} {stem}",
-                      f"{region['count']} sinks, mean {region['mean']:.1f} ps, {region['low']:.1f} to "
-                      f"{region['high']:.1f} ps (spread {region['high'] - region['low']:.1f} ps), latest late edge "
-                      f"{region['late']:.1f} ps at {region['late_pin']}")
+        verdicts.info(f"region {name} {stem}", f"{region['count']} sinks, {spread_text(region)}")
     top = region_figures(found, ["cache", "ungated"])
     count, low, high, mean = found["level"]["top"]
     verdicts.item(high - low <= REGION_SKEW_PS, f"skew top {stem}",

@@ -197,13 +197,21 @@ dict for {pin kind} $sink_set {
       set total($key) 0.0
       set low_of($key) $low
       set high_of($key) $high
+      set low_pin_of($key) $name
+      set high_pin_of($key) $name
       set late_of($key) $late
       set late_pin_of($key) $name
     }
     incr count($key) $weight
     set total($key) [expr {$total($key) + $weight * $mean}]
-    set low_of($key) [expr {min($low_of($key), $low)}]
-    set high_of($key) [expr {max($high_of($key), $high)}]
+    if {$low < $low_of($key)} {
+      set low_of($key) $low
+      set low_pin_of($key) $name
+    }
+    if {$high > $high_of($key)} {
+      set high_of($key) $high
+      set high_pin_of($key) $name
+    }
     if {$late > $late_of($key)} {
       set late_of($key) $late
       set late_pin_of($key) $name
@@ -235,7 +243,7 @@ foreach region [concat [dict values $gate_regions] ungated] {
   if {![info exists count($key)]} {
     error "clock regions: no sink in region $region"
   }
-  puts "CLOCK region $region [dict get $region_gate $region] $count($key) [expr {$total($key) / $count($key)}] $low_of($key) $high_of($key) $late_of($key) $late_pin_of($key)"
+  puts "CLOCK region $region [dict get $region_gate $region] $count($key) [expr {$total($key) / $count($key)}] $low_of($key) $high_of($key) $late_of($key) $late_pin_of($key) $low_pin_of($key) $high_pin_of($key)"
 }
 foreach level [concat top $partitions] {
   set key level:$level

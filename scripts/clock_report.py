@@ -49,7 +49,10 @@ def parse(log):
             if words[0] == "region":
                 found["region"][words[1]] = {"gate": words[2], "count": int(words[3]), "mean": float(words[4]),
                                              "low": float(words[5]), "high": float(words[6]),
-                                             "late": float(words[7]), "late_pin": words[8]}
+                                             "late": float(words[7]), "late_pin": words[8],
+                                             "low_pin": words[9], "high_pin": words[10]}
+                if len(words) != 11:
+                    problems.append(f"unparsed line: {line}")
             elif words[0] == "level":
                 found["level"][words[1]] = [int(words[2])] + [float(w) for w in words[3:6]]
             elif words[0] == "ends":
@@ -101,9 +104,18 @@ def region_figures(found, names):
     regions = [found["region"][name] for name in names]
     count = sum(region["count"] for region in regions)
     worst = max(regions, key=lambda region: region["late"])
+    earliest = min(regions, key=lambda region: region["low"])
+    latest = max(regions, key=lambda region: region["high"])
     return {"count": count, "mean": sum(region["count"] * region["mean"] for region in regions) / count,
-            "low": min(region["low"] for region in regions), "high": max(region["high"] for region in regions),
-            "late": worst["late"], "late_pin": worst["late_pin"]}
+            "low": earliest["low"], "high": latest["high"], "low_pin": earliest["low_pin"],
+            "high_pin": latest["high_pin"], "late": worst["late"], "late_pin": worst["late_pin"]}
+
+
+def spread_text(region):
+    """A region's arrivals and spread, with the sinks at both ends, and its latest late edge."""
+    return (f"mean {region['mean']:.1f} ps, {region['low']:.1f} ps at {region['low_pin']} to {region['high']:.1f} ps "
+            f"at {region['high_pin']} (spread {region['high'] - region['low']:.1f} ps), latest late edge "
+            f"{region['late']:.1f} ps at {region['late_pin']}")
 
 
 def judge(corner, found, verdicts, gates, ports=True):
@@ -138,16 +150,10 @@ def judge(corner, found, verdicts, gates, ports=True):
             continue
         region = found["region"][name]
         behind = "reached without a gate" if region["gate"] == "none" else f"behind {region['gate']}"
-        verdicts.info(f"region {name} {stem}",
-                      f"{region['count']} sinks {behind}, mean {region['mean']:.1f} ps, {region['low']:.1f} to "
-                      f"{region['high']:.1f} ps (spread {region['high'] - region['low']:.1f} ps), latest late edge "
-                      f"{region['late']:.1f} ps at {region['late_pin']}")
+        verdicts.info(f"region {name} {stem}", f"{region['count']} sinks {behind}, {spread_text(region)}")
     if all(name in found["region"] for name in REGIONS):
         top = region_figures(found, ["cache", "ungated"])
-        verdicts.info(f"region top {stem}",
-                      f"cache and ungated together {top['count']} sinks, mean {top['mean']:.1f} ps, {top['low']:.1f} "
-                      f"to {top['high']:.1f} ps (spread {top['high'] - top['low']:.1f} ps), latest late edge "
-                      f"{top['late']:.1f} ps at {top['late_pin']}")
+        verdicts.info(f"region top {stem}", f"cache and ungated together {top['count']} sinks, {spread_text(top)}")
         means = sorted((found["region"][name]["mean"], name) for name in REGIONS)
         verdicts.info(f"region means {stem}",
                       f"{means[0][0]:.1f} ps ({means[0][1]}) to {means[-1][0]:.1f} ps ({means[-1][1]}), "
