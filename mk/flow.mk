@@ -133,7 +133,7 @@ $(CHAN_EARLY_VIEWS) &: $(CHAN_DIR)/early.key $(CHAN_PLACED_ODB)
 cts-chan: $(CHAN_CTS_ODB)
 
 $(CHAN_DIR)/cts.key: $(CHAN_DIR)/place.key FORCE
-	$(call stage_key,$(CHAN_DIR)/place.key flow/cts_pre.tcl flow/cts_post.tcl \
+	$(call stage_key,$(CHAN_DIR)/place.key flow/cts_pre.tcl flow/cts_post.tcl flow/eco_common.tcl \
 	  flow/iecc_chan/cts_post.tcl,$(FLOW_SETTINGS))
 
 $(CHAN_CTS_ODB): $(CHAN_DIR)/cts.key $(CHAN_PLACED_ODB)
@@ -297,11 +297,10 @@ TOP_GRT_REPAIR ?= 0
 # Drivers of nets whose slew on the global routes exceeds this fraction of the kit's 320 ps limit are
 # swapped for stronger cells before detailed routing (flow/iecc/global_route_stage.tcl).
 TOP_GRT_SLEW_FRACTION := 0.8
-# Hold repair on the global routes (flow/iecc/global_route_stage.tcl) is off: it stopped with EST-0104
-# (inconsistent parasitics state) in top-18 and top-19, inside and outside an incremental route, after
-# the slew driver swap's incremental route and estimate. Hold is repaired after the tree and, where
-# the routed top still misses, by the repair stage after routing.
-TOP_GRT_HOLD_REPAIR := 0
+# Hold repair on the global routes (flow/iecc/global_route_stage.tcl), straight after the route's own
+# estimate. Placed after the slew driver swap, it stopped with EST-0104 (inconsistent parasitics state)
+# in top-18 and top-19. Where the routed top still misses, the repair stage after routing mends hold.
+TOP_GRT_HOLD_REPAIR := 1
 
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.key FORCE
 	$(call stage_key,$(TOP_DIR)/cts.key flow/iecc/global_route.tcl flow/iecc/global_route_stage.tcl \

@@ -292,15 +292,21 @@ puts "clock balance: $swapped tree buffers swapped to SLVT"
 
 # SRAM clock pins
 # Each SRAM clock pin, left off the nets of the tree builder (flow/iecc/clock_trunk.tcl), gets a
-# BUFx8 of its own beside it, fed from the net one level above the leaf of its bank's tree nearest to
-# it. The SRAM is then clocked about one leaf's delay ahead of the bank's flops, which its fixed
-# 50 ps hold needs, and a leaf does not carry the clock pin's 25 fF. In top-12e, where the builder
-# gave the SRAMs a branch of their own, they were clocked about 150 ps ahead of the flops, and the
-# register file's flush start missed setup into bank 7's tag SRAM by 36.7 ps.
+# BUFx16f of its own beside it, fed from the net two levels above the leaf of its bank's tree nearest
+# to it (the input of that leaf's parent). The SRAM is then clocked about one leaf's delay ahead of
+# the bank's flops, which its fixed 50 ps hold needs, and no tree net carries the clock pin's 25 fF.
+# In top-12e, where the builder gave the SRAMs a branch of their own, they were clocked about 150 ps
+# ahead of the flops, and the register file's flush start missed setup into bank 7's tag SRAM by
+# 36.7 ps. Fed one level above the leaf through a BUFx8, as up to top-19, the SRAMs came out the
+# latest sinks of the cache region instead: in top-17e's clock report u_bank7/u_data_ram/u_ram/clk
+# was 43.2 ps after the region's mean at SS, the end that set the top's 81.6 ps of skew, and at FF its
+# BUFx8, at the far end of a leaf-parent net of 16 loads and 80 fF, took 58 ps against the leaf's
+# 26 ps, so that the SRAM's ce_in missed hold by 2.25 ps (sign-off of top-17e). The clock estimate of
+# top-17 had shown the same SRAM as the region's latest sink.
 if {[llength $::sram_clock_pins] != 16} {
   error "clock balance: [llength $::sram_clock_pins] SRAM clock pins held back from the tree, expected 16"
 }
-set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm bank
   set pin [$iterm getBBox]
@@ -319,6 +325,10 @@ foreach entry $::sram_clock_pins {
     error "clock balance: no leaf buffer of bank $bank's tree for [[$iterm getInst] getName]"
   }
   set feed [[$best findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [string match "clkbuf_*_clock_cache_bank${bank}_out*" [[$parent getInst] getName]]} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
   set name [string map {/ _} [[$iterm getInst] getName]]_clock
   set buffer [odb::dbInst_create [ord::get_db_block] $sram_master $name]
   set net [odb::dbNet_create [ord::get_db_block] ${name}_out]

@@ -48,6 +48,56 @@ if {![info exists ::env(IECC_GRT_REPAIR)] || $::env(IECC_GRT_REPAIR)} {
   grt_report "after slew and capacitance repair"
 }
 
+# Hold on the routes
+# The tree stage repairs hold on the placement estimate, to its 15 ps margin. On top-17's routed
+# extraction 162 endpoints were back under the repair stage's 10 ps (worst -24.6 ps, a reset
+# synchronizer's removal check in shift), and that stage's 165 hold buffers meant routing the top
+# again, three passes over the whole die. The global routes already showed hold at -5.0 ps, so hold is
+# repaired here on them, in the merged constraints that the tree stage wrote, and only the new
+# buffers' nets are routed again. It runs straight after the route's own estimate, as the flow's stock
+# stage runs its repair: placed after the slew driver swap below, whose swaps are odb edits, it
+# stopped with EST-0104 (inconsistent parasitics state) in top-18 and in both starts of top-19, the
+# estimator refusing to start a repair with nets whose parasitics the edits had made stale. Should it
+# stop all the same, the stage says so and goes on, and the repair stage after routing mends hold.
+if {[info exists ::env(IECC_GRT_HOLD_REPAIR)] && $::env(IECC_GRT_HOLD_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -setup_margin $::env(SETUP_SLACK_MARGIN)} message]} {
+    puts "global route: the hold repair stopped ($message); hold is left to the repair stage after routing"
+  }
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "global route: $added cells added by the hold repair"
+  if {$added > 0} {
+    global_route -start_incremental
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+    estimate_parasitics -global_routing
+    grt_report "after the hold repair"
+  }
+}
+
 # Slew drivers on the routes
 # In top-15 one net of the register file, an OR4x1 driving three buffers over 89 um of the west strip,
 # read 230.7 ps of slew on the global routes and 344.5 ps on the routed extraction, against the
@@ -85,46 +135,6 @@ if {[info exists ::env(IECC_GRT_SLEW_FRACTION)] && $::env(IECC_GRT_SLEW_FRACTION
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
   estimate_parasitics -global_routing
   grt_report "after the slew driver swap (limit [format %.0f $slew_limit] ps)"
-}
-
-# Hold on the routes
-# The tree stage repairs hold on the placement estimate, to its 15 ps margin. On top-17's routed
-# extraction 162 endpoints were back under the repair stage's 10 ps (worst -24.6 ps, a reset
-# synchronizer's removal check in shift), and that stage's 165 hold buffers meant routing the top
-# again, three passes over the whole die. The global routes already showed hold at -5.0 ps, so hold is
-# repaired here on them, in the merged constraints that the tree stage wrote, and only the new
-# buffers' nets are routed again. mk/flow.mk leaves it off (TOP_GRT_HOLD_REPAIR = 0): in top-18 and
-# in both starts of top-19 repair_timing stopped here with EST-0104, after the slew driver swap's
-# incremental route.
-if {[info exists ::env(IECC_GRT_HOLD_REPAIR)] && $::env(IECC_GRT_HOLD_REPAIR)} {
-  set_dont_use $::env(DONT_USE_CELLS)
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  # The parasitics of the last route are in already. As in the flow's own global route stage, the
-  # repair runs outside an incremental route, which wraps only the legalization: estimating the
-  # parasitics again here (top-18), or repairing inside an incremental route (top-19), stopped the
-  # stage with EST-0104 (inconsistent parasitics state).
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] 1
-  }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-  global_route -start_incremental
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
-  estimate_parasitics -global_routing
-  grt_report "after the hold repair"
 }
 
 write_guides $::env(RESULTS_DIR)/route.guide
