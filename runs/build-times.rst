@@ -176,19 +176,31 @@ out-of-memory score raised. top-17 is the top on chan-9's views with the same co
      - 30.0 min, beside the top's detailed route (chan-9: 17.4 min)
      - 18.1 min, 7.6 of them pin access, with the slew driver swap
    * - detailed route
-     - taken by the out-of-memory killer after 11 minutes (13.1 GB), when it was started beside
-       top-17e's sign-off, a CI run and top-18's tree stage (a scheduling fault of this session)
+     - first start taken by the out-of-memory killer after 11 minutes (13.1 GB), when it was started
+       beside top-17e's sign-off, a CI run and top-18's tree stage (a scheduling fault); run again
+       from the same global route, 49.4 min on 12 threads (peak 27.9 GB), 0 violations after 6
+       iterations, beside top-20's placement and tree stage at four threads
      - 107.7 min on 12 threads (23.1 GB), 0 violations
+   * - ECO (port buffers)
+     - under a minute: no port without its buffer, the routed database kept
+     - (top: the repair stage)
    * - repair stage
-     - not reached
+     - (partition: none)
      - 8 min for extraction and repair; the reroute was stopped after 15 minutes
    * - final (fill, merge, reports)
-     - not reached
+     - 4 min
      - 8 min (top-17e: top-17's route without the repair stage)
    * - sign-off
-     - not reached
+     - 40 min at ``-j 6``, ``SIGNOFF PASS``, beside top-20's tree stage, global route and the start
+       of its detailed route
      - 96 min at ``-j 8`` (top-17e; drc alone 31 min of it at the end), beside a CI run, two tree
        stages and the flat timing and clock report sessions
+
+chan-10's detailed route was started again with ``make -o build/iecc_chan/cts.key -o
+build/iecc_chan/grt.key abstract-chan signoff-chan`` on main at commit c50c5d2, whose partition
+flow differs from 9c49ef5's only by a comment in flow/cts_post.tcl: the two keys were held, so that
+the comment did not send the partition back to its tree stage. From synthesis to its final database
+the partition took 1 hour 47 minutes of stage time (chan-9: 2 hours 23 minutes).
 
 The top's repair stage would have added a reroute of about two hours (three full passes of the
 router at about 40 minutes each), which is why it now keeps the routed database when nothing misses

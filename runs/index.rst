@@ -29,7 +29,8 @@ read by a full sign-off run. chan-8 and top-15 are read at the end of global rou
 way, and by their detailed routes' own violation counts; top-15 also by its repair stage on its
 routed extraction. chan-9 (the partition on its minimum budgets from the top) is read by a full
 sign-off run, and chan-9a and chan-9b, two earlier starts of it that were stopped in the clock-tree
-stage, by the hold repair's progress line at the stop. top-16, chan-10, top-18 and top-19 are read at
+stage, by the hold repair's progress line at the stop. chan-10 is read by a full sign-off run. top-16,
+chan-10, top-18, top-19 and top-20 are read at
 the end of their tree stage (placement parasitics) and global route (global-route parasitics), in the
 constraints each stage read; top-17 also on its routed extraction by the repair stage (the merged
 constraints of flow/iecc/eco_hold.sdc); top-17e (top-17's route without the repair stage) by a full
@@ -264,6 +265,15 @@ sign-off run.
      - 0
      - 0 router violations (before repair)
      - not read
+   * - top-20
+     - 8a85370 (flow c99b553, chan-9's views, four threads before routing)
+     - synthesis to global route (scan regions entered at their nearest corner, SRAM clocks two levels above the leaf, hold repair on the global routes); detailed route started
+     - -88.4 after the tree's repair and -79.5 (global route), the worst a lockup latch's borrowing in the merged constraints only (+249.1 in the functional constraints at the tree stage)
+     - -0.40 (global route)
+     - +15.0 after the tree's repair; +15.01 after the hold repair on the global routes (-0.51 before)
+     - 0
+     - not read yet
+     - not read
    * - top-19
      - 8a85370 (flow 637ea5c, placement of top-16, chan-9's views)
      - clock-tree stage with the merged constraints that keep the scan data's setup checks, global route with the slew driver swap and the hold repair; not routed in detail
@@ -302,13 +312,13 @@ sign-off run.
      - not read
    * - chan-10
      - 8a85370 (flow 9c49ef5, by make on main)
-     - synthesis to global route with the port buffers put in and kept; detailed route taken by the out-of-memory killer after 11 minutes
-     - +27.1 (global route)
+     - synthesis to GDS (port buffers put in and kept; the ECO kept the routed database) and full sign-off run: SIGNOFF PASS
+     - +4.2 (sign-off, func, SS); +27.1 (global route)
      - 0
-     - +15.0 (global route)
+     - +5.5 (sign-off, FF); +15.0 (global route)
      - 0
-     - not routed
-     - not read
+     - 0 router violations after 6 iterations; sign-off's drc passes
+     - 9,307.2
    * - top-16
      - 8a85370 (flow 243ac23, chan-9's views)
      - synthesis to global route; detailed route stopped in iteration 2 at the end of a session
