@@ -488,10 +488,15 @@ def main():
     say(f"Views of {args.level} ({args.views}) against {args.odb}")
     say()
     try:
+        # Every input is looked for first, so that a missing one is named rather than met inside a reader
+        # (klayout's stops with a RuntimeError on a missing GDS).
+        for path in (args.lef, args.gds, args.odb, args.spef, args.sdc):
+            if not Path(path).is_file():
+                raise OSError(f"{path} is missing")
         lef_pins = check_lef(args)
         say()
         check_liberty(args, lef_pins)
-    except (OSError, ValueError, StopIteration) as error:
+    except (OSError, ValueError, StopIteration, RuntimeError) as error:
         fail(f"could not run: {error}")
     say()
     say(f"check_views {args.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")

@@ -84,3 +84,22 @@ def test_unreadable_floorplan_file_fails_with_a_line(tmp_path):
     output = result.stdout + result.stderr
     assert result.returncode != 0 and "Traceback" not in output, output
     assert any(line.startswith("FAIL") and f"cannot read {plan}" in line for line in output.splitlines()), output
+
+
+def test_check_views_names_a_missing_gds(tmp_path):
+    """A views folder with its LEF but without its GDS fails with a line that names the GDS (run top-17e's
+    first check stopped with a klayout traceback there)."""
+    views = tmp_path / "views"
+    views.mkdir()
+    (views / "iecc_chan.lef").write_text("VERSION 5.8 ;\nEND LIBRARY\n")
+    for name in ("final.odb", "final.spef"):
+        (tmp_path / name).write_text("")
+    command = [sys.executable, SCRIPTS / "check_views.py", "--level", "iecc_chan", "--views", views,
+               "--odb", tmp_path / "final.odb", "--spef", tmp_path / "final.spef",
+               "--sdc", ROOT / "constraints/iecc_chan.flow.sdc", "--arcs", "fab_req_valid:mclk", "--load", "2.5",
+               "--sides", "*=E", "--layer-limit", "M5", "--work", tmp_path / "check", "--report", tmp_path / "report.rpt"]
+    result = subprocess.run([str(part) for part in command], capture_output=True, text=True, timeout=300, cwd=ROOT)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, output
+    assert "Traceback" not in output, output
+    assert str(views / "iecc_chan.gds") in output, output
