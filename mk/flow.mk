@@ -295,8 +295,11 @@ grt-top: $(TOP_GRT_ODB)
 # 65 minutes on top-13, so it is off, and the routed database gets its repairs as an ECO instead.
 TOP_GRT_REPAIR ?= 0
 # Drivers of nets whose slew on the global routes exceeds this fraction of the kit's 320 ps limit are
-# swapped for stronger cells before detailed routing (flow/iecc/global_route_stage.tcl).
-TOP_GRT_SLEW_FRACTION := 0.8
+# swapped for stronger cells before detailed routing (flow/iecc/global_route_stage.tcl). At 0.8 (256 ps)
+# top-20 kept two INVx1 in the banks' writeback units that read 247.0 and 212.8 ps on its global routes
+# and 335.3 and 327.7 ps on its routed extraction (1.36 and 1.54 times), which sent the routed top back
+# through the repair stage's reroute; 0.6 (192 ps) covers a ratio of 1.67.
+TOP_GRT_SLEW_FRACTION := 0.6
 # Hold repair on the global routes (flow/iecc/global_route_stage.tcl), straight after the route's own
 # estimate. Placed after the slew driver swap, it stopped with EST-0104 (inconsistent parasitics state)
 # in top-18 and top-19. Where the routed top still misses, the repair stage after routing mends hold.
@@ -347,6 +350,13 @@ TOP_ECO_REPAIR_DESIGN ?= 0
 # The stage changes the routed top only where it misses hold by this much (ps), a slew limit or
 # a port buffer (flow/eco_repair.tcl).
 TOP_ECO_TRIGGER := 0
+# After the repair and any reroute, RVT cells on the paths that miss setup by this target (ps) on a
+# new extraction are swapped for their LVT twins in place, keeping hold at or above the floor (ps) or
+# where it was (flow/eco_setup.tcl): the swap changes no wire. top-20e's sign-off missed setup by
+# 2.4 ps at one endpoint, and the repair stage repairs no setup.
+TOP_ECO_SETUP_TARGET := 5
+TOP_ECO_HOLD_FLOOR := 10
+TOP_ECO_SETUP_ROUNDS := 5
 TOP_ECO_ENV = IECC_ECO_TRIGGER=$(TOP_ECO_TRIGGER) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
   IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IECC_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   IECC_ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
@@ -355,10 +365,11 @@ repair-top: $(TOP_REPAIR_ODB)
 
 $(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
 	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
-	  flow/eco_common.tcl flow/iecc/eco_hold.sdc flow/iecc/merged.sdc \
+	  flow/eco_setup.tcl flow/eco_common.tcl flow/iecc/eco_hold.sdc flow/iecc/merged.sdc \
 	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(TOP_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN) \
 	  setup_margin=$(TOP_ECO_SETUP_MARGIN) repair_design=$(TOP_ECO_REPAIR_DESIGN) drt_cores=$(DRT_CORES) \
-	  trigger=$(TOP_ECO_TRIGGER))
+	  trigger=$(TOP_ECO_TRIGGER) setup_target=$(TOP_ECO_SETUP_TARGET) hold_floor=$(TOP_ECO_HOLD_FLOOR) \
+	  setup_rounds=$(TOP_ECO_SETUP_ROUNDS))
 
 $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
@@ -377,6 +388,12 @@ $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	  [ -n "$$pin" ] || exit 1; \
 	  echo "$${pin%/*}" >> $(TOP_WORK)/eco_reroute_cells.txt; \
 	done
+	if [ -f $(TOP_RESULTS)/5_5_eco_kept ]; then cp $(TOP_RESULTS)/5_5_eco_before.spef $(TOP_RESULTS)/5_6_setup.spef; \
+	else $(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_6_setup.spef \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract; fi
+	$(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_6_setup.spef IECC_ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) \
+	  IECC_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) IECC_ECO_SETUP_ROUNDS=$(TOP_ECO_SETUP_ROUNDS) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_setup
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged

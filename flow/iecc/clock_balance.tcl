@@ -371,6 +371,20 @@ dict for {branch mean} $means {
   set target [expr {max($target, $mean - 10.0)}]
 }
 puts [format "clock balance: target %.1f ps, the banks' mean %.1f ps" $target [expr {$bank_total / $bank_count}]]
+
+# The APB clock's branch is padded short of the target. Its pad chain is cells alone (22 buffers,
+# about 490 ps at SS in top-20), where the banks' paths are mostly the trunk's wires, and the
+# placement estimate that this balance reads is off by different amounts on the two: padded here to
+# within 0.4 ps of the banks' mean, the APB slave's flops came out about 63 ps after the shift mode's
+# reference register (a bank flop at the mean) in top-20e's sign-off (late edge 619.2 ps, early edge
+# 500.6 ps at SS, each taken back through its 5% derate), so that shift hold missed by 19.8 ps from
+# scan_in[32] and by up to 7.7 ps from the register file. The branch runs on scan_clk in the shift
+# mode only; in the functional mode pclk is asynchronous to mclk and its ports take pclk's own mean.
+set ::branch_offset [dict create u_pclk_mux/u_mux -60.0]
+proc branch_target {branch target} {
+  set offset [expr {[dict exists $::branch_offset $branch] ? [dict get $::branch_offset $branch] : 0.0}]
+  return [expr {$target + $offset}]
+}
 set tree_nets [dict create]
 foreach branch $::branch_roots {
   dict set tree_nets $branch [[root_output $branch] getNet]
@@ -381,7 +395,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   set added 0
   set pending [dict create]
   dict for {branch mean} $means {
-    set gap [expr {$target - $mean}]
+    set gap [expr {[branch_target $branch $target] - $mean}]
     set per_stage [expr {[dict exists $stage $branch] ? [dict get $stage $branch] : 30.0}]
     if {$gap <= 8.0 || ($gap < 0.6 * $per_stage && [dict exists $::pad_buffers $branch])} {
       continue
@@ -424,7 +438,7 @@ proc chain_end {net} {
 set_case_analysis 0 [get_ports scan_en]
 set trimmed 0
 dict for {branch names} $::pad_buffers {
-  set residual [expr {$target - [dict get $means $branch]}]
+  set residual [expr {[branch_target $branch $target] - [dict get $means $branch]}]
   set end [chain_end [dict get $tree_nets $branch]]
   foreach name $names {
     set inst [[ord::get_db_block] findInst $name]
