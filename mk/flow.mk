@@ -350,13 +350,18 @@ TOP_ECO_REPAIR_DESIGN ?= 0
 # The stage changes the routed top only where it misses hold by this much (ps), a slew limit or
 # a port buffer (flow/eco_repair.tcl).
 TOP_ECO_TRIGGER := 0
-# After the repair and any reroute, RVT cells on the paths that miss setup by this target (ps) on a
-# new extraction are swapped for their LVT twins in place, keeping hold at or above the floor (ps) or
-# where it was (flow/eco_setup.tcl): the swap changes no wire. top-20e's sign-off missed setup by
-# 2.4 ps at one endpoint, and the repair stage repairs no setup.
+# Before the repair, and again after a reroute, cells on the paths under these targets (ps) are swapped
+# in place for their twin of the other threshold voltage (flow/eco_vt_swap.tcl): RVT to LVT for setup,
+# keeping hold at or above the floor or where it was, and LVT to RVT for hold, keeping setup at or
+# above its target or where it was. A swap changes no wire, so a top that misses only by a few
+# picoseconds keeps its route. top-20e's sign-off missed setup by 2.4 ps at one endpoint and hold by
+# 2.3 ps at FF on four, where the repair stage would have routed the top again for hold alone.
 TOP_ECO_SETUP_TARGET := 5
+TOP_ECO_HOLD_TARGET := 2
 TOP_ECO_HOLD_FLOOR := 10
-TOP_ECO_SETUP_ROUNDS := 5
+TOP_ECO_VT_ROUNDS := 5
+TOP_ECO_VT_ENV = IECC_ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) IECC_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
+  IECC_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) IECC_ECO_VT_ROUNDS=$(TOP_ECO_VT_ROUNDS)
 TOP_ECO_ENV = IECC_ECO_TRIGGER=$(TOP_ECO_TRIGGER) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_before.spef IECC_ECO_SDC=$(CURDIR)/flow/iecc/eco_hold.sdc \
   IECC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IECC_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   IECC_ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
@@ -365,16 +370,17 @@ repair-top: $(TOP_REPAIR_ODB)
 
 $(TOP_DIR)/repair.key: $(TOP_DIR)/route.key FORCE
 	$(call stage_key,$(TOP_DIR)/route.key flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
-	  flow/eco_setup.tcl flow/eco_common.tcl flow/iecc/eco_hold.sdc flow/iecc/merged.sdc \
+	  flow/eco_vt_swap.tcl flow/eco_common.tcl flow/iecc/eco_hold.sdc flow/iecc/merged.sdc \
 	  constraints/iecc.func.sdc constraints/iecc.flow.sdc,$(TOP_SETTINGS) hold_margin=$(TOP_ECO_HOLD_MARGIN) \
 	  setup_margin=$(TOP_ECO_SETUP_MARGIN) repair_design=$(TOP_ECO_REPAIR_DESIGN) drt_cores=$(DRT_CORES) \
-	  trigger=$(TOP_ECO_TRIGGER) setup_target=$(TOP_ECO_SETUP_TARGET) hold_floor=$(TOP_ECO_HOLD_FLOOR) \
-	  setup_rounds=$(TOP_ECO_SETUP_ROUNDS))
+	  trigger=$(TOP_ECO_TRIGGER) setup_target=$(TOP_ECO_SETUP_TARGET) hold_target=$(TOP_ECO_HOLD_TARGET) \
+	  hold_floor=$(TOP_ECO_HOLD_FLOOR) vt_rounds=$(TOP_ECO_VT_ROUNDS))
 
 $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
 	cp $(TOP_ROUTE_ODB) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ECO_ENV) $(TOP_ECO_VT_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt
 	$(TOP_ECO_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
 	: > $(TOP_WORK)/eco_reroute_cells.txt
 	[ -f $(TOP_RESULTS)/5_5_eco_kept ] || for attempt in 1 2 3 full; do \
@@ -388,12 +394,11 @@ $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	  [ -n "$$pin" ] || exit 1; \
 	  echo "$${pin%/*}" >> $(TOP_WORK)/eco_reroute_cells.txt; \
 	done
-	if [ -f $(TOP_RESULTS)/5_5_eco_kept ]; then cp $(TOP_RESULTS)/5_5_eco_before.spef $(TOP_RESULTS)/5_6_setup.spef; \
-	else $(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_6_setup.spef \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract; fi
-	$(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_6_setup.spef IECC_ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) \
-	  IECC_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) IECC_ECO_SETUP_ROUNDS=$(TOP_ECO_SETUP_ROUNDS) \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_setup
+	[ -f $(TOP_RESULTS)/5_5_eco_kept ] || { \
+	  $(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_6_vt.spef \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract && \
+	  $(TOP_ECO_ENV) $(TOP_ECO_VT_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_6_vt.spef \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt; }
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
