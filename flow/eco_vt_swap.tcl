@@ -9,11 +9,12 @@
 #
 # - setup: the RVT cells on each path under IECC_ECO_SETUP_TARGET (ps) become LVT. top-20e's sign-off
 #   missed setup by 2.4 ps at one endpoint of bank 4 (u_bank4/u_flush/flush_busy to
-#   u_bank4/u_miss_buffer/victim_count[1]/D), a path with eleven RVT cells; on top-20's extraction the
-#   eleven swaps took it to +7.06 ps with hold unchanged;
-# - hold: the LVT cells on each path under IECC_ECO_HOLD_TARGET (ps) become RVT, about 15% slower.
+#   u_bank4/u_miss_buffer/victim_count[1]/D), a path with ten RVT cells; on top-20's extraction, 11
+#   swaps on the paths under the target took it to +7.06 ps with hold unchanged;
+# - hold: the LVT cells on each path under IECC_ECO_HOLD_TARGET (ps) become RVT, which are slower.
 #   top-20e missed hold at FF by up to 2.3 ps on four flop-to-flop paths of bank 0, where the repair
-#   stage would have put in buffers and routed the top again.
+#   stage would have put in buffers and routed the top again; 13 swaps took hold's TNS from -64.8 to
+#   -19.4 ps on top-20's extraction, leaving only a path without an LVT cell.
 #
 # Each round's swaps are undone from the last while the other side is worse than before: its worst
 # under the smaller of its floor (IECC_ECO_HOLD_FLOOR, or the setup target) and its worst before, or its
