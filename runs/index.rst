@@ -34,7 +34,9 @@ chan-10, top-18, top-19 and top-20 are read at
 the end of their tree stage (placement parasitics) and global route (global-route parasitics), in the
 constraints each stage read; top-17 also on its routed extraction by the repair stage (the merged
 constraints of flow/iecc/eco_hold.sdc); top-17e (top-17's route without the repair stage) by a full
-sign-off run.
+sign-off run. top-20 is also read on its routed extraction by the repair stage, and top-20e (top-20's
+route without the repair stage) by the checks of a full sign-off run that had finished when the
+machine was replaced, before drc, levels and record had ended and before the run wrote its report.
 
 .. list-table::
    :header-rows: 1
@@ -267,12 +269,21 @@ sign-off run.
      - not read
    * - top-20
      - 8a85370 (flow c99b553, chan-9's views, four threads before routing)
-     - synthesis to global route (scan regions entered at their nearest corner, SRAM clocks two levels above the leaf, hold repair on the global routes); detailed route started
-     - -88.4 after the tree's repair and -79.5 (global route), the worst a lockup latch's borrowing in the merged constraints only (+249.1 in the functional constraints at the tree stage)
-     - -0.40 (global route)
-     - +15.0 after the tree's repair; +15.01 after the hold repair on the global routes (-0.51 before)
+     - synthesis to detailed route (scan regions entered at their nearest corner, SRAM clocks two levels above the leaf, hold repair on the global routes); repair stage read on its own extraction, its reroute stopped
+     - -88.4 after the tree's repair and -79.5 (global route), the worst a lockup latch's borrowing in the merged constraints only (+249.1 in the functional constraints at the tree stage); -2.38 on the routed extraction (repair stage)
+     - -0.40 (global route); -0.002 (routed extraction)
+     - +15.0 after the tree's repair; +15.01 after the hold repair on the global routes (-0.51 before); -19.44 on the routed extraction (shift, scan_in[32] to u_apb/prdata_q[25]/SI)
      - 0
-     - not read yet
+     - 0 router violations after 6 iterations (95.4 min)
+     - not read
+   * - top-20e
+     - 8a85370 (top-20's route without the repair stage)
+     - GDS and full sign-off run, cut off by the machine's replacement before drc, levels and record ended: slack fails, electrical open, ir open (tool: row), the other 23 checks passed
+     - -2.4 (func, SS, u_bank4 flush_busy to victim_count[1], 1 endpoint)
+     - not read
+     - -2.28 (func, FF, 4 endpoints); -19.8 (shift, SS, scan_in[32] to u_apb/prdata_q[25]/SI, 4 endpoints)
+     - 0
+     - 0 router violations; drc not read
      - not read
    * - top-19
      - 8a85370 (flow 637ea5c, placement of top-16, chan-9's views)
