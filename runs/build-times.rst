@@ -205,3 +205,66 @@ the partition took 1 hour 47 minutes of stage time (chan-9: 2 hours 23 minutes).
 The top's repair stage would have added a reroute of about two hours (three full passes of the
 router at about 40 minutes each), which is why it now keeps the routed database when nothing misses
 and why hold is now repaired on the global routes as well.
+
+chan-11 and top-22: the first build from an empty folder
+========================================================
+
+chan-11 and top-22 are one ``make -j 8 -k signoff`` of commit 8efa563 from an empty build folder, on a
+new machine of the same kind (15 cores, 47 GB), started at 05:42 UTC. Each time below is a stage's
+end, read from its log file's time, with the time since the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition (chan-11)
+     - top (top-22)
+   * - synthesis
+     - 05:44 (0:02)
+     - 05:55:43 (0:14, beside the partition's placement)
+   * - floorplan, grid
+     - 05:45:35 (0:03)
+     - 05:58 (0:16)
+   * - global placement
+     - 05:52:46 (0:11)
+     - 06:08:56 (0:27)
+   * - placement repair and legalization
+     - 05:54:47 (0:13)
+     - 06:11:45 (0:30), on the placed partition's views
+   * - clock-tree stage
+     - 06:01:58 (0:20; 8,668 hold buffers, setup +25.5 ps)
+     - 07:16 to 07:30:49 (1:49; waits for the partition's final views, then 14.8 min)
+   * - global route
+     - 06:17:43 (0:36)
+     - 07:48 (2:06)
+   * - detailed route
+     - 07:02:43 (1:21; 45 min on 12 threads, 0 violations)
+     - started at 07:48 on 12 threads; at 30% of iteration 0 after 6 minutes (7,580 violations)
+       when the machine was replaced
+   * - ECO (port buffers)
+     - 07:03, the routed database kept
+     - not reached
+   * - final (fill, merge, reports)
+     - 07:08 (1:26)
+     - not reached
+   * - views and latency file
+     - 07:16 (1:34)
+     - not reached
+   * - sign-off
+     - ``SIGNOFF PASS`` at ``-j 6`` beside the top's tree stage and global route
+     - not reached
+
+From synthesis to its final database the partition took 1 hour 26 minutes (chan-10: 1 hour 47,
+stage by stage). Its sign-off figures equal chan-10's to the last digit (cell area 9,307.2 um2,
+setup +4.247 ps, 21.238 mW, 368,726.7 um of wire, 57,564 cells synthesized and 72,008 placed), and
+``--record`` left runs/signoff.csv unchanged, so the partition's flow repeats exactly at its thread
+counts. The scan shift (4 of 4 chains), the partition's views check and the four-state reset check
+passed in the same run.
+
+The top waits for the partition's final views from its tree stage on, so the critical path runs
+through the partition's route: the top's detailed route began 2 hours 6 minutes after the start.
+With top-20's 95 minutes of detailed route, about 30 for a repair stage that keeps the route, 8 for
+the final stage and 75 to 96 for the top's sign-off at ``-j 8`` (top-17e, top-20e), the whole build
+comes to about 5.5 to 6 hours, and about 2 hours more when the repair stage must reroute. The
+machine was replaced during the top's detailed route, and its build folder with it; the next build
+(chan-12 and top-23, below) starts from an empty folder again.

@@ -36,7 +36,9 @@ constraints each stage read; top-17 also on its routed extraction by the repair 
 constraints of flow/iecc/eco_hold.sdc); top-17e (top-17's route without the repair stage) by a full
 sign-off run. top-20 is also read on its routed extraction by the repair stage, and top-20e (top-20's
 route without the repair stage) by the checks of a full sign-off run that had finished when the
-machine was replaced, before drc, levels and record had ended and before the run wrote its report.
+machine was replaced, before drc, levels and record had ended and before the run wrote its report. chan-11 is read by a full sign-off
+run, and top-22 at the end of its tree stage and global route, like top-20; top-22 was lost with the
+machine during its detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +269,24 @@ machine was replaced, before drc, levels and record had ended and before the run
      - 0
      - 0 router violations (before repair)
      - not read
+   * - top-22
+     - 8a85370 (flow 8efa563, by make from an empty build folder, on chan-11's views)
+     - synthesis to the start of detailed route (79 APB pad buffers, 5,252 hold buffers in the tree stage; 478 drivers swapped at 0.6 of the slew limit and 179 hold buffers at global route); lost with the machine during its detailed route
+     - -88.4 after the tree's repair and -80.3 (global route), the lockup latch's borrowing in the merged constraints only
+     - not read
+     - +15.0 after the global route's second hold repair (+2.96 before it)
+     - 0
+     - not ended (7,580 violations at 30% of iteration 0)
+     - not read
+   * - chan-11
+     - 8a85370 (flow 8efa563, by make from an empty build folder)
+     - synthesis to GDS and full sign-off run: SIGNOFF PASS, every figure equal to chan-10's
+     - +4.2 (sign-off, func, SS); +25.5 (tree stage)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off's drc passes
+     - 9,307.2
    * - top-20
      - 8a85370 (flow c99b553, chan-9's views, four threads before routing)
      - synthesis to detailed route (scan regions entered at their nearest corner, SRAM clocks two levels above the leaf, hold repair on the global routes); repair stage read on its own extraction, its reroute stopped

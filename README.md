@@ -26,66 +26,39 @@ partition stages have the same keys as chan-7's, and its full sign-off gave the 
 ## Since release 1.0
 
 Main holds the work toward release 1.1. No top has yet been routed and signed off with every
-change below, and the release run (one `make -k signoff` from an empty folder) has not been made.
-The newest figures come from runs top-17, top-17e and top-19 on chan-9's views (runs/top-routing.rst)
-and chan-10 (runs/build-times.rst); the rest from top-15 and chan-9:
+change below, and the release run (one `make -k signoff` from an empty folder, recorded and then
+`--release`) has not been made. The figures below name their runs (runs/index.rst,
+runs/top-routing.rst, runs/build-times.rst):
 
-- The new grid routes: top-17 (the top flow of commit 9c49ef5) routed in detail to **zero
-  violations** in seven iterations and 108 minutes on 12 threads (23.1 GB). The six M2 markers at
-  partition 0's west edge that top-15 kept are gone, since the partition's LEF leaves its west
-  0.1 um open.
-- top-17e is top-17's route taken to GDS and signed off without the repair stage. Its full
-  `signoff run` ends `SIGNOFF FAIL`: it passes drc, lvs, routing, gatesim, bench, equiv, clocks,
-  power, mutants and the rest (26 checks), fails `slack` (and `record` with it), and is open on
-  `electrical` and `ir`:
-  - setup at SS in the functional mode is -38.3 ps, on the scan link from `scan_lockup_0_1868` to
-    `u_bank1/u_lines/dirty[46]/SI` (10 endpoints). Sign-off times the SI pins in that mode, and
-    top-17's tree stage had read constraints that declare those checks false;
-  - hold is -2.25 ps at FF at an SRAM's `ce_in` (4 endpoints) and -19.9 ps at SS in shift at
-    `scan_in[32]` to `u_apb/prdata_q[25]/SI` (4 endpoints);
-  - one pin is over the slew limit, 321.4 ps against 320 ps at `u_bank0/u_writeback/_0827_/Y` (an
-    INVx1);
-  - sign-off's drop reads 3.29% on VDD and 3.33% on VSS, against 2.5% (top-14: 4.45% and 4.57%);
-    this is still the `tool:` row.
-  The repair stage on top-17's own extraction found the same kinds of miss: hold -24.6 ps (162
-  endpoints under its 10 ps margin), the INVx1, and setup -12.0 ps on `fab_rsp_ready[4,5,7]`, where
-  commit 9c49ef5's do-not-touch mark on the top's port buffers had kept the tree stage's repair from
-  resizing a BUFx2 that drives 55.9 ps across the die.
-- Fixes since, each at its cause (runs/top-routing.rst, runs top-17 to top-19):
-  - both levels' tree stages buffer every port that lacks a buffer, and repair setup with the
-    partition's port buffers marked and hold with the marks lifted (hold repair stopped on RSZ-3009
-    at a marked port buffer, in chan-10 and top-17); the top's port buffers are no longer marked but
-    put back after the repair;
-  - the top's tree stage repairs in the functional and shift modes at once (flow/iecc/merged.sdc),
-    keeping the scan data's setup checks that sign-off times, so that shift hold (137.6 ps short at
-    the APB slave's SI pins after routing in top-15) is mended before routing;
-  - the top's global route stage swaps the driver of each net over 0.8 of the slew limit on the
-    routes (8 cells on top-17; the OR4x1 of top-15 read 230.7 ps there and 344.5 ps routed); a hold
-    repair on the global routes is written but off, since it stopped with EST-0104 in top-18 and
-    top-19;
-  - the top's repair stage after routing keeps the routed database when nothing misses hold, slew or
-    a port buffer, because each change costs a reroute of about two hours (three full passes of the
-    router over the die);
-  - the repair and reroute sessions load the routed top without its written constraints and read
-    the merged ones once (reading them over the merged constraints stopped top-17's repair with
-    ORD-2018).
-- Open in the tree stage (top-19, the top flow of 637ea5c, not routed): with the scan data's setup
-  timed, the link from `scan_lockup_0_1868` to `u_bank1/u_lines/dirty[46]/SI` reads -389 ps on the
-  placement estimate (the latch passes on 442 ps borrowed at its D, and the link crosses the die
-  through three BUFx16f wire buffers, about 325 ps), which the repair cannot mend; sign-off read
-  -38.3 ps on the same link in top-17e. Stitching the chains inside their clock regions (planned for release 1.2)
-  removes such links; until then it is a setup miss with its cause named.
-- The partition: chan-10, built by `make` on main, took its tree stage with the port buffers kept
-  (1,194) and its global route with none missing and setup +27.1 ps; its detailed route was taken by
-  the out-of-memory killer when it was started beside top-17e's sign-off (runs/build-times.rst), so
-  the partition's last sign-off is still chan-9's (`SIGNOFF PASS`, flow 7a8667b).
-- From before this work: the grid (M5 every 5.4 um in the core, M5 pairs every 1.35 um over each
-  SRAM, M6 every 5.4 um, M7 every 2.7 um; no PDN-0110), the router's M6 over the partitions, the
-  ungated clock region rebuilt (top-17's clock estimate: port registers within +14.5 ps at SS and
-  -11.2 ps at FF, against 30 ps), the partition's minimum budgets from the top (chan-9: `SIGNOFF
-  PASS`, setup +13.7 ps, hold +6.2 ps, 21.24 mW), views with each output arc's routed net, and a build
-  whose every script names what it reads (runs/port-budgets.rst, runs/top-clock-ungated.rst,
-  runs/views.rst).
+- The partition on main's flow is signed off and repeats exactly: chan-10 (flow 9c49ef5) and
+  chan-11 (commit 8efa563, the first `make -j 8 -k signoff` from an empty build folder) both end
+  `SIGNOFF PASS` with the same figures: setup +4.2 ps at SS, hold +5.5 ps at FF, 9,307.2 um2 of
+  cells, 21.24 mW, 368,727 um of wire; `--record` left runs/signoff.csv unchanged. From synthesis to
+  its final database chan-11 took 1 hour 26 minutes.
+- The new top grid routes: top-17 and top-20 routed in detail to zero violations (107.7 and 95.4
+  minutes on 12 threads, 23 GB), where the first grid of the release 1.1 work had 26,926 violations
+  after the first iteration.
+- The last routed top read by sign-off is top-20e (commit c99b553's flow, top-20's route without the
+  repair stage, on chan-9's views). Its full `signoff run` was cut off by the machine's replacement
+  before drc, levels and record ended; of the other checks, 23 passed and:
+  - `slack` fails: setup -2.4 ps at SS on one functional path of bank 4, hold -2.28 ps at FF on 4
+    bank-0 endpoints, and hold -19.8 ps at SS in shift from `scan_in[32]` to the APB slave's
+    `prdata_q[25]/SI` (the APB flops sit about 63 ps after the shift mode's reference);
+  - `electrical` is open on two writeback INVx1 at 335.3 and 327.7 ps against 320 ps, which read
+    247.0 and 212.8 ps on the global routes;
+  - `ir` is open on its `tool:` row: 3.29% on VDD and 3.33% on VSS as sign-off solves it.
+- Fixes since top-20e, each at a cause read on it, not yet seen on a routed top: the tree stage pads
+  the APB clock's branch 60 ps short of the banks' mean; the global route stage swaps each driver
+  over 0.6 of the slew limit (was 0.8); the repair stage first swaps threshold voltages in place
+  (RVT to LVT for setup, LVT to RVT for hold, flow/eco_vt_swap.tcl), which on top-20's routed
+  extraction took setup from -2.38 to +7.06 ps and hold TNS from -64.8 to -19.4 ps with no wire
+  changed, so that a top a few picoseconds short keeps its route.
+- The build: every target names what it reads, so `make -j 8 -k signoff` runs the partition's views
+  and sign-off beside the top's flow and the scripts side by side; the partition's clock-tree repair
+  is bounded (runs/chan-cts-repair.rst); the top waits for the partition only from its tree stage on
+  and begins its detailed route about 2 hours after the start (run top-22). The whole build is
+  estimated at 5.5 to 6 hours, 2 hours more when the repair stage must reroute. The first such
+  build's top (top-22) was lost with the machine during its detailed route.
 
 ## Targets and results
 
@@ -123,51 +96,47 @@ generated table of trunk arrivals, enable slack and insertion by region), the re
 review of the new clock plan, the two Murphi models of the ordering rules (`make model`), the Python
 reference model, the whole RTL at full size, the testbench (twelve runs, every review finding and
 every reset requirement covered, design review section Reset coverage; 100% line and branch
-coverage; mutants), constraints for both levels and both modes, scan at both levels, the partition
-signed off (`SIGNOFF PASS` with `--release`, run chan-7), the top's clock to its insertion, skew,
-trunk and enable targets, the top's setup and hold in every mode and corner, and the hand-off views
-of both levels (`make views`, `make check-views`). The top's 36 scan chains shift correctly in
+coverage; mutants; tb/ and tests/cases/ are among the locked files), constraints for both levels and both modes, scan at both levels, the partition
+signed off (`SIGNOFF PASS` with `--release`, run chan-7; `SIGNOFF PASS` again on main's flow,
+chan-10 and chan-11), in release 1.0's top-14 the top's clock to its insertion, skew, trunk and
+enable targets and the top's setup and hold in every mode and corner, and the hand-off views of both
+levels (`make views`, `make check-views`). The top's 36 scan chains shift correctly in
 top-14's final netlist with mrst_n and presetn pulsed (`make scan-sim-top`, 36 of 36), and the RTL
 leaves no control output unknown after reset (`make reset-xcheck`).
 
-Open, with their figures in signoff/pending (release 1.0's runs unless another is named):
+Open, with their figures in signoff/pending (runs named in each row):
 - the release run itself: no top has yet been routed and signed off with every change of this
-  commit. The last routed top, top-17e (top-17's route without its repair stage, on chan-9), ends
-  `SIGNOFF FAIL`: setup -38.3 ps at SS on a scan link that leaves its clock region, hold -19.9 ps in
-  shift at `scan_in[32]` and -2.25 ps at an SRAM input, one slew pin at 321.4 ps, and the `tool:` IR
-  row (runs/top-routing.rst). The repair stage mends the hold and slew misses, at the cost of a
-  reroute of about two hours, and the tree stage now times the scan link (top-19), where it reads
-  -389 ps on the placement estimate and cannot mend it: the chains must be stitched inside their
-  clock regions;
+  commit. The last routed top read by sign-off, top-20e, fails `slack` by 2.4 ps of setup, 2.28 ps
+  of functional hold at FF and 19.8 ps of shift hold at the APB slave, and is open on two slew pins
+  (above); the fixes for each are in the flow and wait for a routed top;
 - the top's IR drop: sign-off's solver joins each partition's whole current at one row of its M5
-  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-17e it
-  reads 3.29% and 3.33%; with the current spread (`make ir-spread`) 1.71% and 1.97%, which pass 2.5%,
-  and 1.99% and 2.24% with the partition's share, which pass 3%;
-- slew: one pin over the limit at SS in top-17e (321.4 ps, an INVx1 that the repair stage swaps);
-  the west strip's register-file nets no longer miss since the global route stage swaps their
-  drivers (top-14: 9 pins, worst 427.0 ps);
+  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-17e
+  and top-20e it reads 3.29% and 3.33%; with the current spread (`make ir-spread`, top-17e) 1.71% and
+  1.97%, which pass 2.5%, and 1.99% and 2.24% with the partition's share, which pass 3%;
 - the clock: on top-17e the top's port registers lie within +28.4 ps (SS) of the top's mean, against
-  30 ps (top-14: +50.8 ps), and insertion, block skew and trunk pass, but the skew inside the top is
-  81.6 ps at SS against 80 ps;
-- flat timing: on top-17e with chan-9, setup at SS misses by 47.0 ps on 917 endpoints inside the
-  partitions behind `fab_rsp_ready[4,5,7]` (the marked port buffer, since removed), and hold at FF
-  by 2.25 ps at the SRAM input that sign-off names; in shift at SS, hold misses at 4 APB slave
-  flops (-31.0 ps from `scan_in[32]`), at FF by up to 2.25 ps at three SRAM inputs and a cache
-  flop, and at no partition in either corner (top-14 missed at partition 0's inputs);
-  the partition's budgets have not been read against an extracted top;
-- the partition on main's flow (chan-10) has not been routed (its route was taken by the
-  out-of-memory killer), so the partition's sign-off is still chan-9's;
-- the whole build: from an empty folder about 6 hours by the stage times (runs/build-times.rst),
-  against the 5.5 hours a release run may take, and two hours more whenever the routed top needs its
-  repair stage;
-- the top's views have not been checked on a routed top since the clock-to-output fix;
+  30 ps (top-14: +50.8 ps), and block skew and trunk pass, but the skew inside the top is 81.6 ps at
+  SS against 80 ps, with an SRAM at the late end; the tree stage now feeds each SRAM two levels above
+  its nearest leaf, and the clock estimate of top-20 and top-22 reads 62.3 ps with no SRAM at either
+  end. The same estimate reads insertion 590.2 ps (top-20) and 591.2 ps (top-22) against 590 ps,
+  where top-17's estimate read 612.3 ps and its routed top 579.6 ps;
+- flat timing: on top-17e with chan-9, setup at SS missed inside the partitions behind
+  `fab_rsp_ready[4,5,7]` (a port buffer since unmarked) and hold by up to 2.25 ps at SRAM inputs and
+  31.0 ps at the APB slave in shift; no partition input missed. Not yet read on a top with chan-10's
+  or chan-11's views;
+- the top's views have not been checked by `make check-views` on a routed top since the
+  clock-to-output fix (top-17e's passed outside make);
+- the whole build's time: estimated at 5.5 to 6 hours from an empty folder, not yet measured end to
+  end;
+- the top's scan chains cross clock regions, so the tree stage puts in over 5,000 hold buffers, most
+  of them on scan links, and the merged constraints show a lockup latch's borrowing as a -88 ps setup
+  artefact (+249.1 ps in the functional constraints); stitching by region is the work of release
+  1.2;
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: route top-19's successor in detail and read its repair stage and sign-off, stitch the
-top's scan chains inside their clock regions so that no link crosses the die, find why the hold
-repair on the global routes stops with EST-0104, then route chan-10, and make one `make -k signoff`
-from an empty folder for release 1.1.
+The next steps: route a top with every change of this commit and read its repair stage and
+sign-off, then make one `make -j 8 -k signoff` from an empty folder at the release commit, recorded
+and then `--release`, for release 1.1.
 
 ## Using it
 
