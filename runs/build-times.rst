@@ -268,3 +268,63 @@ the final stage and 75 to 96 for the top's sign-off at ``-j 8`` (top-17e, top-20
 comes to about 5.5 to 6 hours, and about 2 hours more when the repair stage must reroute. The
 machine was replaced during the top's detailed route, and its build folder with it; the next build
 (chan-12 and top-23, below) starts from an empty folder again.
+
+chan-12 and top-23: a whole build from an empty folder
+=======================================================
+
+chan-12 and top-23 are one ``make -j 8 -k signoff RUN=top-23 VIEWS_TOP_RUN=top-23
+VIEWS_CHAN_RUN=chan-12`` of commit 1fc6a1b from an empty build folder, started at 08:31:46 UTC on
+another new machine of the same kind (15 cores, 47 GB; its stages ran about a third faster than
+chan-11's). Stage ends from the log files' times, with the time since the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition (chan-12)
+     - top (top-23)
+   * - synthesis
+     - 08:33:13 (0:01)
+     - 08:41:17 (0:09, beside the partition's placement)
+   * - floorplan, grid
+     - 08:34:14 (0:02)
+     - 08:42:35 (0:11)
+   * - global placement
+     - 08:39:39 (0:08)
+     - 08:49:27 (0:18)
+   * - placement repair and legalization
+     - 08:40:41 (0:09)
+     - 08:51:27 (0:20), on the placed partition's views
+   * - clock-tree stage
+     - 08:45:20 (0:14)
+     - 09:37 to 09:49:37 (1:18; waits for the partition's final views, then 12.2 min)
+   * - global route
+     - 08:55:48 (0:24)
+     - 10:02:06 (1:30; 12.5 min)
+   * - detailed route
+     - 09:28:01 (0:56; 27.9 min on 12 threads, 0 violations, peak 27.9 GB)
+     - 11:00:41 (2:29; 54.4 min on 12 threads, 0 violations after 7 iterations, peak 22.6 GB)
+   * - ECO (partition: port buffers) or repair stage (top)
+     - 09:28:12, the routed database kept
+     - extraction, threshold-voltage swaps and repair 11:01 to 11:09:19; ECO reroute 11:10 to
+       12:06 (47.7 min, 0 violations); extraction and swaps again to 12:09:13
+   * - final (fill, merge, reports)
+     - 09:31:29 (1:00)
+     - see runs/top-routing.rst, run top-23
+   * - views and latency file
+     - 09:37:26 (1:06)
+     -
+   * - sign-off
+     - ``SIGNOFF PASS`` at ``-j 6`` (27 passed), beside the top's tree stage, global route and
+       detailed route
+     - see runs/top-routing.rst, run top-23
+
+The partition again repeated chan-10's figures exactly (``--record`` left runs/signoff.csv
+unchanged), and its scan shift (4 of 4 chains), views check and the four-state reset check passed.
+``signoff run --release`` on the same partition database (``-j 4``, beside the top's ECO reroute)
+ended ``SIGNOFF PASS`` with 28 checks passed, record among them.
+
+The top's detailed route began 1 hour 31 minutes after the start, and the partition's route is the
+critical path up to there. The top's repair stage found one endpoint under its trigger (hold
+-13.2 ps in the merged constraints at ``u_apb/prdata_q[25]/SI``), so it repaired to its margins and
+routed the top again, which took 48 minutes of the run.
