@@ -38,7 +38,8 @@ sign-off run. top-20 is also read on its routed extraction by the repair stage, 
 route without the repair stage) by the checks of a full sign-off run that had finished when the
 machine was replaced, before drc, levels and record had ended and before the run wrote its report. chan-11 is read by a full sign-off
 run, and top-22 at the end of its tree stage and global route, like top-20; top-22 was lost with the
-machine during its detailed route.
+machine during its detailed route. chan-12 and top-23 are read by full sign-off runs, chan-12 also by a release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +270,24 @@ machine during its detailed route.
      - 0
      - 0 router violations (before repair)
      - not read
+   * - top-23
+     - 8a85370 (flow 1fc6a1b, by make from an empty build folder, on chan-12's views)
+     - synthesis to GDS (repair stage: 22 setup swaps, 51 hold buffers, ECO reroute) and full sign-off run: SIGNOFF FAIL (27 passed; electrical failed only on its stale pending row, nothing under it failing; ir open on its tool: row)
+     - +11.1 (sign-off, func, SS); -0.10 before and +11.06 after the repair stage (routed extraction)
+     - 0
+     - +10.0 (FF, func and shift); +34.6 (func, SS), +13.2 (shift, SS)
+     - 0
+     - 0 router violations (54.4 min; the ECO reroute 47.7 min); sign-off's drc passes
+     - 9,896.8
+   * - chan-12
+     - 8a85370 (flow 1fc6a1b, by make from an empty build folder)
+     - synthesis to GDS and full sign-off run: SIGNOFF PASS with chan-10's figures; signoff run --release on the same database: SIGNOFF PASS (28 checks)
+     - +4.2 (sign-off, func, SS)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off's drc passes
+     - 9,307.2
    * - top-22
      - 8a85370 (flow 8efa563, by make from an empty build folder, on chan-11's views)
      - synthesis to the start of detailed route (79 APB pad buffers, 5,252 hold buffers in the tree stage; 478 drivers swapped at 0.6 of the slew limit and 179 hold buffers at global route); lost with the machine during its detailed route
