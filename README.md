@@ -109,9 +109,16 @@ Open, with their figures in signoff/pending (runs named in each row):
   inside partition 1 (`u_chan1/u_decode/u_response.out_data[*]`), all behind the top's input
   `fab_rsp_ready[1]`, whose port buffer (a BUFx2 LVT) drives 9.4 fF at 65.8 ps of slew into the
   partition's own input buffer (63.2 ps). The top's sign-off, which reads the partition's timing
-  view there, passes the same pin, so the view and the flat timing differ on this interface; the
-  cause is not yet isolated (top-17e: -47.0 ps behind `fab_rsp_ready[4,5,7]`). The other modes and
-  corners of the flat run had not ended when this was written;
+  view there, passes the same pin at +11.5 ps. The cause is in the view. Its setup at
+  `fab_rsp_ready` is a scalar 234.2 ps. The partition alone, in the views' constraints with an
+  ideal input edge, needs 263.7 ps (425.7 ps of data to `u_decode/u_response.out_data[26]`, 17.0 ps of
+  setup, less 179.0 ps of clock inside), and the same path taken back through the 5% derates gives 234.0 ps:
+  so the view's check arcs leave out the derates. It also ignores the input's slew: at the 61 ps
+  that the top delivers the path is 17.5 ps longer. Those two account for the 43 ps by which flat
+  timing needs more than the view. The fix, not yet made, is to rewrite each input's check arcs
+  from the partition's own derated timing, over a table of input transitions, as the output tables
+  already are (top-17e: -47.0 ps behind `fab_rsp_ready[4,5,7]`). The other modes and corners of
+  the flat run had not ended when this was written;
 - the top's IR drop: sign-off's solver joins each partition's whole current at one row of its M5
   pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-23
   it reads 3.29% and 3.33%, as on top-17e and top-20e; with the current spread (`make ir-spread`)
@@ -131,9 +138,11 @@ Open, with their figures in signoff/pending (runs named in each row):
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: read top-23's flat timing in every mode and its clock report, find why the
-partition's view and the flat timing differ behind `fab_rsp_ready[1]`, then the top's release run
-(`signoff run --release`) for release 1.1.
+The next steps: read top-23's flat timing in every mode and its clock report, write the partition's
+views' input check arcs from its derated timing over the input's transition and repair the top
+against them, then the
+release run again (`make -j 8 -k signoff`, recorded, and `signoff run --release` at both levels) for
+release 1.1.
 
 ## Using it
 
