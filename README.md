@@ -53,8 +53,9 @@ runs/top-routing.rst). Its figures are in the table below and in runs/signoff.cs
 ## Targets and results
 
 Figures from the release 1.1 run (chan-12 and top-23, commit 1fc6a1b) unless a row names another
-run; the clock rows still give release 1.0's top-14, since top-23's clock report had not ended when
-this was written.
+run. top-23's clock report had read only its slow corner (the functional mode at SS, from the
+report's own session log) when this was written, so the clock rows give top-23 at SS and release
+1.0's top-14 at FF.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -64,16 +65,16 @@ this was written.
 | partition setup at SS, 1.176 ns (func) | WNS at least 0 | +4.2 ps | sign-off of chan-12 (`--release`) |
 | partition hold at FF (func, shift) | at least 0 | +5.5 ps | sign-off of chan-12 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | `make check-targets`, chan-12 |
-| partition skew | at most 80 ps | 29.7 ps at SS in the top (clock report) | clock report of top-14 |
+| partition skew | at most 80 ps | 30.7 ps at SS in the top (u_chan0; 29.7 ps in top-14) | clock report of top-23 (SS) |
 | top setup, both modes | WNS at least 0 | +11.1 ps at SS (func); shift +4.61 ns | sign-off of top-23 |
 | top hold, both modes | at least 0 | +10.0 ps at FF (func and shift); +34.6 ps (func) and +13.2 ps (shift) at SS | sign-off of top-23 |
-| flat timing, both levels | WNS at least 0 | func setup -18.5 ps at SS on 191 endpoints inside partition 1 behind `fab_rsp_ready[1]`, a miss; func hold at SS +31.7 ps | `make flat-timing`, top-23 with chan-12 (the other corners and modes were still running) |
-| insertion to any flop or SRAM | at most 590 ps | 580.7 ps at SS, 398.6 ps at FF | clock report of top-14 |
-| skew across the block | at most 100 ps | 89.3 ps at SS, 65.2 ps at FF | clock report of top-14 |
-| skew inside the top, inside a partition | at most 80 ps | top 72.4 ps, partitions 29.7 ps at SS | clock report of top-14 |
-| port registers against their level's mean | within 30 ps | top +50.8 ps at SS (+40.3 ps at FF), a miss in top-14; top-17e +28.4 ps | clock reports of top-14 and top-17e |
-| trunk arrivals at the nine gates | within 25 ps | 11.5 ps at SS, 15.0 ps at FF | clock report of top-14 |
-| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 390.9 ps, hold 188.1 ps at worst | clock report of top-14 |
+| flat timing, both levels | WNS at least 0 | func setup -18.5 ps at SS on 191 endpoints inside partition 1 behind `fab_rsp_ready[1]`, a miss; func hold +31.7 ps at SS and +5.5 ps at FF; shift hold +3.0 ps at SS | `make flat-timing`, top-23 with chan-12 (shift at FF was still running) |
+| insertion to any flop or SRAM | at most 590 ps | 565.5 ps at SS (top-14: 580.7 ps at SS, 398.6 ps at FF) | clock report of top-23 (SS) |
+| skew across the block | at most 100 ps | 76.8 ps at SS (top-14: 89.3 ps at SS, 65.2 ps at FF) | clock report of top-23 (SS) |
+| skew inside the top, inside a partition | at most 80 ps | top 76.8 ps, partitions 30.7 ps at SS (top-17e: 81.6 ps at the top, a miss then) | clock report of top-23 (SS) |
+| port registers against their level's mean | within 30 ps | top +25.1 ps, partitions -13.7 ps at SS (top-14: +50.8 ps, a miss then) | clock report of top-23 (SS) |
+| trunk arrivals at the nine gates | within 25 ps | 7.8 ps at SS (226.5 to 234.3 ps; top-14: 15.0 ps at FF) | clock report of top-23 (SS) |
+| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 510.5 ps, hold 347.2 ps at worst at SS (top-14: setup 390.9 ps, hold 188.1 ps) | clock report of top-23 (SS) |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1), the frozen outline | flow/floorplan.py |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-23 |
 | partition cells | 115,000 at most (size check) | 57,564 synthesized | sign-off of chan-12 |
@@ -117,18 +118,18 @@ Open, with their figures in signoff/pending (runs named in each row):
   that the top delivers the path is 17.5 ps longer. Those two account for the 43 ps by which flat
   timing needs more than the view. The fix, not yet made, is to rewrite each input's check arcs
   from the partition's own derated timing, over a table of input transitions, as the output tables
-  already are (top-17e: -47.0 ps behind `fab_rsp_ready[4,5,7]`). The other modes and corners of
-  the flat run had not ended when this was written;
+  already are (top-17e: -47.0 ps behind `fab_rsp_ready[4,5,7]`). The functional mode at FF
+  passes (setup +235.1 ps, hold +5.5 ps) and so does the shift mode at SS (hold +3.0 ps); the shift
+  mode at FF had not ended when this was written;
 - the top's IR drop: sign-off's solver joins each partition's whole current at one row of its M5
   pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-23
   it reads 3.29% and 3.33%, as on top-17e and top-20e; with the current spread (`make ir-spread`)
   1.71% and 1.95%, which pass 2.5%, and 1.99% and 2.21% with the partition's share, which pass 3%.
   `make check-targets` fails on the drop as sign-off solves it, and on nothing else;
-- the clock: top-23's clock report had not ended when this was written. On top-17e the skew inside
-  the top was 81.6 ps at SS against 80 ps, with an SRAM at the late end; the tree stage now feeds
-  each SRAM two levels above its nearest leaf, and the clock estimate of top-22 (the same tree as
-  top-23) reads 62.3 ps with no SRAM at either end, and insertion 591.2 ps against 590 ps on the
-  estimate (top-17: 612.3 ps estimated, 579.6 ps routed);
+- the clock: top-23's clock report had read only the functional mode at SS when this was written;
+  there every figure is inside its target (insertion 565.5 ps, the top's skew 76.8 ps against 80 ps,
+  port registers +25.1 ps against 30 ps, trunk 7.8 ps), where top-17e missed the skew inside the
+  top (81.6 ps). Its FF corner and its verdict are still to be read;
 - the top's scan chains cross clock regions, so the tree stage puts in 5,252 hold buffers, most of
   them on scan links, and the merged constraints show a lockup latch's borrowing as a -88 ps setup
   artefact (+249.1 ps in the functional constraints); stitching by region is the work of release
