@@ -53,9 +53,8 @@ runs/top-routing.rst). Its figures are in the table below and in runs/signoff.cs
 ## Targets and results
 
 Figures from the release 1.1 run (chan-12 and top-23, commit 1fc6a1b) unless a row names another
-run. top-23's clock report had read only its slow corner (the functional mode at SS, from the
-report's own session log) when this was written, so the clock rows give top-23 at SS and release
-1.0's top-14 at FF.
+run. The clock rows come from top-23's clock report as read from its own session logs of the
+functional mode at SS and FF, whose verdict had not been written when this was.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -65,16 +64,16 @@ report's own session log) when this was written, so the clock rows give top-23 a
 | partition setup at SS, 1.176 ns (func) | WNS at least 0 | +4.2 ps | sign-off of chan-12 (`--release`) |
 | partition hold at FF (func, shift) | at least 0 | +5.5 ps | sign-off of chan-12 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | `make check-targets`, chan-12 |
-| partition skew | at most 80 ps | 30.7 ps at SS in the top (u_chan0; 29.7 ps in top-14) | clock report of top-23 (SS) |
+| partition skew | at most 80 ps | 30.7 ps at SS in the top (u_chan0; 29.7 ps in top-14) | clock report of top-23 |
 | top setup, both modes | WNS at least 0 | +11.1 ps at SS (func); shift +4.61 ns | sign-off of top-23 |
 | top hold, both modes | at least 0 | +10.0 ps at FF (func and shift); +34.6 ps (func) and +13.2 ps (shift) at SS | sign-off of top-23 |
-| flat timing, both levels | WNS at least 0 | func setup -18.5 ps at SS on 191 endpoints inside partition 1 behind `fab_rsp_ready[1]`, a miss; func hold +31.7 ps at SS and +5.5 ps at FF; shift hold +3.0 ps at SS | `make flat-timing`, top-23 with chan-12 (shift at FF was still running) |
-| insertion to any flop or SRAM | at most 590 ps | 565.5 ps at SS (top-14: 580.7 ps at SS, 398.6 ps at FF) | clock report of top-23 (SS) |
-| skew across the block | at most 100 ps | 76.8 ps at SS (top-14: 89.3 ps at SS, 65.2 ps at FF) | clock report of top-23 (SS) |
-| skew inside the top, inside a partition | at most 80 ps | top 76.8 ps, partitions 30.7 ps at SS (top-17e: 81.6 ps at the top, a miss then) | clock report of top-23 (SS) |
-| port registers against their level's mean | within 30 ps | top +25.1 ps, partitions -13.7 ps at SS (top-14: +50.8 ps, a miss then) | clock report of top-23 (SS) |
-| trunk arrivals at the nine gates | within 25 ps | 7.8 ps at SS (226.5 to 234.3 ps; top-14: 15.0 ps at FF) | clock report of top-23 (SS) |
-| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 510.5 ps, hold 347.2 ps at worst at SS (top-14: setup 390.9 ps, hold 188.1 ps) | clock report of top-23 (SS) |
+| flat timing, both levels | WNS at least 0 | func setup -18.5 ps at SS on 191 endpoints inside partition 1 behind `fab_rsp_ready[1]`, a miss; func hold +31.7 ps at SS and +5.5 ps at FF; shift hold +3.0 ps at SS and +5.5 ps at FF | `make flat-timing`, top-23 with chan-12 |
+| insertion to any flop or SRAM | at most 590 ps | 565.5 ps at SS, 391.5 ps at FF | clock report of top-23 |
+| skew across the block | at most 100 ps | 76.8 ps at SS, 65.8 ps at FF | clock report of top-23 |
+| skew inside the top, inside a partition | at most 80 ps | top 76.8 ps at SS and 65.8 ps at FF, partitions 30.7 ps at SS (top-17e: 81.6 ps at the top, a miss then) | clock report of top-23 |
+| port registers against their level's mean | within 30 ps | top +25.1 ps at SS and +15.0 ps at FF, partitions -13.7 ps at SS (top-14: +50.8 ps, a miss then) | clock report of top-23 |
+| trunk arrivals at the nine gates | within 25 ps | 7.8 ps at SS (226.5 to 234.3 ps); FF not yet read (top-14: 15.0 ps) | clock report of top-23 |
+| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 510.5 ps, hold 347.2 ps at worst at SS; FF not yet read (top-14: setup 390.9 ps, hold 188.1 ps) | clock report of top-23 |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1), the frozen outline | flow/floorplan.py |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-23 |
 | partition cells | 115,000 at most (size check) | 57,564 synthesized | sign-off of chan-12 |
@@ -119,17 +118,18 @@ Open, with their figures in signoff/pending (runs named in each row):
   timing needs more than the view. The fix, not yet made, is to rewrite each input's check arcs
   from the partition's own derated timing, over a table of input transitions, as the output tables
   already are (top-17e: -47.0 ps behind `fab_rsp_ready[4,5,7]`). The functional mode at FF
-  passes (setup +235.1 ps, hold +5.5 ps) and so does the shift mode at SS (hold +3.0 ps); the shift
-  mode at FF had not ended when this was written;
+  passes (setup +235.1 ps, hold +5.5 ps), and so does the shift mode (hold +3.0 ps at SS and
+  +5.5 ps at FF);
 - the top's IR drop: sign-off's solver joins each partition's whole current at one row of its M5
   pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-23
   it reads 3.29% and 3.33%, as on top-17e and top-20e; with the current spread (`make ir-spread`)
   1.71% and 1.95%, which pass 2.5%, and 1.99% and 2.21% with the partition's share, which pass 3%.
   `make check-targets` fails on the drop as sign-off solves it, and on nothing else;
-- the clock: top-23's clock report had read only the functional mode at SS when this was written;
+- the clock: top-23's clock report had written only its functional sessions when this was written;
   there every figure is inside its target (insertion 565.5 ps, the top's skew 76.8 ps against 80 ps,
-  port registers +25.1 ps against 30 ps, trunk 7.8 ps), where top-17e missed the skew inside the
-  top (81.6 ps). Its FF corner and its verdict are still to be read;
+  port registers +25.1 ps against 30 ps, trunk 7.8 ps), and at FF too (insertion 391.5 ps, skew
+  65.8 ps, port registers +15.0 ps), where top-17e missed the skew inside the top (81.6 ps). The
+  report's own verdict and its hand-off table are still to be read;
 - the top's scan chains cross clock regions, so the tree stage puts in 5,252 hold buffers, most of
   them on scan links, and the merged constraints show a lockup latch's borrowing as a -88 ps setup
   artefact (+249.1 ps in the functional constraints); stitching by region is the work of release
