@@ -23,7 +23,7 @@ runs named in it. chan-7 was rebuilt by `make` from an empty build folder up to 
 partition stages have the same keys as chan-7's, and its full sign-off gave the same figures and
 `SIGNOFF PASS`.
 
-## Since release 1.0: the release 1.1 run
+## Since release 1.0: the release 1.1 run, not yet a release
 
 **One `make -j 8 -k signoff` of commit 1fc6a1b from an empty build folder (runs chan-12 and
 top-23) built both levels to GDS and signed them off in one session: 3 hours 44 minutes to the
@@ -43,7 +43,12 @@ runs/top-routing.rst). Its figures are in the table below and in runs/signoff.cs
   levels (4 and 36 chains), the four-state reset check, the port budgets (no partition pin below
   its budget, and none of the top's 5,482 hold buffers on a partition pin's net) and the drop with
   each partition's current spread (`make ir-spread`: 1.71% and 1.95%, against 2.5%) pass;
-  `make check-targets` fails only on the drop as sign-off solves it (the `tool:` row).
+  `make check-targets` fails only on the drop as sign-off solves it (the `tool:` row). Flat timing
+  fails: functional setup at SS misses by 18.5 ps inside partition 1, because the partition's
+  timing view leaves the derates and the input slew out of its input check arcs (below); its
+  other modes and corners pass.
+- Not a release yet: flat timing fails, and `signoff run --release` on top-23 was still running
+  when this was written (its `ir` check fails, as it must while the `tool:` row stands).
 - How the top got there since top-20e: the APB clock's branch padded 60 ps short of the banks'
   mean, which put the APB slave on the shift mode's reference; the slew driver swap at 0.6 of the
   limit on the global routes, which mended the writeback inverters; threshold-voltage swaps in
