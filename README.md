@@ -58,8 +58,8 @@ runs/top-routing.rst). Its figures are in the table below and in runs/signoff.cs
 ## Targets and results
 
 Figures from the release 1.1 run (chan-12 and top-23, commit 1fc6a1b) unless a row names another
-run. The clock rows come from top-23's clock report as read from its own session logs of the
-functional mode at SS and FF, whose verdict had not been written when this was.
+run. The clock rows come from top-23's clock report (`clock report: PASS`, run as a second session
+of scripts/clock_report.py beside make's queued one).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -77,8 +77,8 @@ functional mode at SS and FF, whose verdict had not been written when this was.
 | skew across the block | at most 100 ps | 76.8 ps at SS, 65.8 ps at FF | clock report of top-23 |
 | skew inside the top, inside a partition | at most 80 ps | top 76.8 ps at SS and 65.8 ps at FF, partitions 30.7 ps at SS (top-17e: 81.6 ps at the top, a miss then) | clock report of top-23 |
 | port registers against their level's mean | within 30 ps | top +25.1 ps at SS and +15.0 ps at FF, partitions -13.7 ps at SS (top-14: +50.8 ps, a miss then) | clock report of top-23 |
-| trunk arrivals at the nine gates | within 25 ps | 7.8 ps at SS (226.5 to 234.3 ps); FF not yet read (top-14: 15.0 ps) | clock report of top-23 |
-| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 510.5 ps, hold 347.2 ps at worst at SS; FF not yet read (top-14: setup 390.9 ps, hold 188.1 ps) | clock report of top-23 |
+| trunk arrivals at the nine gates | within 25 ps | 7.8 ps at SS, 12.9 ps at FF | clock report of top-23 |
+| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 510.5 ps, hold 347.2 ps at SS; setup 760.0 ps, hold 202.2 ps at FF, at worst | clock report of top-23 |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1), the frozen outline | flow/floorplan.py |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-23 |
 | partition cells | 115,000 at most (size check) | 57,564 synthesized | sign-off of chan-12 |
@@ -130,11 +130,11 @@ Open, with their figures in signoff/pending (runs named in each row):
   it reads 3.29% and 3.33%, as on top-17e and top-20e; with the current spread (`make ir-spread`)
   1.71% and 1.95%, which pass 2.5%, and 1.99% and 2.21% with the partition's share, which pass 3%.
   `make check-targets` fails on the drop as sign-off solves it, and on nothing else;
-- the clock: top-23's clock report had written only its functional sessions when this was written;
-  there every figure is inside its target (insertion 565.5 ps, the top's skew 76.8 ps against 80 ps,
+- the clock: top-23's clock report passes; at SS every figure is inside its target (insertion 565.5 ps, the top's skew 76.8 ps against 80 ps,
   port registers +25.1 ps against 30 ps, trunk 7.8 ps), and at FF too (insertion 391.5 ps, skew
-  65.8 ps, port registers +15.0 ps), where top-17e missed the skew inside the top (81.6 ps). The
-  report's own verdict and its hand-off table are still to be read;
+  65.8 ps, port registers +15.0 ps), where top-17e missed the skew inside the top (81.6 ps): the
+  report passes. Its clock-path slew item is not checked (no SDC sets a clock-path limit), and the
+  integration notes' generated table still gives top-14's figures;
 - the top's scan chains cross clock regions, so the tree stage puts in 5,252 hold buffers, most of
   them on scan links, and the merged constraints show a lockup latch's borrowing as a -88 ps setup
   artefact (+249.1 ps in the functional constraints); stitching by region is the work of release
