@@ -54,3 +54,20 @@ The top is therefore not signed off. Its release database meets setup and hold i
 corner, DRC, LVS, equivalence, gate-level simulation, the benches, coverage, mutants, crossings
 and the clocks check, and the project's clock report passes every clock target but the top's port
 registers (runs/top-routing.rst, section Run top-14).
+
+The release 1.1 run (not a release)
+===================================
+
+chan-12 and top-23 are one ``make -j 8 -k signoff`` of commit 1fc6a1b from an empty build folder,
+each signed off with ``--record``. ``signoff run --release`` on the same databases, with
+runs/signoff.csv as those runs wrote it:
+
+- chan-12 (``-j 4``, beside the top's ECO reroute): ``SIGNOFF PASS``, 28 checks passed; not
+  applicable: frozen, macros, antenna, rebuilt, levels, faults;
+- top-23 (``-j 8``, at commit 31e88a2's pending list, without the stale electrical row):
+  ``SIGNOFF FAIL``, 29 checks passed, record among them; failed: ir (3.29% and 3.33% against 2.5%,
+  the ``tool:`` row, which ``--release`` does not accept as open); not applicable: frozen, antenna,
+  rebuilt, faults.
+
+Flat timing of the same run misses by 18.5 ps in the functional mode at SS (runs/top-routing.rst,
+run top-23), so these databases are not declared release 1.1.

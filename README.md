@@ -47,8 +47,10 @@ runs/top-routing.rst). Its figures are in the table below and in runs/signoff.cs
   fails: functional setup at SS misses by 18.5 ps inside partition 1, because the partition's
   timing view leaves the derates and the input slew out of its input check arcs (below); its
   other modes and corners pass.
-- Not a release yet: flat timing fails, and `signoff run --release` on top-23 was still running
-  when this was written (its `ir` check fails, as it must while the `tool:` row stands).
+- `signoff run --release` on top-23's databases, at commit 31e88a2's pending list: `SIGNOFF FAIL`
+  with 29 checks passed, record among them, and `ir` the only failure, as it must be while the
+  `tool:` row stands.
+- Not a release yet: flat timing fails (above), so release 1.1 is not declared.
 - How the top got there since top-20e: the APB clock's branch padded 60 ps short of the banks'
   mean, which put the APB slave on the shift mode's reference; the slew driver swap at 0.6 of the
   limit on the global routes, which mended the writeback inverters; threshold-voltage swaps in
@@ -108,7 +110,7 @@ leaves no control output unknown after reset (`make reset-xcheck`).
 Open, with their figures in signoff/pending (runs named in each row):
 - release 1.1 itself: the release run above gives `SIGNOFF PASS` at the partition, under `--release`
   too, and at the top leaves only the `tool:` IR row open once the stale electrical row is gone;
-  but `signoff run --release` on top-23 had not ended when this was written, and flat timing fails
+  `signoff run --release` on top-23 fails only on that row (29 checks passed); flat timing fails
   (next item), so release 1.1 is not declared;
 - flat timing: on top-23 with chan-12, functional setup at SS misses by 18.5 ps on 191 endpoints
   inside partition 1 (`u_chan1/u_decode/u_response.out_data[*]`), all behind the top's input
