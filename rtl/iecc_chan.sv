@@ -169,7 +169,7 @@ module iecc_chan #(
   logic                after_track_local;
   logic                track_pop;
   logic                read_sent;
-  logic                read_answered;
+  logic                read_arrived;
   logic                none_sent;
 
   // Errors and power
@@ -185,6 +185,7 @@ module iecc_chan #(
   logic                decode_empty;
   logic                drain_done;
   logic                requests_empty;
+  logic                request_taken;
   logic                responses_empty;
 
   iecc_ingress u_ingress (
@@ -416,7 +417,7 @@ module iecc_chan #(
     .next_local   (next_track_local),
     .after_local  (after_track_local),
     .read_sent    (read_sent),
-    .read_answered(read_answered),
+    .read_arrived (read_arrived),
     .none_sent    (none_sent),
     .full         (tracker_full),
     .empty        (tracker_empty)
@@ -438,7 +439,7 @@ module iecc_chan #(
     .track_after_local  (after_track_local),
     .track_none_sent    (none_sent),
     .track_pop          (track_pop),
-    .read_answered      (read_answered),
+    .read_arrived       (read_arrived),
     .cb_fill_valid      (cb_fill_valid),
     .cb_fill_data       (cb_fill_data),
     .fab_rsp_valid      (fab_rsp_valid),
@@ -478,6 +479,7 @@ module iecc_chan #(
   // Sleep and flush
   assign requests_empty = ingress_empty && former_empty && op_stage_empty && queue_empty && rmw_empty
                           && mem_empty && request_empty;
+  assign request_taken = (fab_req_valid && fab_req_ready) || (cb_mem_valid && cb_mem_ready);
   assign responses_empty = tracker_empty && decode_empty && errors_quiet;
 
   iecc_power_ctrl u_power_ctrl (
@@ -486,6 +488,7 @@ module iecc_chan #(
     .pm_sleep_req   (pm_sleep_req),
     .pm_flush_req   (pm_flush_req),
     .requests_empty (requests_empty),
+    .request_taken  (request_taken),
     .responses_empty(responses_empty),
     .cb_mem_busy    (cb_mem_busy),
     .drain_done     (drain_done),

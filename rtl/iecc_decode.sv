@@ -1,5 +1,7 @@
 // Controller response path: tracker match, syndrome, correction and fabric response.
-// Each response is matched to the tracker head on the cycle after its input register.
+// Each beat is judged matched or spurious at its ctl_rsp handshake, from the reads then
+// outstanding, and carries that flag through the input register. A matched beat is paired
+// with the tracker head on the cycle after its input register.
 // Fill beats leave for the bank at once, data and RMW beats take the syndrome and
 // correction registers, and a LOCAL head (address-error read) enters the pipeline
 // without a response. A stall of the fabric response freezes every stage but fills.
@@ -21,7 +23,7 @@ module iecc_decode (
   input  logic         track_after_local,
   input  logic         track_none_sent,
   output logic         track_pop,
-  output logic         read_answered,
+  output logic         read_arrived,
 
   output logic         cb_fill_valid,
   output logic [127:0] cb_fill_data,
@@ -60,6 +62,7 @@ module iecc_decode (
   logic         ring_open;
   logic         local_ahead;
   logic [127:0] ring_data;
+  logic         ring_spurious;
 
   logic         advance;
   logic         head_local;
@@ -104,16 +107,16 @@ module iecc_decode (
 
   // Input register
   iecc_input_ring #(
-    .WIDTH(128)
+    .WIDTH(129)
   ) u_ring (
     .clk      (clk),
     .rst_n    (rst_n),
     .open     (ring_open),
     .in_valid (ctl_rsp_valid),
     .in_ready (ctl_rsp_ready),
-    .in_data  (ctl_rsp_rdata),
+    .in_data  ({track_none_sent, ctl_rsp_rdata}),
     .out_valid(ring_valid),
-    .out_data (ring_data),
+    .out_data ({ring_spurious, ring_data}),
     .out_take (ring_take),
     .empty    (ring_empty),
     .full     (ring_full)
@@ -121,15 +124,15 @@ module iecc_decode (
 
   // Tracker match
   assign head_local = track_valid && (track_kind == KIND_LOCAL);
-  assign matched = ring_valid && !head_local && !track_none_sent;
-  assign spurious = ring_valid && !head_local && track_none_sent;
+  assign matched = ring_valid && !head_local && !ring_spurious;
+  assign spurious = ring_valid && !head_local && ring_spurious;
   assign fill_go = matched && (track_kind == KIND_FILL);
   assign decode_go = matched && (track_kind != KIND_FILL) && advance;
   assign local_go = head_local && advance;
 
   assign ring_take = spurious || fill_go || decode_go;
   assign track_pop = local_go || fill_go || decode_go;
-  assign read_answered = fill_go || decode_go;
+  assign read_arrived = ctl_rsp_valid && ctl_rsp_ready && !track_none_sent;
   assign event_spurious = spurious;
 
   // Fill beats to the bank

@@ -19,7 +19,7 @@ module iecc_read_tracker (
   output logic        after_local,
 
   input  logic        read_sent,
-  input  logic        read_answered,
+  input  logic        read_arrived,
   output logic        none_sent,
 
   output logic        full,
@@ -89,17 +89,21 @@ module iecc_read_tracker (
   assign next_local = (count >= 7'd2) && |(local_entry & next_sel);
   assign after_local = (count >= 7'd3) && |(local_entry & after_sel);
 
-  // Reads on the controller port that are still unanswered
+  // Reads on the controller port whose beat has not arrived
+  // read_sent is the registered ctl_req handshake of a read, so a read is outstanding from the
+  // edge after its handshake. none_sent is judged at each ctl_rsp handshake (read_arrived is
+  // a handshake that found a read outstanding), so a beat that arrives while no read is
+  // outstanding is spurious however many answered beats still wait inside the channel.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_count <= 7'd0;
-    end else if (read_sent && !read_answered) begin
+    end else if (read_sent && !read_arrived) begin
       sent_count <= sent_count + 7'd1;
-    end else if (read_answered && !read_sent) begin
+    end else if (read_arrived && !read_sent) begin
       sent_count <= sent_count - 7'd1;
     end
   end
 
-  assign none_sent = (sent_count == 7'd0);
+  assign none_sent = (sent_count == 7'd0) && !read_sent;
 
 endmodule
