@@ -226,6 +226,9 @@ within that write's APB transfer.
        about to sleep (``ctl_wake`` and ``fab_req_valid`` low, no flush pending, nothing accepted
        left to complete and every outbound valid low), sleeps, or is in reset.
 
+In every other cycle the ready is high, except that ``fab_req_ready`` stays low one more cycle after
+a flush ends.
+
 The first rule for ``fab_req_ready`` means that while ``ctl_wake`` is low a burst that follows a
 cycle without ``fab_req_valid`` is accepted at the second edge that samples its valid, at the
 earliest. The address-error rule for ``ctl_rsp_ready`` keeps a data beat from waiting inside the
@@ -356,7 +359,8 @@ The block relies on three properties of the scheduler:
 * It completes every request it accepts, whether or not ``ctl_wake`` is high.
 
 A ``ctl_rsp`` beat that arrives while the channel has no outstanding read is accepted and dropped,
-and sets STATUS bit 3.
+and sets STATUS bit 3. A read is outstanding from the edge after its ``ctl_req`` handshake, so a
+beat at that edge does not answer it.
 
 
 Figures at the ports
@@ -380,15 +384,16 @@ Figures at the ports
      - at least 108.8 GB/s
    * - hit read cycles
      - for a read beat whose check bytes were cached, from the edge of its ``ctl_rsp`` handshake
-       (edge t) to the first edge at which its ``fab_rsp_valid`` is sampled high, when no older
-       response is waiting
+       (edge t) to the first edge at which its ``fab_rsp_valid`` is sampled high, when every older
+       read has been answered on ``fab_rsp`` by edge t
      - 4 (edge t+4)
      - 4
      - at most 4
    * - wake cycles
      - for a sleeping channel, from the first edge that samples a wake event high (``ctl_wake`` or
        ``fab_req_valid`` rising, or a FLUSH write) to the first edge that samples the channel's
-       ``ctl_rsp_ready`` high
+       ``ctl_rsp_ready`` high. For a FLUSH write that first edge is the one after the edge that
+       performs the write, and it comes before the write's APB completion.
      - 2
      - 2
      - at most 3
@@ -459,10 +464,11 @@ access. Bits 1:0 of ``paddr`` are ignored.
 
 An access to ``0x000`` to ``0x0FF`` is performed on mclk, and PREADY is low until it has been.
 While neither reset is asserted it takes three wait states after an idle bus cycle and four when
-its setup phase follows the previous completion at once, with one more for each synchronizer that
-resolves late, so never fewer than three or more than six. An access to ``0x100`` or above, and
-every access while the mclk domain is in reset, completes with PSLVERR and no wait state. A write to
-CTRL has taken effect at the channel's ports by the time its APB transfer completes.
+its setup phase follows at once the completion of an access that crossed to mclk, with one more for
+each synchronizer that resolves late, so never fewer than three or more than six. An access to
+``0x100`` or above, and every access while the mclk domain is in reset, completes with PSLVERR and
+no wait state. A write to CTRL has taken effect at the channel's ports by the time its APB transfer
+completes.
 
 Map
 ---
@@ -537,7 +543,7 @@ An access that gets PSLVERR changes nothing, and a read that gets it returns ``p
      - access
    * - ``paddr`` from ``0x100`` to ``0xFFF``
      - read or write
-   * - CARVE_BASE written with ``pwdata`` = 0 or above ``0x1C71C71``
+   * - CARVE_BASE written with ``pwdata[27:0]`` = 0 or above ``0x1C71C71``
      - write
    * - CARVE_BASE written while CTRL.ENABLE is 1
      - write

@@ -238,7 +238,8 @@ byte written for word h is then the encoded check byte XOR ``0x03``, so every la
 word sees an even-weight syndrome and reports uncorrectable. When the new strobes of half h are all
 set, the half is written whole and is not poisoned. Note that poison holds only while the stored
 word takes no further error. The poison syndrome has weight two, so one more flipped bit gives an
-odd syndrome that decodes as a single error, and the word is then reported as corrected.
+odd syndrome, which is reported as corrected for most bits (with a wrong bit flipped) and as
+uncorrectable for 14 of the 64 data bits.
 
 
 Channel partition
@@ -325,10 +326,11 @@ costs no bubble at full rate.
    ahead of it skips the pending register in the same way.
 4. **Operation send.** The send stage is the ``cb_op`` register with a skid register behind it, and
    the bank takes the operation from it when it pulses ``cb_op_ready`` at the end of the operation.
-   RMW merges are sent ahead of the FIFO head. The head waits while an RMW slot whose lookup has
-   been sent and whose merge has not holds the same data line (A[36:6]). Only older partial writes
-   can hold an operation this way, because lookups are sent in request order. This is the per-line
-   form of the hazard check (design review, row S2).
+   An operation is sent when it is handed to the ``cb_op`` register or its skid register, not when
+   the bank takes it. RMW merges are sent ahead of the FIFO head. The head waits while an RMW slot
+   whose lookup has been sent and whose merge has not holds the same data line (A[36:6]). Only older
+   partial writes can hold an operation this way, because lookups are sent in request order. This
+   is the per-line form of the hazard check (design review, row S2).
 5. **Queue.** ``QUEUE_DEPTH`` entries in request order hold address, write, partial, address error,
    shares, RMW slot, data and strobes.
 6. **Issue.** One beat per cycle goes to the ``ctl_req`` output register, which has a skid register
@@ -752,9 +754,9 @@ selection use only the select flops, so no address decode reaches across the die
 registers. From the request's rise to the acknowledge this is at most about 7.1 ns (six mclk
 periods with a late synchronizer), so the pclk side sees the acknowledge two or three edges after
 it raised the request. An access therefore has three wait states after an idle bus cycle, and one
-more when its setup phase follows the previous completion at once, because a new request waits
-until the acknowledge of the last one is seen low. A synchronizer that resolves late adds one more,
-so the count lies between three and six while neither reset is asserted.
+more when its setup phase follows at once the completion of an access that crossed to mclk, because
+a new request waits until the acknowledge of the last one is seen low. A synchronizer that resolves
+late adds one more, so the count lies between three and six while neither reset is asserted.
 
 The pclk side sees the mclk reset through ``u_mrst_pclk_sync``, a pclk synchronizer driven from
 the output of ``u_mrst_sync``, so it sees the assertion at once and the release only after the mclk
