@@ -359,8 +359,9 @@ The block relies on three properties of the scheduler:
 * It completes every request it accepts, whether or not ``ctl_wake`` is high.
 
 A ``ctl_rsp`` beat that arrives while the channel has no outstanding read is accepted and dropped,
-and sets STATUS bit 3. A read is outstanding from the edge after its ``ctl_req`` handshake, so a
-beat at that edge does not answer it.
+and sets STATUS bit 3. A read is outstanding from the edge after its ``ctl_req`` handshake until
+the ``ctl_rsp`` handshake of its beat, so a beat at the edge of the ``ctl_req`` handshake does not
+answer it.
 
 
 Figures at the ports

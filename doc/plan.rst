@@ -352,11 +352,16 @@ costs no bubble at full rate.
    read also records a LOCAL tracker entry.
 7. **Read tracker.** A 64-entry FIFO in issue order holds the kind of each outstanding controller
    read: DATA (two check bytes), RMW (slot and two check bytes), FILL, or LOCAL, with address bits
-   36:4 for the failure log. Each ``ctl_rsp`` beat is matched to the head in the cycle after its
-   input register. FILL beats go to ``cb_fill`` one cycle after the input register and are never
-   blocked. A LOCAL head enters the decode pipeline without a controller beat and makes a status-3
-   response in its place in read order. A ``ctl_rsp`` beat that arrives while no read is outstanding
-   on the controller port is accepted and dropped with an ``err_spurious`` pulse.
+   36:4 for the failure log. A read is outstanding on the controller port from the edge after its
+   ``ctl_req`` handshake. The partition counts those reads, and the count falls at each ``ctl_rsp``
+   handshake that finds one outstanding, so a read whose beat still waits inside the channel no
+   longer counts. A ``ctl_rsp`` beat is spurious when no read is outstanding at the edge of its
+   handshake. That verdict is made at the handshake and travels with the beat through the input
+   register. Every other beat is matched to the head in the cycle after its input register. FILL
+   beats go to ``cb_fill`` one cycle after the input register and are never blocked. A LOCAL head
+   enters the decode pipeline without a controller beat and makes a status-3 response in its place
+   in read order. A spurious beat is accepted and dropped with an ``err_spurious`` pulse and leaves
+   the tracker as it is.
 8. **Decode and correction.** DATA and RMW beats pass an input register, a syndrome register, a
    correction register and an output register, so a read beat whose check bytes were cached leaves
    on ``fab_rsp`` four cycles after its ``ctl_rsp`` handshake. RMW results go to their slot.
@@ -422,12 +427,15 @@ input register once the clock control has seen ``pm_idle``. ``pm_idle`` falls at
 ``ctl_rsp`` and so the channel never reaches idle (design review, row S3).
 
 On ``pm_flush_req`` the partition closes ``fab_req_ready``, keeps its controller ports open and
-keeps issuing the bank's memory requests. ``pm_drained`` is registered and is high when
-``pm_flush_req`` is 1 and everything up to the ``ctl_req`` output register is empty: the fabric
-receive buffer and classify register, the pending operation, operation FIFO and ``cb_op`` register,
-the queue, the RMW slots, the ``cb_mem`` receive buffer and address register, and the ``ctl_req``
-output register. Because the bank takes ``cb_op`` only at the end of an operation, an empty
-``cb_op`` register means the bank has finished every operation sent. Reads may still be
+keeps issuing the bank's memory requests. ``pm_drained`` is registered. It is loaded high at an
+edge at which ``pm_flush_req`` is 1, no beat is taken on ``fab_req`` or ``cb_mem``, and everything
+up to the ``ctl_req`` output register was empty before the edge: the fabric receive buffer and
+classify register, the pending operation, operation FIFO and ``cb_op`` register, the queue, the RMW
+slots, the ``cb_mem`` receive buffer and address register, and the ``ctl_req`` output register.
+The handshake condition is needed because the empty flags do not yet count a beat taken at the
+same edge, and ``fab_req_ready``, loaded before ``pm_flush_req`` arrived, can still take a beat at
+the first edge that samples it. Because the bank takes ``cb_op`` only at the end of an operation,
+an empty ``cb_op`` register means the bank has finished every operation sent. Reads may still be
 outstanding.
 
 Read tracker depth
@@ -618,8 +626,11 @@ started by writing 1 to CTRL.FLUSH and runs in the register file as this sequenc
 
 1. ``flush_pending`` is set. It shows as CTRL.FLUSH and STATUS bit 2, drives ``pm_flush_req`` and is
    a wake event for the channel's clock.
-2. The partition closes ``fab_req_ready`` and drains until ``pm_drained`` rises. The register file
-   ignores ``pm_drained`` for two cycles after the write, until it reflects ``pm_flush_req``.
+2. The partition closes ``fab_req_ready`` and drains until ``pm_drained`` rises. With the write
+   performed at edge W, ``pm_flush_req`` rises at W+1 and the partition first samples it at W+2,
+   also when it has to wake first. The register file first looks at ``pm_drained`` at W+3, which
+   shows the partition's sample of W+2. A beat that ``fab_req_ready`` still takes at W+2 holds
+   ``pm_drained`` low, so the walk starts only after that beat has drained too.
 3. The register file pulses ``flush_start``.
 4. The bank raises ``flush_busy`` in the next cycle and waits until no operation, miss-buffer entry
    or memory request is left. It then visits the 64 lines in order (sets 0 to 31, way 0 then way
