@@ -34,6 +34,13 @@ foreach inst $kept_port_buffers {
   $inst setDoNotTouch 0
 }
 puts "port buffers kept through the setup repair: [llength $kept_port_buffers]"
-repair_timing_helper -hold
+
+# Hold repair
+# A level's hook may raise the repair's buffer limit (20% of the instances by default).
+set hold_args {}
+if {[info exists ::env(IECC_HOLD_BUFFER_PERCENT)]} {
+  lappend hold_args -max_buffer_percent $::env(IECC_HOLD_BUFFER_PERCENT)
+}
+repair_timing_helper -hold {*}$hold_args
 detailed_placement
 check_placement -verbose
