@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed database and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed or final database and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -26,6 +26,8 @@ ROOT = Path(__file__).resolve().parent.parent
 START_UTILIZATION = (0.61, 0.63)
 HALO_UM = (1.5, 2.5)
 SCAN_EXTRA_SITES = 5
+# Port, repair and hold buffers that a chain link may pass on a final database
+CHAIN_BUFFER_DEPTH = 32
 CHANNEL_MAX_UM = 10.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_LAYER = {"iecc_chan": "M5", "iecc": "M7"}
@@ -204,6 +206,46 @@ def check_supply_layers(level, block, config):
     report(not above, "grid layers", f"supply wires above {top}: {sorted(above) or 'none'}")
 
 
+def wire_layers(decoder, wire):
+    layers = set()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer().getName())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer().getName())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer().getName())
+        opcode = decoder.next()
+    return layers
+
+
+def check_signal_layers(level, block):
+    # A placed database has no signal routes, so only the flow's setting above holds it there.
+    top = layer_index(TOP_LAYER[level])
+    decoder = odb.dbWireDecoder()
+    routed = 0
+    used = set()
+    above = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() in ("POWER", "GROUND") or wire is None:
+            continue
+        routed += 1
+        layers = wire_layers(decoder, wire)
+        used |= layers
+        if any(layer_index(layer) > top for layer in layers):
+            above.append(net.getName())
+    if not routed:
+        print("NOT CHECKED signal routes: no routed net in this database yet")
+        return
+    report(not above, "signal routes",
+           f"{routed} routed nets on {', '.join(sorted(used, key=layer_index))}, {len(above)} above "
+           f"{TOP_LAYER[level]} {above[:5]}")
+
+
 def check_partitions(block, um):
     die = block.getDieArea()
     partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "iecc_chan"),
@@ -266,47 +308,69 @@ def check_macros(block, um, spans):
         halo = inst.getHalo()
         grow = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()] if halo else [0, 0, 0, 0]
         keepouts.append((box.xMin() - grow[0], box.yMin() - grow[1], box.xMax() + grow[2], box.yMax() + grow[3]))
+    bodies = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in (inst.getBBox() for inst in rams)]
     intruders = []
+    over = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         cell = inst.getBBox()
         x = (cell.xMin() + cell.xMax()) // 2
         y = (cell.yMin() + cell.yMax()) // 2
-        for lx, ly, ux, uy in keepouts:
+        for keepout, body in zip(keepouts, bodies):
+            lx, ly, ux, uy = keepout
             if lx < x < ux and ly < y < uy:
                 intruders.append(inst.getName())
+                over += body[0] < x < body[2] and body[1] < y < body[3]
                 break
-    report(not intruders, "macro keep-outs", f"{len(intruders)} cells inside a halo {intruders[:5]}")
+    report(not intruders, "macro keep-outs",
+           f"{len(intruders)} cells inside a halo, {over} of them over the SRAM itself {intruders[:5]}")
 
 
-def chain_step(net, seen, depth=0):
-    """Next chain element after a net: a scan flop's SI, a lockup latch, or a partition's scan pin,
-    looking through port and repair buffers on the way."""
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    for iterm in loads:
-        inst = iterm.getInst()
-        master = inst.getMaster().getName()
-        pin = iterm.getMTerm().getName()
-        if inst.getName() in seen:
-            continue
-        if master.startswith("SDF") and pin == "SI":
-            return "flop", inst, None
-        if master.startswith("DLL") and pin == "D":
-            return "lockup", inst, None
-        if master == "iecc_chan" and pin.startswith("scan_in"):
-            return "partition", inst, pin.replace("scan_in", "scan_out")
-    if depth < 4:
-        for iterm in loads:
-            inst = iterm.getInst()
-            if inst.getName() in seen or inst.getMaster().isBlock():
-                continue
-            inputs = [t for t in inst.getITerms() if t.isInputSignal()]
-            outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet()]
-            if len(inputs) == 1 and outputs:
-                found = chain_step(outputs[0].getNet(), seen, depth + 1)
-                if found:
-                    return found
+def single_stage(inst):
+    """A buffer or inverter: one signal input and one driven output"""
+    if inst.getMaster().isBlock():
+        return None
+    inputs = [t for t in inst.getITerms() if t.isInputSignal()]
+    outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet()]
+    return outputs[0].getNet() if len(inputs) == 1 and len(outputs) == 1 else None
+
+
+def chain_step(net, seen, scan_out):
+    """Next chain element after a net: a scan flop's SI, a lockup latch, a partition's scan pin or the
+    chain's own scan_out port, looking through port, repair and hold buffers on the way."""
+    front = [net]
+    visited = {net.getId()}
+    for _ in range(CHAIN_BUFFER_DEPTH + 1):
+        for current in front:
+            if any(bterm.getName() == scan_out for bterm in current.getBTerms()):
+                return "port", None, None
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if inst.getName() in seen:
+                    continue
+                if master.startswith("SDF") and pin == "SI":
+                    return "flop", inst, None
+                if master.startswith("DLL") and pin == "D":
+                    return "lockup", inst, None
+                if master == "iecc_chan" and pin.startswith("scan_in"):
+                    return "partition", inst, pin.replace("scan_in", "scan_out")
+        following = []
+        for current in front:
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal() or iterm.getInst().getName() in seen:
+                    continue
+                driven = single_stage(iterm.getInst())
+                if driven is not None and driven.getId() not in visited:
+                    visited.add(driven.getId())
+                    following.append(driven)
+        if not following:
+            break
+        front = following
     return None
 
 
@@ -315,22 +379,30 @@ def check_chains(level, block):
     if not flops:
         print(f"NOT CHECKED scan chains: no scan flops in this database yet")
         return
+    # At the top, chains 4c to 4c+3 pass through partition c alone and chains 32 to 35 are the top's own.
     chains = range(4) if level == "iecc_chan" else range(36)
     seen = set()
     broken = []
+    misrouted = []
     for chain in chains:
-        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        port = block.findBTerm(f"scan_in[{chain}]")
+        net = port.getNet() if port else None
+        if net is None:
+            broken.append(f"chain {chain} has no scan_in net")
+            continue
         length = 0
+        lockups = 0
+        partitions = []
         while True:
-            ends = [bterm.getName() for bterm in net.getBTerms()]
-            if f"scan_out[{chain}]" in ends:
-                break
-            step = chain_step(net, seen)
+            step = chain_step(net, seen, f"scan_out[{chain}]")
             if step is None:
                 broken.append(f"chain {chain} stops at net {net.getName()}")
                 break
             kind, inst, far_pin = step
+            if kind == "port":
+                break
             if kind == "partition":
+                partitions.append(f"{inst.getName()}/{far_pin}")
                 net = inst.findITerm(far_pin).getNet()
                 if net is None:
                     broken.append(f"chain {chain}: {inst.getName()}/{far_pin} is not connected")
@@ -339,18 +411,31 @@ def check_chains(level, block):
             seen.add(inst.getName())
             if kind == "flop":
                 length += 1
+            else:
+                lockups += 1
             outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet()]
+            if not outputs:
+                broken.append(f"chain {chain}: {inst.getName()} drives nothing")
+                break
             net = outputs[0].getNet()
-        print(f"  chain {chain}: {length} flops")
+        if level == "iecc":
+            expected = [f"u_chan{chain // 4}/scan_out[{chain % 4}]"] if chain < 32 else []
+            if partitions != expected:
+                misrouted.append(f"chain {chain} through {partitions or 'no partition'}")
+        through = f", through {', '.join(partitions)}" if partitions else ""
+        print(f"  chain {chain}: {length} flops, {lockups} lockup latches{through}")
     missing = [inst.getName() for inst in flops if inst.getName() not in seen]
     report(not broken and not missing, "scan chains",
-           f"{len(flops)} scan flops, {len(missing)} on no chain, {broken[:3]}")
+           f"{len(flops)} scan flops, {len(missing)} on no chain {missing[:3]}, {len(broken)} broken {broken[:3]}")
+    if level == "iecc":
+        report(not misrouted, "partition chains",
+               f"{len(misrouted)} of 36 chains not through their own partition pin {misrouted[:3]}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["iecc_chan", "iecc"], required=True)
-    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--odb", required=True, help="placed or final database")
     parser.add_argument("--synth-odb", help="synthesized database (default: synth.odb beside --odb)")
     parser.add_argument("--config", help="the level's config.mk (default: flow/LEVEL/config.mk)")
     args = parser.parse_args()
@@ -374,6 +459,7 @@ def main():
                f"MACRO_ROWS_HALO_X/Y {halo[0]} {halo[1]} um")
     check_pins(args.level, block, um, spans)
     check_supply_layers(args.level, block, config)
+    check_signal_layers(args.level, block)
     check_chains(args.level, block)
 
     print(f"check_floorplan {args.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
