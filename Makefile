@@ -5,7 +5,8 @@ CORES ?= 4
 SIGNOFF ?= signoff
 
 .PHONY: all ci test pytest bench-top bench-chan mutants-top coverage coverage-top coverage-chan early early-chan \
-  early-top check-floorplan model signoff signoff-chan signoff-top views clean
+  early-top check-floorplan check-floorplan-top-placed check-floorplan-top model signoff signoff-chan signoff-top \
+  views clean
 
 all: views
 
@@ -57,7 +58,32 @@ check-floorplan: place-chan
 views: final-chan abstract-chan final-top $(VIEWS_MANIFESTS)
 
 signoff: signoff-chan signoff-top flat-timing clock-report check-targets ir-spread scan-sim-chan scan-sim-top \
-  reset-xcheck check-views port-budgets
+  reset-xcheck check-views port-budgets check-floorplan-top-placed check-floorplan-top
+
+# Top floorplan check
+# CI places only the partition, so the top's floorplan and scan targets (SRAM halos and orientation,
+# pin sides and layers, the 36 chains) are held here, on its placed database and again on its final
+# one, where the signal routes are checked against M7 as well. A report is kept only when the check
+# passes, so a failed check runs again.
+FLOORPLAN_CHECK_DIR := build/floorplan_check
+
+check-floorplan-top-placed: $(FLOORPLAN_CHECK_DIR)/iecc.placed.rpt
+
+check-floorplan-top: $(FLOORPLAN_CHECK_DIR)/iecc.final.rpt
+
+$(FLOORPLAN_CHECK_DIR)/iecc.placed.key: $(TOP_DIR)/place.key FORCE
+	$(call stage_key,$(TOP_DIR)/place.key scripts/check_floorplan.py flow/iecc/config.mk,)
+
+$(FLOORPLAN_CHECK_DIR)/iecc.final.key: $(TOP_DIR)/final.key FORCE
+	$(call stage_key,$(TOP_DIR)/final.key scripts/check_floorplan.py flow/iecc/config.mk,)
+
+$(FLOORPLAN_CHECK_DIR)/iecc.placed.rpt: $(FLOORPLAN_CHECK_DIR)/iecc.placed.key $(TOP_PLACED_ODB)
+	set -o pipefail; python3 scripts/check_floorplan.py --level iecc --odb $(TOP_PLACED_ODB) | tee $@.new
+	mv $@.new $@
+
+$(FLOORPLAN_CHECK_DIR)/iecc.final.rpt: $(FLOORPLAN_CHECK_DIR)/iecc.final.key $(TOP_FINAL_ODB)
+	set -o pipefail; python3 scripts/check_floorplan.py --level iecc --odb $(TOP_FINAL_ODB) | tee $@.new
+	mv $@.new $@
 
 # Memory lock
 # The top's sign-off (about 10 GB) and each flat timing or clock report session (about 9 GB) run one at

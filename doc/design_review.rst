@@ -102,7 +102,7 @@ architecture plan that neither review had raised, each reviewed with its failing
        about 53 um where the macro channel has 35.
      - minor
      - West strip at most 10 um. Halos of about 2 um are set in the floorplan script.
-     - floorplan check
+     - the top's floorplan check on its placed and final databases (``make signoff``)
    * - R13
      - An APB access has crossed when mrst_n asserts, and the pclk side waits for an acknowledge that
        the reset has discarded.
