@@ -493,7 +493,8 @@ The records of the runs that decided something:
 - top-placement.rst: the register file, the port gating and the cache gate enable (top-1, top-2),
   and the top's placement that does not converge.
 - sizing.rst: the first synthesis, the bank reduction and the choice of ``QUEUE_DEPTH``.
-- floorplan-check.rst: the floorplan check, seen to fail on a moved pin.
+- floorplan-check.rst: the floorplan check, seen to fail on a moved pin (chan-3) and on a flipped
+  SRAM (top-24), and the top's placed database of top-24, which fails on the SRAM keep-outs.
 - mutants.rst: the surviving mutants of both levels and the tests that answer them.
 - chan-routing.rst: the partition's first clock tree and route (chan-5), the partition with scan
   through its full sign-off run (chan-6), and the rtl fix and SIGNOFF PASS (chan-7).
