@@ -184,7 +184,7 @@ inside the macro wherever its pin lies alongside it. That is 47 of each even par
 registers and 29 of each odd partition's. The other 540 cells are what global placement leaves over
 the macros at its final overflow of 0.0994 (GPL-1001 at iteration 1229, no GPL-0998). The
 legalizer takes every one of them out, but the placed design is not held to its keep-outs, so the
-top's placed check fails and stays a miss of the flow. The flow is unchanged here.
+top's placed check fails. It stays a miss of the flow, and the flow is left as it is.
 
 Top on a bad input
 ==================
@@ -204,3 +204,28 @@ The check exits with status 1. Against the real database only these lines change
 On the real database the same line passes
 (``PASS u_bank3/u_data_ram/u_ram placement: MY, pins face east, in the south half (expected MY, pins east)``),
 and the keep-out line is the only failure there.
+
+Top, final (not run)
+====================
+
+The check has not yet been run on a final top database. top-24's make stopped in the partition's
+clock-tree stage, before any top stage that needs the partition's views, so no final top database
+was built::
+
+  [INFO RSZ-0032] Inserted 12304 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+  make: *** [mk/flow.mk:140: build/iecc_chan/cts.odb] Error 2
+
+What the final database adds was tried on scratch copies only. The partition's placed database
+with two signal routes added by hand, one on M3 and one from M4 through vias to M6, fails on the
+second::
+
+  FAIL signal routes: 2 routed nets on M3, M4, M5, M6, 1 above M5 ['_001_']
+
+We put six buffers in front of one link of chain 32 and six in front of ``u_chan7/scan_in[3]`` in
+top-24's legalized database, as hold repair would. The check still passes there, with chain 32 at
+2,290 flops and chain 31 through ``u_chan7/scan_out[3]``. The old walk, which passed at most four
+buffers, stopped chain 32 after one flop. With the SI of chain 34's second flop left open in the
+placed copy, the chain check fails::
+
+  FAIL scan chains: 9163 scan flops, 2290 on no chain ['u_bank2/u_data_port/cb_res_check\\[12\\]$_DFF_P_', 'u_bank2/u_data_port/cb_res_check\\[14\\]$_DFF_P_', 'u_bank2/u_data_port/cb_res_check\\[26\\]$_DFF_P_'], 1 broken ['chain 34 stops at net u_bank5/u_miss_buffer/g_entry\\[3\\].u_entry/_014_']
