@@ -87,9 +87,9 @@
       "+test=random +seed=2",
       "+test=miss",
       "+test=partial",
-      "+test=errors",
+      "+test=errors +then=stray_beat",
       "+test=sleep",
-      "+test=flush",
+      "+test=flush +then=flush_race",
       "+test=mreset",
       "+test=preset",
       "+test=resets",

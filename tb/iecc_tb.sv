@@ -144,6 +144,8 @@ module iecc_tb;
 
   // Run settings
   string test_name;
+  string then_name;
+  string run_names [$];
   int seed;
   real watchdog_ns;
   bit reset_check_on;
@@ -169,6 +171,11 @@ module iecc_tb;
   bit sleep_watch [CHANNELS];
   bit sleep_claimed [CHANNELS];
   int wake_quiet [CHANNELS];
+
+  // Open cycles of one fabric port around a flush that races a beat
+  bit race_watch;
+  int race_channel;
+  longint race_open [$];
 
   // Port samples while a flush is watched
   bit flush_watch [CHANNELS];
@@ -289,6 +296,8 @@ module iecc_tb;
         else if (fab_req_valid[c])
           flush_offer_times[c].push_back($realtime);
       end
+    if (race_watch && mrst_n && fab_req_ready[race_channel] === 1'b1)
+      race_open.push_back(cycle);
     // Only armed with fab_rsp_ready held high and no address-error read in flight, so a low
     // ctl_rsp_ready two samples after the last wake event means the channel is about to sleep or
     // sleeps. Nothing accepted is then left, so no request may follow until the next wake event.
@@ -2447,6 +2456,370 @@ module iecc_tb;
     final_checks();
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "miss": test_miss();
+      "partial": test_partial();
+      "errors": test_errors();
+      "sleep": test_sleep();
+      "flush": test_flush();
+      "mreset": test_mreset();
+      "preset": test_preset();
+      "resets": test_resets();
+      "registers": test_registers();
+      "flush_race": test_flush_race();
+      "stray_beat": test_stray_beat();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  // A test that follows another in the same run starts from both resets, a new memory image and
+  // the bench's default settings
+  task automatic fresh_start();
+    if (!models[0].powered) begin
+      power_on();
+      return;
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_backpressure(c, 0, 100, 100, 0, 20, 20);
+      set_faults(c, 0, 0, 0, 0, 0);
+      models[c].refresh_enable = 0;
+      models[c].refresh_enter_now = 0;
+      models[c].refresh_leave_now = 0;
+      models[c].response_force = -1;
+      models[c].hold_returns = 0;
+      models[c].spurious_now = 0;
+      models[c].stale_response = 0;
+      models[c].wake_low_in_reset = 0;
+      models[c].check_writebacks = 0;
+      models[c].asleep_known = 0;
+      sleep_watch[c] = 0;
+      flush_watch[c] = 0;
+    end
+    default_profile();
+    set_default_bases();
+    mid_mclk();
+    pulse_resets(0);
+    repeat (3) @(pclk_drive);
+    for (int c = 0; c < CHANNELS; c++)
+      models[c].expect_closed = 1;
+  endtask
+
+  task automatic wait_cycle(longint target, string what);
+    if (cycle >= target)
+      fail($sformatf("%s: mclk cycle %0d is already past (now %0d)", what, target, cycle));
+    while (cycle < target)
+      @(mclk_sample);
+  endtask
+
+  // We start each racing CTRL write at one phase of mclk against pclk, so the write reaches the
+  // partition at the same number of mclk edges from the start every time.
+  task automatic align_to_pclk();
+    real phase;
+    do begin
+      @(pclk_drive);
+      phase = $realtime - mclk_rise_time;
+    end while (phase < 0.1 * period_ns || phase > 0.65 * period_ns);
+  endtask
+
+  // The last open edge before the flush closes the port: the open cycle followed by the long
+  // closed stretch. A sleep request of two cycles closes it only briefly.
+  function automatic longint race_last_open(longint from);
+    foreach (race_open[i]) begin
+      if (race_open[i] < from)
+        continue;
+      if (i + 1 >= race_open.size() || race_open[i + 1] > race_open[i] + 12)
+        return race_open[i];
+    end
+    return -1;
+  endfunction
+
+  // Beats raced against a FLUSH write on channel 5, at the last edge at which fab_req_ready is
+  // high (edge n). Every variant is built again until its beat lands exactly there.
+  localparam int RACE_CHANNEL = 5;
+  localparam bit [39:0] RACE_LINE = 40'h1_D200;
+  localparam bit [127:0] RACE_DATA = 128'ha71d85ef5f768d08_1acd59a577cb630b;
+  localparam int RACE_FLUSH_POLLS = 40;
+
+  longint race_lead;
+
+  task automatic race_flush_poll(int c, string what, real closed_from, output bit done, output real busy_until,
+                                 output int writebacks_seen, input int writebacks_before);
+    bit [31:0] value;
+    int polls;
+    longint start;
+    real started;
+    start = cycle;
+    polls = 0;
+    busy_until = closed_from;
+    do begin
+      started = $realtime;
+      reg_read(c, REG_CTRL, value);
+      if (value[1])
+        busy_until = started;
+      polls++;
+    end while (value[1] && polls < RACE_FLUSH_POLLS);
+    done = !value[1];
+    writebacks_seen = models[c].count_writebacks - writebacks_before;
+    if (!done)
+      fail($sformatf("channel %0d: %s: FLUSH still reads 1 after %0d polls (%0d mclk cycles), fab_req_ready %b",
+                     c, what, polls, cycle - start, fab_req_ready[c]));
+  endtask
+
+  // The beat is first offered at target. With short_sleep, ctl_wake and fab_req_valid are
+  // sampled low together at target - 4 and target - 3, so the port closes for the sleep request,
+  // opens again for edge n alone, and the beat, offered from target - 2, is taken there.
+  task automatic race_beat(bit [39:0] addr, bit write, bit [15:0] wstrb, bit short_sleep, longint target, string what);
+    int c;
+    longint offer;
+    c = RACE_CHANNEL;
+    offer = short_sleep ? target - 2 : target;
+    if (short_sleep) begin
+      wait_cycle(target - 6, what);
+      @(mclk_drive);
+      models[c].wake_dip = 2;
+    end
+    wait_cycle(offer - 2, what);
+    @(mclk_drive);
+    push(c, addr, write, RACE_DATA, wstrb);
+  endtask
+
+  // One try: FLUSH is written from an aligned start, the beat (if any) is put on fab_req so that
+  // it is first offered at start + lead, and a two-cycle sleep request may come just before.
+  // Returns the edge n seen at the port and the edge the beat was taken.
+  task automatic race_try(string name, bit [39:0] addr, bit write, bit [15:0] wstrb, bit short_sleep,
+                          output longint start, output longint edge_n, output longint taken, output bit late);
+    int c;
+    longint target;
+    longint apb_done;
+    longint written_before;
+    int writebacks_before;
+    int writebacks_seen;
+    int writebacks_due;
+    bit done;
+    real closed_from;
+    real busy_until;
+    string what;
+    c = RACE_CHANNEL;
+    what = {"flush race, ", name};
+    writebacks_before = models[c].count_writebacks;
+    models[c].accept_cycle = -1;
+    race_open.delete();
+    race_channel = c;
+    race_watch = 1;
+    flush_watch_begin(c);
+
+    align_to_pclk();
+    start = cycle;
+    target = start + race_lead;
+    fork
+      begin
+        reg_write(c, REG_CTRL, 32'h3);
+        closed_from = u_apb.done_time + 1.0;
+        apb_done = cycle;
+      end
+      if (addr != 0)
+        race_beat(addr, write, wstrb, short_sleep, target, what);
+    join
+    written_before = cycle;
+
+    race_flush_poll(c, what, closed_from, done, busy_until, writebacks_seen, writebacks_before);
+    edge_n = race_last_open(start);
+    taken = models[c].accept_cycle;
+    late = taken > apb_done;
+    writebacks_due = addr != 0 ? 4 : 0;
+    if (done) begin
+      flush_watch_end(c, closed_from, busy_until, 0);
+      if (writebacks_seen != writebacks_due && !late)
+        fail($sformatf("channel %0d: %s: FLUSH read 0 after %0d writeback beats on ctl_req, expected %0d",
+                       c, what, writebacks_seen, writebacks_due));
+      if (!late)
+        check_status(c, 5'b00000, 5'b10100, $sformatf("after %s", what));
+      // the port opens again once the flush is over
+      wait_cycle(cycle + 40, what);
+      if (race_open.size() == 0 || race_open[race_open.size() - 1] < cycle - 30)
+        fail($sformatf("channel %0d: %s: fab_req_ready stayed low after FLUSH read 0", c, what));
+    end else begin
+      flush_watch[c] = 0;
+    end
+    if (short_sleep && edge_n > 0)
+      foreach (race_open[i])
+        if (race_open[i] == edge_n - 1 || race_open[i] == edge_n - 2)
+          fail($sformatf("channel %0d: %s: fab_req_ready was high at edge %0d, so the sleep request did not close the port",
+                         c, what, race_open[i]));
+    race_watch = 0;
+    wait_idle(2000, 8'd1 << c);
+    if (done && models[c].idle()) begin
+      void'(models[c].check_carve(written_before));
+      if (write) begin
+        push_read(c, addr);
+        wait_idle(2000, 8'd1 << c);
+      end
+    end else begin
+      // A hung channel would fail every later case for the same reason, so we reset it.
+      note($sformatf("%s: channel %0d hangs, mclk reset before the next case", what, c));
+      mid_mclk();
+      mclk_reset(1);
+      configure_all(1);
+    end
+  endtask
+
+  // Flush against a beat at the last open edge (flush_race)
+  task automatic test_flush_race();
+    int c;
+    longint start;
+    longint edge_n;
+    longint taken;
+    bit late;
+    bit hit;
+    bit [39:0] addr [6];
+    bit write [6];
+    bit [15:0] wstrb [6];
+    bit short_sleep [6];
+    string names [6];
+    c = RACE_CHANNEL;
+    fresh_start();
+    for (int k = 0; k < CHANNELS; k++)
+      set_backpressure(k, 0, 100, 100, 0, 12, 12);
+    models[c].set_base(28'h1_0000);
+    models[c].reinitialize();
+    configure_all();
+
+    // calibration: the flush of an empty bank shows edge n at the port
+    race_lead = 0;
+    race_try("calibration", 0, 0, 0, 0, start, edge_n, taken, late);
+    race_lead = edge_n - start;
+    note($sformatf("flush race: the port is last open %0d mclk cycles after the aligned start", race_lead));
+
+    names = '{"full write", "read hit", "read miss", "partial write", "short sleep, read", "short sleep, full write"};
+    addr = '{RACE_LINE + 40'h10, RACE_LINE + 40'h10, RACE_LINE + 40'h200, RACE_LINE + 40'h10, RACE_LINE + 40'h30, RACE_LINE + 40'h10};
+    write = '{1, 0, 0, 1, 0, 1};
+    wstrb = '{16'hFFFF, 16'h0000, 16'h0000, 16'h0F3C, 16'h0000, 16'hFFFF};
+    short_sleep = '{0, 0, 0, 0, 1, 1};
+    for (int variant = 0; variant < 6; variant++) begin
+      hit = 0;
+      for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+        // the ECC line of RACE_LINE is filled, valid and dirty, and nothing else is queued
+        for (int b = 0; b < 4; b++)
+          push_write(c, RACE_LINE + 40'(16 * b), 16'hFFFF);
+        wait_idle(2000, 8'd1 << c);
+        models[c].check_writebacks = 1;
+        race_try(names[variant], addr[variant], write[variant], wstrb[variant], short_sleep[variant], start, edge_n, taken, late);
+        models[c].check_writebacks = 0;
+        hit = taken == edge_n;
+        if (edge_n > start)
+          race_lead = edge_n - start;
+        if (hit)
+          note($sformatf("flush race, %s: beat taken at edge %0d, the last open edge", names[variant], taken));
+        else
+          note($sformatf("flush race, %s: beat taken at edge %0d, port last open at edge %0d, built again", names[variant],
+                         taken, edge_n));
+      end
+      if (!hit)
+        fail($sformatf("channel %0d: flush race, %s: the beat never met the last open edge", c, names[variant]));
+    end
+    final_checks();
+  endtask
+
+  // A controller beat with no read outstanding while a read waits at ctl_req (stray_beat). Five
+  // reads of a cached line go out, the scheduler then holds ctl_req_ready low with read B
+  // waiting, returns all five beats while fab_rsp_ready is low, offers one beat more and lets B
+  // go on the edge after it or on the same edge. B misses in variants 2 and 3, so its first beat
+  // on ctl_req is the fill of ECC word 0.
+  task automatic test_stray_beat();
+    bit [39:0] line [CHANNELS];
+    bit [39:0] read_b [CHANNELS];
+    bit [39:0] fill_word;
+    bit same_edge;
+    bit missed;
+    bit waiting;
+    longint start;
+    string what;
+    fresh_start();
+    for (int c = 0; c < CHANNELS; c++)
+      set_backpressure(c, 0, 100, 100, 0, 12, 12);
+    configure_all();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      line[c] = group_address(c, 0, 2, 0);
+      push_read(c, line[c]);
+    end
+    wait_idle();
+
+    for (int variant = 0; variant < 4; variant++) begin
+      same_edge = variant[0];
+      missed = variant[1];
+      if (same_edge)
+        what = "stray beat on the edge of read B";
+      else
+        what = "stray beat one edge before read B";
+      if (missed)
+        what = {what, ", which misses"};
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_b[c] = missed ? group_address(c, 1 + variant, 9, 4) : line[c] + 40'h10;
+        models[c].response_force = 0;
+        models[c].stray_same_edge = same_edge;
+        models[c].stray_saw_low = 0;
+        models[c].stray_taken_cycle = -1;
+        models[c].stray_request_cycle = -1;
+        models[c].stray_reads = 5;
+        models[c].stray_state = STRAY_COUNTING;
+        for (int b = 0; b < 4; b++)
+          push_read(c, line[c] + 40'(16 * b));
+        push_read(c, line[c]);
+        push_read(c, read_b[c]);
+      end
+
+      // fab_rsp_ready rises a few cycles after B's request has gone
+      start = cycle;
+      do begin
+        @(mclk_sample);
+        waiting = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          if (models[c].stray_state != STRAY_TAKEN || models[c].stray_request_cycle < 0)
+            waiting = 1;
+      end while (waiting && cycle - start < 400);
+      mclk_cycles(5);
+      for (int c = 0; c < CHANNELS; c++)
+        models[c].response_force = -1;
+      wait_idle(3000);
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (models[c].stray_state != STRAY_TAKEN) begin
+          fail($sformatf("channel %0d: %s: the stray beat was never taken", c, what));
+        end else if (models[c].stray_request_cycle != models[c].stray_taken_cycle + (same_edge ? 0 : 1)) begin
+          fail($sformatf("channel %0d: %s: stray beat taken at edge %0d and the next ctl_req at edge %0d, so the case was not built",
+                         c, what, models[c].stray_taken_cycle, models[c].stray_request_cycle));
+        end
+        fill_word = {models[c].ecc_line(read_b[c][39:4]), 2'b00, 4'h0};
+        if (missed && models[c].stray_request_addr != fill_word)
+          fail($sformatf("channel %0d: %s: the first ctl_req after the stray beat was %h, not the fill of %h",
+                         c, what, models[c].stray_request_addr, fill_word));
+        else if (!missed && models[c].stray_request_addr != read_b[c])
+          fail($sformatf("channel %0d: %s: the first ctl_req after the stray beat was %h, not read B of %h",
+                         c, what, models[c].stray_request_addr, read_b[c]));
+        models[c].stray_state = STRAY_OFF;
+        check_status(c, 5'b01001, 5'b01001, $sformatf("after a %s", what));
+        reg_write(c, REG_STATUS, 32'h8);
+        check_status(c, 5'b00001, 5'b01001, $sformatf("after clearing the flag of a %s", what));
+      end
+      note($sformatf("%s: on channel 0 the stray beat is taken at edge %0d and ctl_req moves at edge %0d", what,
+                     models[0].stray_taken_cycle, models[0].stray_request_cycle));
+
+      // every beat whose check bytes share the filled word decodes against them
+      if (missed) begin
+        for (int c = 0; c < CHANNELS; c++)
+          for (int b = 0; b < 8; b++)
+            push_read(c, {read_b[c][39:9], 9'h0} + 40'(16 * b));
+        wait_idle(3000);
+      end
+    end
+    final_checks();
+  endtask
+
   // The tester stops mclk and pclk while scan_en changes, and shifts at 10 ns
   task automatic scan_shift(int cycles);
     clocks_stopped = 1;
@@ -2506,20 +2879,15 @@ module iecc_tb;
       end
     join_none
     $display("run %s seed %0d, mclk period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "miss": test_miss();
-      "partial": test_partial();
-      "errors": test_errors();
-      "sleep": test_sleep();
-      "flush": test_flush();
-      "mreset": test_mreset();
-      "preset": test_preset();
-      "resets": test_resets();
-      "registers": test_registers();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // One call site, because the simulator copies every test into each call of run_test
+    run_names.push_back(test_name);
+    if ($value$plusargs("then=%s", then_name))
+      run_names.push_back(then_name);
+    foreach (run_names[i]) begin
+      if (i > 0)
+        $display("run %s continues with %s", test_name, run_names[i]);
+      run_test(run_names[i]);
+    end
     finish_run();
   end
 

@@ -91,6 +91,15 @@ module iecc_tb_dram
           hold_left = model.ready_hold_cycles;
           model.ready_hold_armed = 0;
         end
+        if (model.stray_state >= STRAY_OFFERED && model.stray_request_cycle < 0) begin
+          model.stray_request_cycle = cycle;
+          model.stray_request_addr = ctl_req_addr;
+        end
+        if (model.stray_state == STRAY_COUNTING && !ctl_req_write && model.in_data(ctl_req_addr[39:4])) begin
+          model.stray_reads--;
+          if (model.stray_reads == 0)
+            model.stray_state = STRAY_HOLDING;
+        end
       end
 
       // response handshake
@@ -101,6 +110,10 @@ module iecc_tb_dram
           if (model.stale_waiting && taken.kind == RETURN_SPURIOUS) begin
             model.stale_waiting = 0;
             model.stale_taken_edge = edges_after_release;
+          end
+          if (model.stray_state == STRAY_OFFERED && taken.kind == RETURN_SPURIOUS) begin
+            model.stray_state = STRAY_TAKEN;
+            model.stray_taken_cycle = cycle;
           end
         end
         valid_next = 0;
@@ -116,6 +129,22 @@ module iecc_tb_dram
         entry.due = cycle;
         model.returns.push_back(entry);
         model.spurious_now = 0;
+      end
+
+      // Stray beat, once every read has been answered, while the next request waits at ctl_req.
+      // For the same-edge case we offer it only after ctl_rsp_ready has gone low and high again,
+      // so that it meets ready low once, and then raise ctl_req_ready for the edge that takes it.
+      if (model.stray_state == STRAY_HOLDING && !valid_next && model.returns.size() == 0) begin
+        if (!model.stray_same_edge || (model.stray_saw_low && ctl_rsp_ready === 1'b1)) begin
+          entry = 0;
+          entry.kind = RETURN_SPURIOUS;
+          entry.data = model.random.wide();
+          entry.due = cycle;
+          model.returns.push_back(entry);
+          model.stray_state = STRAY_OFFERED;
+        end else if (ctl_rsp_ready === 1'b0) begin
+          model.stray_saw_low = 1;
+        end
       end
 
       if (!valid_next && model.returns.size() > 0 && model.returns[0].due <= cycle + 1 && !model.hold_returns &&
@@ -152,8 +181,19 @@ module iecc_tb_dram
       end else if (hold_left > 0) begin
         ready_next = 0;
         hold_left--;
+      end else if (model.stray_state == STRAY_HOLDING ||
+                   (model.stray_state == STRAY_OFFERED &&
+                    !(model.stray_same_edge && ctl_rsp_valid && ctl_rsp_ready === 1'b0))) begin
+        ready_next = 0;
       end else begin
         ready_next = model.random.chance(model.request_ready);
+      end
+
+      // a self-refresh of a few cycles, with the scheduler otherwise busy
+      if (model.wake_dip > 0) begin
+        wake_next = 0;
+        ready_next = 0;
+        model.wake_dip--;
       end
     end
   end

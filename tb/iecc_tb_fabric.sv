@@ -57,6 +57,7 @@ module iecc_tb_fabric
       else if (!model.enabled)
         fail($sformatf("%s: fabric request accepted while the channel is disabled", model.name()));
       model.accept(current);
+      model.accept_cycle = cycle;
       if (current.write)
         model.data_beats++;
       valid_next = 0;

@@ -232,6 +232,13 @@ package iecc_tb_pkg;
   localparam bit [1:0] RETURN_FILL = 2'd2;
   localparam bit [1:0] RETURN_SPURIOUS = 2'd3;
 
+  // Stray controller beat, offered once the reads before it have all been answered
+  localparam int STRAY_OFF = 0;
+  localparam int STRAY_COUNTING = 1;
+  localparam int STRAY_HOLDING = 2;
+  localparam int STRAY_OFFERED = 3;
+  localparam int STRAY_TAKEN = 4;
+
   typedef struct packed {
     bit [1:0] kind;
     int seq;
@@ -327,6 +334,15 @@ package iecc_tb_pkg;
     beat_t ready_hold_beat;
     int ready_hold_cycles;
     longint request_cycle [beat_t];
+    int wake_dip;
+    int stray_state;
+    int stray_reads;
+    bit stray_same_edge;
+    bit stray_saw_low;
+    longint stray_taken_cycle;
+    longint stray_request_cycle;
+    bit [39:0] stray_request_addr;
+    longint accept_cycle;
 
     // expected registers
     int corr_count;
@@ -396,6 +412,15 @@ package iecc_tb_pkg;
       ready_hold_cycles = 0;
       last_due = 0;
       check_writebacks = 0;
+      wake_dip = 0;
+      stray_state = STRAY_OFF;
+      stray_reads = 0;
+      stray_same_edge = 0;
+      stray_saw_low = 0;
+      stray_taken_cycle = -1;
+      stray_request_cycle = -1;
+      stray_request_addr = 0;
+      accept_cycle = -1;
       corr_count = 0;
       uncorr_count = 0;
       addr_err_count = 0;
@@ -920,6 +945,8 @@ package iecc_tb_pkg;
       refresh_enter_busy = 0;
       ready_hold_armed = 0;
       last_due = 0;
+      wake_dip = 0;
+      stray_state = STRAY_OFF;
     endfunction
 
     // Memory is written again from scratch, as after a power-up initialization
