@@ -136,3 +136,30 @@ The change relies on that sizing phase at the clock-tree stage as well. Had the 
 every endpoint at or above zero, only the final Vt swap would have worked on the endpoints between
 zero and the margin, and the repair's last line would show endpoints still under it. In chan-cts2
 the first phase stopped at -5.4 ps, so this did not arise.
+
+chan-13: the hold repair's buffer limit
+=======================================
+
+chan-13 is the partition of commit 4df7fea (the flush drain and spurious-beat repairs), built from
+an empty build folder. Its first tree stage stopped after 28 minutes in the hold repair::
+
+  final |       0 |   12304 |            0 |   +10.7% |  13.335 |   0.000 | u_decode/syndrome_data[45]$_DFFE_PN_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 12304 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+The repair starts with 9,777 endpoints under its 15 ps margin, nearly all of them scan inputs at
+FF, and 12,304 buffers is the repair's default limit of 20% of the instances. No endpoint was below
+zero when it stopped (worst +13.3 ps). chan-cts2 had needed 10,837 buffers for 9,556 endpoints, so
+the new placement needed a few hundred more than the limit allows. ``flow/iecc_chan/cts_post.tcl``
+now sets the limit to 30% for the partition (``IECC_HOLD_BUFFER_PERCENT``, read by the shared hook
+``flow/cts_post.tcl``); the top's repair is unchanged. The stage run again from the same placed
+database took 28 minutes and ended with 12,494 hold buffers and hold at +14.9 ps::
+
+  final |       0 |   12494 |            0 |   +10.8% |  14.944 |   0.000 | u_op_send/u_operation.skid_data[91]$_DFF_P_/SI
+
+The setup repair in that stage behaved as in chan-cts1 rather than chan-cts2: its first phase stopped
+after 28 passes at -33.9 ps on ``u_read_tracker/entry[52][5]``, the sizing phase took 1,200 passes
+to -26.4 ps, and the final Vt swap took the worst endpoint to +6.9 ps (under the 25 ps margin,
+RSZ-0062), in 1,535 s. The global route stage after it read setup +28.2 ps at SS and hold +15.0 ps
+(375 hold buffers), and chan-13's sign-off passed with setup +8.0 ps and hold +7.8 ps.
