@@ -39,7 +39,8 @@ route without the repair stage) by the checks of a full sign-off run that had fi
 machine was replaced, before drc, levels and record had ended and before the run wrote its report. chan-11 is read by a full sign-off
 run, and top-22 at the end of its tree stage and global route, like top-20; top-22 was lost with the
 machine during its detailed route. chan-12 and top-23 are read by full sign-off runs, chan-12 also by a release
-run.
+run. chan-13 (the flush and spurious-beat repairs) is read by two full sign-off runs and a release run,
+and top-24 at the end of its tree stage, its global route and its repair stage on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +271,24 @@ run.
      - 0
      - 0 router violations (before repair)
      - not read
+   * - top-24
+     - 4df7fea (flow 81925bb, by make from an empty build folder, on chan-13's views)
+     - synthesis to the ECO reroute (5,213 hold buffers in the tree stage; 109 hold buffers and 480 drivers swapped at global route; detailed route to 0 violations in 69 minutes; repair stage: 10 setup swaps, 70 hold buffers); the reroute stopped once on DRT-1231 and ran again; not yet signed off
+     - -87.2 after the tree's repair and -78.5 (global route), the lockup latch's borrowing in the merged constraints only; -0.85 on the routed extraction, +7.68 after the swaps
+     - not read
+     - +15.0 after the global route's hold repair (+3.3 after its slew driver swap); -8.86 on the routed extraction (69 endpoints)
+     - 0
+     - 0 router violations after detailed route
+     - not read
+   * - chan-13
+     - 4df7fea (flow 81925bb, by make from an empty build folder)
+     - synthesis to GDS and full sign-off run: SIGNOFF PASS (27 checks), again on the bench of 3cc8078 with the same figures; signoff run --release on the same database: SIGNOFF PASS (28 checks)
+     - +8.0 (sign-off, func, SS); +6.9 (tree stage), +28.2 (global route)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off's drc passes
+     - 9,346.4
    * - top-23
      - 8a85370 (flow 1fc6a1b, by make from an empty build folder, on chan-12's views)
      - synthesis to GDS (repair stage: 22 setup swaps, 51 hold buffers, ECO reroute) and full sign-off run: SIGNOFF FAIL (27 passed; electrical failed only on its stale pending row, nothing under it failing; ir open on its tool: row)

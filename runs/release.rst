@@ -71,3 +71,15 @@ runs/signoff.csv as those runs wrote it:
 
 Flat timing of the same run misses by 18.5 ps in the functional mode at SS (runs/top-routing.rst,
 run top-23), so these databases are not declared release 1.1.
+
+The repaired RTL (chan-13, top-24)
+==================================
+
+chan-13 and top-24 are one ``make -j 8 -k signoff`` of commit 4df7fea (the flush and spurious-beat
+repairs) from an empty build folder, with the partition's tree stage from 81925bb (runs/chan-cts-repair.rst).
+chan-13 was signed off with ``--record``, and again on the bench of 3cc8078, which adds the
+``flush_race`` and ``stray_beat`` stages; both runs gave ``SIGNOFF PASS`` (27 checks) with the same
+figures. ``signoff run signoff/iecc_chan.toml -j 4 --release`` on the same database, beside the
+top's repair stage: ``SIGNOFF PASS``, 28 checks passed, record among them; not applicable: frozen,
+macros, antenna, rebuilt, levels, faults. The top, top-24, had not reached its sign-off when this
+was written (runs/top-routing.rst).

@@ -23,53 +23,51 @@ runs named in it. chan-7 was rebuilt by `make` from an empty build folder up to 
 partition stages have the same keys as chan-7's, and its full sign-off gave the same figures and
 `SIGNOFF PASS`.
 
-## Since release 1.0: the release 1.1 run, not yet a release
+## Since release 1.0: the flush and spurious-beat repairs, laid out again
 
-**One `make -j 8 -k signoff` of commit 1fc6a1b from an empty build folder (runs chan-12 and
-top-23) built both levels to GDS and signed them off in one session: 3 hours 44 minutes to the
-top's final database and 4 hours 50 minutes to the end of its sign-off** (runs/build-times.rst,
-runs/top-routing.rst). Its figures are in the table below and in runs/signoff.csv (`--record`).
+**The partition's RTL changed at commit 4df7fea, so both levels are being laid out again from an
+empty build folder by one `make -j 8 -k signoff` (runs chan-13 and top-24). The partition is
+signed off; the top is routed but its sign-off had not run when these figures were written.**
 
-- The partition, chan-12: `SIGNOFF PASS` (27 checks), with the same figures as chan-10 and chan-11
-  to the last digit, and `SIGNOFF PASS` under `signoff run --release` on the same database (28
-  checks, record among them).
-- The top, top-23: its full `signoff run` ends `SIGNOFF FAIL` with 27 checks passed, `ir` open on
-  its `tool:` row (3.29% on VDD and 3.33% on VSS as sign-off solves it), and `electrical` failed
-  only because nothing failed under its pending row any more (sign-off asks for the row to be
-  removed; worst slew 308.0 ps against 320 ps). The row is gone since commit 31e88a2, so on that
-  list the top is open only on the `tool:` row. Setup +11.1 ps at SS, hold +10.0 ps at FF in both
-  modes.
-- The project's scripts on the same run: the views check of both levels, the scan shift of both
-  levels (4 and 36 chains), the four-state reset check, the port budgets (no partition pin below
-  its budget, and none of the top's 5,482 hold buffers on a partition pin's net) and the drop with
-  each partition's current spread (`make ir-spread`: 1.71% and 1.95%, against 2.5%) pass;
-  `make check-targets` fails only on the drop as sign-off solves it (the `tool:` row). Flat timing
-  fails: functional setup at SS misses by 18.5 ps inside partition 1, because the partition's
-  timing view leaves the derates and the input slew out of its input check arcs (below); its
-  other modes and corners pass.
-- `signoff run --release` on top-23's databases, at commit 31e88a2's pending list: `SIGNOFF FAIL`
-  with 29 checks passed, record among them, and `ir` the only failure, as it must be while the
-  `tool:` row stands.
-- Not a release yet: flat timing fails (above), so release 1.1 is not declared.
-- How the top got there since top-20e: the APB clock's branch padded 60 ps short of the banks'
-  mean, which put the APB slave on the shift mode's reference; the slew driver swap at 0.6 of the
-  limit on the global routes, which mended the writeback inverters; threshold-voltage swaps in
-  place in the repair stage (22 setup swaps in top-23, setup -0.10 to +11.40 ps); one repair round
-  (51 hold buffers for one APB shift-hold endpoint at -13.2 ps) and one ECO reroute of 48 minutes.
+- The RTL: `pm_drained` is held low at an edge that takes a beat on `fab_req` or `cb_mem`, so a
+  beat taken as a flush closes the port is part of the flush (specification, sections Sleep and
+  flush control and Flush), and a `ctl_rsp` beat is judged spurious at its handshake, from the
+  reads then outstanding, so a stray beat can no longer answer a read that is sent later
+  (specification, section Pipeline, Read tracker). The testbench has a directed test of each
+  (`flush_race` after the `flush` run, `stray_beat` after the `errors` run); both fail on the RTL
+  before 4df7fea and pass on it.
+- The partition, chan-13 (RTL of 4df7fea, flow of 81925bb, whose tree stage's hold repair may use
+  30% of the instances in buffers): `SIGNOFF PASS` (27 checks) with setup +8.0 ps at SS and hold
+  +7.8 ps at FF, signed off again on the bench of 3cc8078 with the same figures, and
+  `SIGNOFF PASS` under `signoff run --release` (28 checks, record among them).
+- The top, top-24 (same commits, on chan-13's views): tree stage, global route (no overflow),
+  detailed route in 69 minutes to 0 violations, and the repair stage on its own extraction
+  (setup -0.85 ps to +7.68 ps by 10 threshold-voltage swaps, hold -8.86 ps on 69 endpoints, 70
+  hold buffers). Its ECO reroute stopped once on a pin without an access point (DRT-1231) and was
+  running again when these figures were written. Its sign-off, flat timing, clock report and the
+  top's floorplan check on the final database are still to come.
+- The top's floorplan check now runs in `make -k signoff` on the placed and final databases. On
+  top-24's placed database it fails on the SRAM keep-outs only (844 cells inside a halo before
+  legalization, 0 after), a listed miss (signoff/pending, runs/floorplan-check.rst).
+- The previous release run, chan-12 and top-23 of commit 1fc6a1b, is recorded in runs/release.rst
+  and runs/top-routing.rst. Its top figures stand in the table below until top-24 is signed off,
+  and they are of the RTL before 4df7fea: there the top's sign-off left only the `tool:` IR row
+  open, and flat timing failed by 18.5 ps at SS in the functional mode (below).
 
 ## Targets and results
 
-Figures from the release 1.1 run (chan-12 and top-23, commit 1fc6a1b) unless a row names another
-run. The clock rows come from top-23's clock report (`clock report: PASS`, run as a second session
-of scripts/clock_report.py beside make's queued one).
+Partition figures from chan-13 (commit 4df7fea), top and flat figures from the previous release run
+(chan-12 and top-23, commit 1fc6a1b, the RTL before the repairs), unless a row names another run.
+The clock rows come from top-23's clock report (`clock report: PASS`, run as a second session of
+scripts/clock_report.py beside make's queued one).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput, full-line hits, all channels | at least 108.8 GB/s | 108.84 GB/s | bench `test=workload` (controller latency 56 cycles), sign-off of top-23 |
-| wake request to clocked channel | at most 3 cycles | 2 cycles | bench, worst over all runs, sign-off of top-23 |
-| corrected hit read, ctl_rsp to fab_rsp | at most 4 cycles | 4 cycles | bench, worst over all runs, sign-off of top-23 |
-| partition setup at SS, 1.176 ns (func) | WNS at least 0 | +4.2 ps | sign-off of chan-12 (`--release`) |
-| partition hold at FF (func, shift) | at least 0 | +5.5 ps | sign-off of chan-12 |
+| throughput, full-line hits, all channels | at least 108.8 GB/s | 108.84 GB/s | bench `test=workload` (controller latency 56 cycles), sign-off of chan-13 |
+| wake request to clocked channel | at most 3 cycles | 2 cycles | bench, worst over all runs, sign-off of chan-13 |
+| corrected hit read, ctl_rsp to fab_rsp | at most 4 cycles | 4 cycles | bench, worst over all runs, sign-off of chan-13 |
+| partition setup at SS, 1.176 ns (func) | WNS at least 0 | +8.0 ps (chan-12: +4.2 ps) | sign-off of chan-13 (`--release`) |
+| partition hold at FF (func, shift) | at least 0 | +7.8 ps (chan-12: +5.5 ps) | sign-off of chan-13 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | `make check-targets`, chan-12 |
 | partition skew | at most 80 ps | 30.7 ps at SS in the top (u_chan0; 29.7 ps in top-14) | clock report of top-23 |
 | top setup, both modes | WNS at least 0 | +11.1 ps at SS (func); shift +4.61 ns | sign-off of top-23 |
@@ -83,35 +81,39 @@ of scripts/clock_report.py beside make's queued one).
 | gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 510.5 ps, hold 347.2 ps at SS; setup 760.0 ps, hold 202.2 ps at FF, at worst | clock report of top-23 |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1), the frozen outline | flow/floorplan.py |
 | plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-23 |
-| partition cells | 115,000 at most (size check) | 57,564 synthesized | sign-off of chan-12 |
+| partition cells | 115,000 at most (size check) | 57,895 synthesized, cell area 9,346.4 um2 | sign-off of chan-13 |
 | top's own cells | 122,000 at most (size check) | 65,017 synthesized, 78,678 placed | sign-off of top-23 |
-| static IR drop | 0.5% partition, 2.5% top, 3% sum | partition 0.28% (VDD), 0.26% (VSS); top 3.29% on VDD and 3.33% on VSS as sign-off solves it (the `tool:` row), 1.71% and 1.95% with the partitions' current spread (`make ir-spread`), 1.99% and 2.21% with the partition's share | sign-off of chan-12 and top-23 |
+| static IR drop | 0.5% partition, 2.5% top, 3% sum | partition 0.26% (VDD), 0.27% (VSS) in chan-13; top 3.29% on VDD and 3.33% on VSS as sign-off solves it (the `tool:` row), 1.71% and 1.95% with the partitions' current spread (`make ir-spread`), 1.99% and 2.21% with chan-12's share | sign-off of chan-13 and top-23 |
 | slew at SS | at most 320 ps | no pin over; worst 308.0 ps | sign-off of top-23 |
 | SLVT share | at most 35% of cells | 1.3% at the top, 0% in the partition (the clock's buffers and gates) | `make check-targets`, top-23 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off of chan-12 and top-23 |
-| power at the workload | reported | partition 21.24 mW; top 266.77 mW, 237.88 mW of it in the SRAMs | sign-off of chan-12 and top-23 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off of chan-13 (335 lines, 169 branches), and of top-23 |
+| power at the workload | reported | partition 21.24 mW; top 266.77 mW, 237.88 mW of it in the SRAMs | sign-off of chan-13 and top-23 |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface specification, the integration notes (with top-14's
 generated table of trunk arrivals, enable slack and insertion by region), the review table with the
 review of the new clock plan, the two Murphi models of the ordering rules (`make model`), the Python
-reference model, the whole RTL at full size, the testbench (twelve runs, every review finding and
+reference model, the whole RTL at full size with the flush and spurious-beat repairs of 4df7fea, the
+testbench (twelve runs, two of them with a second stage for those repairs, every review finding and
 every reset requirement covered, design review section Reset coverage; 100% line and branch
-coverage; mutants; tb/ and tests/cases/ are among the locked files), constraints for both levels and both modes, scan at both levels, the partition
-signed off (`SIGNOFF PASS` with `--release`, run chan-7; `SIGNOFF PASS` again on main's flow,
-chan-10, chan-11 and chan-12, and `SIGNOFF PASS` under `--release` again in chan-12), in release
-1.0's top-14 the top's clock to its insertion, skew, trunk and enable targets, in top-23 the top's
-setup, hold and slew in every mode and corner and every sign-off check but the `tool:` IR row, and
-the hand-off views of both levels (`make views`, `make check-views`). The top's 36 scan chains shift correctly in
-top-23's final netlist with mrst_n and presetn pulsed (`make scan-sim-top`, 36 of 36), and the RTL
-leaves no control output unknown after reset (`make reset-xcheck`).
+coverage; mutants; tests/cases/ is among the locked files), constraints for both levels and both
+modes, scan at both levels, the partition signed off (`SIGNOFF PASS` with `--release`, run chan-7;
+`SIGNOFF PASS` again on main's flow, chan-10 to chan-12, and on the repaired RTL in chan-13, under
+`--release` too), in release 1.0's top-14 the top's clock to its insertion, skew, trunk and enable
+targets, in top-23 (the RTL before 4df7fea) the top's setup, hold and slew in every mode and corner
+and every sign-off check but the `tool:` IR row, and the hand-off views of both levels (`make
+views`, `make check-views`). The top's 36 scan chains shift correctly in top-23's final netlist with
+mrst_n and presetn pulsed (`make scan-sim-top`, 36 of 36), and the RTL leaves no control output
+unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending (runs named in each row):
-- release 1.1 itself: the release run above gives `SIGNOFF PASS` at the partition, under `--release`
-  too, and at the top leaves only the `tool:` IR row open once the stale electrical row is gone;
-  `signoff run --release` on top-23 fails only on that row (29 checks passed); flat timing fails
-  (next item), so release 1.1 is not declared;
+- the top on the repaired RTL: top-24 is routed, and its ECO reroute, sign-off, flat timing, clock
+  report, scan shift and final floorplan check had not finished when these figures were written;
+  until they have, no top figure of the current RTL is signed off, and release 1.1 is not declared;
+- the top's floorplan check on its placed database: the SRAM keep-outs fail before legalization
+  (844 cells inside a halo, 304 of them the channel pipeline registers that the placement script
+  sets 1 um inside the facing data macro), and 0 remain after it;
 - flat timing: on top-23 with chan-12, functional setup at SS misses by 18.5 ps on 191 endpoints
   inside partition 1 (`u_chan1/u_decode/u_response.out_data[*]`), all behind the top's input
   `fab_rsp_ready[1]`, whose port buffer (a BUFx2 LVT) drives 9.4 fF at 65.8 ps of slew into the
@@ -141,16 +143,16 @@ Open, with their figures in signoff/pending (runs named in each row):
   them on scan links, and the merged constraints show a lockup latch's borrowing as a -88 ps setup
   artefact (+249.1 ps in the functional constraints); stitching by region is the work of release
   1.2. On the global routes the slew driver swap runs after the hold repair and took the worst hold
-  from +15.0 to +3.0 ps (top-23), and the repair stage's one hold miss (-13.2 ps at the APB slave's
-  shift input) cost a reroute of 48 minutes;
+  from +15.0 to +3.0 ps (top-23; +15.0 to +3.3 ps in top-24). The repair stage's hold misses then
+  cost a reroute: one endpoint at -13.2 ps at the APB slave's shift input in top-23 (48 minutes),
+  and 69 endpoints at worst -8.86 ps in top-24 (70 hold buffers), whose reroute stopped once on
+  DRT-1231 and ran again;
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: read top-23's flat timing in every mode and its clock report, write the partition's
-views' input check arcs from its derated timing over the input's transition and repair the top
-against them, then the
-release run again (`make -j 8 -k signoff`, recorded, and `signoff run --release` at both levels) for
-release 1.1.
+The next steps: finish top-24 (ECO reroute, `make -k signoff` to the end, `signoff run --release`
+on the top), then write the partition's views' input check arcs from its derated timing over the
+input's transition and repair the top against them, for release 1.1.
 
 ## Using it
 
