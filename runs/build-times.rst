@@ -328,3 +328,54 @@ The top's detailed route began 1 hour 31 minutes after the start, and the partit
 critical path up to there. The top's repair stage found one endpoint under its trigger (hold
 -13.2 ps in the merged constraints at ``u_apb/prdata_q[25]/SI``), so it repaired to its margins and
 routed the top again, which took 48 minutes of the run.
+
+chan-13 and top-24: a whole build from an empty folder
+======================================================
+
+chan-13 and top-24 are one ``make -j 8 -k signoff RUN=top-24 VIEWS_TOP_RUN=top-24
+VIEWS_CHAN_RUN=chan-13`` of commit 4df7fea from an empty build folder, started at 01:30:50 UTC. The
+partition's tree stage stopped with RSZ-0060 at 02:05 (runs/chan-cts-repair.rst), and make was
+started again at 02:18 with the flow of 81925bb, which reran the partition from its tree stage; the
+top's stages up to legalization were kept. Stage ends from the log files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition (chan-13)
+     - top (top-24)
+   * - synthesis
+     - 01:32:01
+     - 01:37:37
+   * - floorplan, grid
+     - 01:32:19
+     - 01:38:12
+   * - global placement
+     - 01:35:51
+     - 01:44:27
+   * - placement repair and legalization
+     - 01:36 (again at 02:13 in the restart)
+     - 01:46:11, on the placed partition's views
+   * - clock-tree stage
+     - 02:41:11 (28 minutes, 25 of them in the setup repair)
+     - 03:39:34 (waits for the partition's final views)
+   * - global route
+     - 02:48:36
+     - 03:54:03
+   * - detailed route
+     - 03:16:50 (0 violations)
+     - 05:03:06 (69.0 min on 12 threads beside the partition's second sign-off, 0 violations)
+   * - ECO (partition: port buffers) or repair stage (top)
+     - 03:17:16
+     - extraction, swaps and repair to 05:11:50; first ECO reroute stopped on DRT-1231 at 05:55:54,
+       second attempt running
+   * - final (fill, merge, reports)
+     - 03:20:07
+     - not reached when this was written
+   * - sign-off
+     - ``SIGNOFF PASS`` at ``-j 6`` (27 passed) from 03:22 to about 03:53, beside the top's tree
+       stage; again on the bench of 3cc8078 from 04:26 to 05:02, beside the top's detailed route
+     - not reached when this was written
+
+The restart cost the partition's tree stage once more (28 minutes), and the second ECO reroute
+attempt and a CI run beside it slowed the top's end.
