@@ -368,14 +368,15 @@ top's stages up to legalization were kept. Stage ends from the log files' times:
    * - ECO (partition: port buffers) or repair stage (top)
      - 03:17:16
      - extraction, swaps and repair to 05:11:50; first ECO reroute stopped on DRT-1231 at 05:55:54,
-       second attempt running
+       second attempt to 06:47:29 (43.2 min of detailed routing, 0 violations); extraction and swaps again
+       to 06:51:28
    * - final (fill, merge, reports)
      - 03:20:07
-     - not reached when this was written
+     - 06:56:50 (5:26)
    * - sign-off
      - ``SIGNOFF PASS`` at ``-j 6`` (27 passed) from 03:22 to about 03:53, beside the top's tree
        stage; again on the bench of 3cc8078 from 04:26 to 05:02, beside the top's detailed route
-     - not reached when this was written
+     - started at 06:57, not ended when this was written
 
 The restart cost the partition's tree stage once more (28 minutes), and the second ECO reroute
 attempt and a CI run beside it slowed the top's end.

@@ -205,16 +205,24 @@ On the real database the same line passes
 (``PASS u_bank3/u_data_ram/u_ram placement: MY, pins face east, in the south half (expected MY, pins east)``),
 and the keep-out line is the only failure there.
 
-Top, final (not run)
-====================
+Top, final (top-24)
+===================
 
-The check has not yet been run on a final top database. top-24's make stopped in the partition's
-clock-tree stage, before any top stage that needs the partition's views, so no final top database
-was built::
+The make of top-24 first stopped in the partition's clock-tree stage (RSZ-0060, runs/chan-cts-repair.rst)
+and was started again. Its final database (06:56:50, after the repair stage's ECO reroute) was read
+by the check as ``python3 scripts/check_floorplan.py --level iecc --odb build/iecc/final.odb``
+beside the start of the top's sign-off. Every one of its 75 items passes, the keep-outs among them::
 
-  [INFO RSZ-0032] Inserted 12304 hold buffers.
-  [ERROR RSZ-0060] Max buffer count reached.
-  make: *** [mk/flow.mk:140: build/iecc_chan/cts.odb] Error 2
+  PASS macro keep-outs: 0 cells inside a halo, 0 of them over the SRAM itself []
+  PASS pin sides: 0 off their edge [] (fabric north, controller south, clock, reset, scan and APB west)
+  PASS routing layers: MAX_ROUTING_LAYER is M7, the target is M7
+  PASS signal routes: 87498 routed nets on M1, M2, M3, M4, M5, M6, M7, 0 above M7 []
+  PASS scan chains: 9163 scan flops, 0 on no chain [], 0 broken []
+  PASS partition chains: 0 of 36 chains not through their own partition pin []
+  check_floorplan iecc: PASS (0 failed)
+
+It was run by hand on that database rather than by make's ``check-floorplan-top``, because the
+running make had read the Makefile before that target existed.
 
 What the final database adds was tried on scratch copies only. The partition's placed database
 with two signal routes added by hand, one on M3 and one from M4 through vias to M6, fails on the

@@ -40,7 +40,8 @@ machine was replaced, before drc, levels and record had ended and before the run
 run, and top-22 at the end of its tree stage and global route, like top-20; top-22 was lost with the
 machine during its detailed route. chan-12 and top-23 are read by full sign-off runs, chan-12 also by a release
 run. chan-13 (the flush and spurious-beat repairs) is read by two full sign-off runs and a release run,
-and top-24 at the end of its tree stage, its global route and its repair stage on its own extraction.
+and top-24 at the end of its tree stage, its global route and its repair stage on its own extraction,
+before and after its reroute (the merged constraints), and by the floorplan check on its final database.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +274,10 @@ and top-24 at the end of its tree stage, its global route and its repair stage o
      - not read
    * - top-24
      - 4df7fea (flow 81925bb, by make from an empty build folder, on chan-13's views)
-     - synthesis to the ECO reroute (5,213 hold buffers in the tree stage; 109 hold buffers and 480 drivers swapped at global route; detailed route to 0 violations in 69 minutes; repair stage: 10 setup swaps, 70 hold buffers); the reroute stopped once on DRT-1231 and ran again; not yet signed off
-     - -87.2 after the tree's repair and -78.5 (global route), the lockup latch's borrowing in the merged constraints only; -0.85 on the routed extraction, +7.68 after the swaps
+     - synthesis to GDS (5,213 hold buffers in the tree stage; 109 hold buffers and 480 drivers swapped at global route; detailed route to 0 violations in 69 minutes; repair stage: 10 setup swaps, 70 hold buffers; the reroute stopped once on DRT-1231 and its second attempt routed to 0 violations); the top's floorplan check passes on the final database; not yet signed off
+     - -87.2 after the tree's repair and -78.5 (global route), the lockup latch's borrowing in the merged constraints only; -0.85 on the routed extraction, +7.68 after the swaps and after the reroute
      - not read
-     - +15.0 after the global route's hold repair (+3.3 after its slew driver swap); -8.86 on the routed extraction (69 endpoints)
+     - +15.0 after the global route's hold repair (+3.3 after its slew driver swap); -8.86 on the routed extraction (69 endpoints), +10.08 after the reroute
      - 0
      - 0 router violations after detailed route
      - not read

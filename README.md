@@ -8,7 +8,7 @@ decode and correction, read-modify-write merge) sit under the top (`iecc`: an EC
 bank of two SRAMs per channel and an eight-entry miss buffer, the APB3 registers, and the clock control
 with a trunk to nine regional gates).
 
-![Routed top of the release 1.1 run with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-23)](runs/top23_routed.png)
+![Routed top on the repaired RTL with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-24, final database, not yet signed off)](runs/top24_routed.png)
 
 ## Release 1.0
 
@@ -25,9 +25,10 @@ partition stages have the same keys as chan-7's, and its full sign-off gave the 
 
 ## Since release 1.0: the flush and spurious-beat repairs, laid out again
 
-**The partition's RTL changed at commit 4df7fea, so both levels are being laid out again from an
-empty build folder by one `make -j 8 -k signoff` (runs chan-13 and top-24). The partition is
-signed off; the top is routed but its sign-off had not run when these figures were written.**
+**The partition's RTL changed at commit 4df7fea, so both levels were laid out again from an empty
+build folder by one `make -j 8 -k signoff` (runs chan-13 and top-24). The partition is signed off.
+The top reached its final database, 5 hours 26 minutes after the start, but its sign-off had only
+begun when these figures were written, so no top figure of the current RTL is signed off.**
 
 - The RTL: `pm_drained` is held low at an edge that takes a beat on `fab_req` or `cb_mem`, so a
   beat taken as a flush closes the port is part of the flush (specification, sections Sleep and
@@ -43,12 +44,15 @@ signed off; the top is routed but its sign-off had not run when these figures we
 - The top, top-24 (same commits, on chan-13's views): tree stage, global route (no overflow),
   detailed route in 69 minutes to 0 violations, and the repair stage on its own extraction
   (setup -0.85 ps to +7.68 ps by 10 threshold-voltage swaps, hold -8.86 ps on 69 endpoints, 70
-  hold buffers). Its ECO reroute stopped once on a pin without an access point (DRT-1231) and was
-  running again when these figures were written. Its sign-off, flat timing, clock report and the
-  top's floorplan check on the final database are still to come.
+  hold buffers). Its ECO reroute stopped once on a pin without an access point (DRT-1231), and the
+  second attempt routed to 0 violations in 43 minutes; the extraction after it read setup
+  +7.68 ps and hold +10.08 ps in the flow's merged constraints. Its sign-off, `--release` run, flat
+  timing, clock report and scan shift are still to come.
 - The top's floorplan check now runs in `make -k signoff` on the placed and final databases. On
-  top-24's placed database it fails on the SRAM keep-outs only (844 cells inside a halo before
-  legalization, 0 after), a listed miss (signoff/pending, runs/floorplan-check.rst).
+  top-24's final database every item passes (keep-outs, pin sides and layers, signal routes up to
+  M7, 36 chains through their partitions). On its placed database it fails on the SRAM keep-outs
+  only (844 cells inside a halo before legalization, 0 after), a listed miss (signoff/pending,
+  runs/floorplan-check.rst).
 - The previous release run, chan-12 and top-23 of commit 1fc6a1b, is recorded in runs/release.rst
   and runs/top-routing.rst. Its top figures stand in the table below until top-24 is signed off,
   and they are of the RTL before 4df7fea: there the top's sign-off left only the `tool:` IR row
@@ -108,8 +112,8 @@ mrst_n and presetn pulsed (`make scan-sim-top`, 36 of 36), and the RTL leaves no
 unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending (runs named in each row):
-- the top on the repaired RTL: top-24 is routed, and its ECO reroute, sign-off, flat timing, clock
-  report, scan shift and final floorplan check had not finished when these figures were written;
+- the top on the repaired RTL: top-24 has its final database, and its sign-off, `--release` run,
+  flat timing, clock report and scan shift had not finished when these figures were written;
   until they have, no top figure of the current RTL is signed off, and release 1.1 is not declared;
 - the top's floorplan check on its placed database: the SRAM keep-outs fail before legalization
   (844 cells inside a halo, 304 of them the channel pipeline registers that the placement script
@@ -150,8 +154,9 @@ Open, with their figures in signoff/pending (runs named in each row):
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: finish top-24 (ECO reroute, `make -k signoff` to the end, `signoff run --release`
-on the top), then write the partition's views' input check arcs from its derated timing over the
+The next steps: sign off top-24 (`make -k signoff` to the end, then `signoff run --release` on the
+top; the build folder of this run may be lost with the machine, in which case the release run is
+made again from an empty folder), then write the partition's views' input check arcs from its derated timing over the
 input's transition and repair the top against them, for release 1.1.
 
 ## Using it
