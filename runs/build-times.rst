@@ -376,7 +376,7 @@ top's stages up to legalization were kept. Stage ends from the log files' times:
    * - sign-off
      - ``SIGNOFF PASS`` at ``-j 6`` (27 passed) from 03:22 to about 03:53, beside the top's tree
        stage; again on the bench of 3cc8078 from 04:26 to 05:02, beside the top's detailed route
-     - started at 06:57, not ended when this was written
+     - not started when this was written (queued behind the port budgets under build/memory.lock)
 
 The restart cost the partition's tree stage once more (28 minutes), and the second ECO reroute
 attempt and a CI run beside it slowed the top's end.

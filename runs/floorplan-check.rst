@@ -211,7 +211,7 @@ Top, final (top-24)
 The make of top-24 first stopped in the partition's clock-tree stage (RSZ-0060, runs/chan-cts-repair.rst)
 and was started again. Its final database (06:56:50, after the repair stage's ECO reroute) was read
 by the check as ``python3 scripts/check_floorplan.py --level iecc --odb build/iecc/final.odb``
-beside the start of the top's sign-off. Every one of its 75 items passes, the keep-outs among them::
+while make wrote the top's views. Every one of its 75 items passes, the keep-outs among them::
 
   PASS macro keep-outs: 0 cells inside a halo, 0 of them over the SRAM itself []
   PASS pin sides: 0 off their edge [] (fabric north, controller south, clock, reset, scan and APB west)

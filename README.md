@@ -27,8 +27,9 @@ partition stages have the same keys as chan-7's, and its full sign-off gave the 
 
 **The partition's RTL changed at commit 4df7fea, so both levels were laid out again from an empty
 build folder by one `make -j 8 -k signoff` (runs chan-13 and top-24). The partition is signed off.
-The top reached its final database, 5 hours 26 minutes after the start, but its sign-off had only
-begun when these figures were written, so no top figure of the current RTL is signed off.**
+The top reached its final database, 5 hours 26 minutes after the start, but its sign-off had not
+started when these figures were written (it was queued behind the port-budget script, which held
+the memory lock), so no top figure of the current RTL is signed off.**
 
 - The RTL: `pm_drained` is held low at an edge that takes a beat on `fab_req` or `cb_mem`, so a
   beat taken as a flush closes the port is part of the flush (specification, sections Sleep and
