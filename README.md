@@ -47,8 +47,9 @@ the memory lock), so no top figure of the current RTL is signed off.**
   (setup -0.85 ps to +7.68 ps by 10 threshold-voltage swaps, hold -8.86 ps on 69 endpoints, 70
   hold buffers). Its ECO reroute stopped once on a pin without an access point (DRT-1231), and the
   second attempt routed to 0 violations in 43 minutes; the extraction after it read setup
-  +7.68 ps and hold +10.08 ps in the flow's merged constraints. Its sign-off, `--release` run, flat
-  timing, clock report and scan shift are still to come.
+  +7.68 ps and hold +10.08 ps in the flow's merged constraints. The port budgets (`make
+  port-budgets`, top-24 with chan-13) pass. Its sign-off, `--release` run, flat timing, clock report,
+  views check and scan shift are still to come.
 - The top's floorplan check now runs in `make -k signoff` on the placed and final databases. On
   top-24's final database every item passes (keep-outs, pin sides and layers, signal routes up to
   M7, 36 chains through their partitions). On its placed database it fails on the SRAM keep-outs
