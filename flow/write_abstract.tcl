@@ -27,6 +27,10 @@ set view_dir $::env(IECC_VIEW_DIR)
 set liberty $view_dir/iecc_chan_$corner.lib
 write_timing_model $liberty
 
+# Input checks go first, since the output tables are timed with the derates removed.
+source $::env(IECC_FLOW)/input_tables.tcl
+rewrite_input_tables $liberty {5 20 40 80 160 320}
+
 source $::env(IECC_FLOW)/output_tables.tcl
 rewrite_output_tables $liberty $spef
 

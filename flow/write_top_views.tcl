@@ -23,6 +23,11 @@ set view_dir $::env(IECC_VIEW_DIR)
 set liberty $view_dir/iecc_$corner.lib
 write_timing_model -library_name iecc_$corner -cell_name iecc $liberty
 
+# Input checks go first, since the output tables are timed with the derates removed. The resets keep
+# the model's arcs, because their bounds (set_max_delay -ignore_clock_latency) have no Liberty form.
+source $::env(IECC_FLOW)/input_tables.tcl
+rewrite_input_tables $liberty {5 20 40 80 160 320} {mrst_n presetn}
+
 source $::env(IECC_FLOW)/output_tables.tcl
 rewrite_output_tables $liberty $::env(IECC_SPEF)
 

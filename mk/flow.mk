@@ -118,7 +118,7 @@ $(CHAN_PLACED_ODB): $(CHAN_DIR)/place.key $(CHAN_FLOORPLAN_ODB)
 early-views-chan: $(CHAN_EARLY_VIEWS)
 
 $(CHAN_DIR)/early.key: $(CHAN_DIR)/place.key FORCE
-	$(call stage_key,$(CHAN_DIR)/place.key flow/write_abstract.tcl flow/output_tables.tcl \
+	$(call stage_key,$(CHAN_DIR)/place.key flow/write_abstract.tcl flow/input_tables.tcl flow/output_tables.tcl \
 	  constraints/iecc_chan.flow.sdc,$(FLOW_SETTINGS))
 
 $(CHAN_EARLY_VIEWS) &: $(CHAN_DIR)/early.key $(CHAN_PLACED_ODB)
@@ -194,7 +194,7 @@ timing-chan: $(CHAN_PLACED_ODB)
 abstract-chan: $(CHAN_VIEWS)
 
 $(CHAN_DIR)/abstract.key: $(CHAN_DIR)/final.key FORCE
-	$(call stage_key,$(CHAN_DIR)/final.key flow/write_abstract.tcl flow/output_tables.tcl \
+	$(call stage_key,$(CHAN_DIR)/final.key flow/write_abstract.tcl flow/input_tables.tcl flow/output_tables.tcl \
 	  flow/clock_latency.tcl,$(FLOW_SETTINGS))
 
 $(CHAN_VIEWS) &: $(CHAN_DIR)/abstract.key $(CHAN_FINAL_ODB)

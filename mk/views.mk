@@ -33,7 +33,7 @@ endef
 # given here.
 $(VIEWS_DIR)/iecc.key: $(TOP_DIR)/final.key $(CHAN_DIR)/abstract.key FORCE
 	$(call stage_key,$(TOP_DIR)/final.key $(CHAN_DIR)/abstract.key flow/write_top_views.tcl \
-	  flow/output_tables.tcl constraints/iecc.func.sdc,$(VIEWS_CORNERS) $(VIEWS_THREADS))
+	  flow/input_tables.tcl flow/output_tables.tcl constraints/iecc.func.sdc,$(VIEWS_CORNERS) $(VIEWS_THREADS))
 
 $(TOP_HANDOFF_TIMING) &: $(VIEWS_DIR)/iecc.key $(TOP_FINAL_ODB) $(CHAN_VIEWS)
 	rm -f $(TOP_HANDOFF_TIMING)
@@ -106,11 +106,11 @@ TOP_CHECK_ARGS = --level iecc --views $(TOP_HANDOFF) --odb $(TOP_FINAL_ODB) --sp
   --sdc constraints/iecc.func.sdc --liberty '$(CHAN_HANDOFF)/iecc_chan_{corner}.lib' \
   --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
   --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib \
-  --arcs $(foreach arc,$(TOP_CHECKED_ARCS),'$(arc)') --load 4 --sides 'fab_*=N,ctl_*=S,*=W' --layer-limit M7 \
+  --arcs $(foreach arc,$(TOP_CHECKED_ARCS),'$(arc)') --load 4 --transition 40 --sides 'fab_*=N,ctl_*=S,*=W' --layer-limit M7 \
   --threads $(VIEWS_THREADS) --work $(VIEWS_DIR)/check
 CHAN_CHECK_ARGS = --level iecc_chan --views $(CHAN_HANDOFF) --odb $(CHAN_FINAL_ODB) \
   --spef $(CHAN_HANDOFF)/iecc_chan.spef --sdc constraints/iecc_chan.flow.sdc \
-  --arcs $(foreach arc,$(CHAN_CHECKED_ARCS),'$(arc)') --load 2.5 --sides 'fab_*=N,ctl_*=S,*=E' --layer-limit M5 \
+  --arcs $(foreach arc,$(CHAN_CHECKED_ARCS),'$(arc)') --load 2.5 --transition 40 --sides 'fab_*=N,ctl_*=S,*=E' --layer-limit M5 \
   --threads $(VIEWS_THREADS) --work $(VIEWS_DIR)/check
 
 check-views: $(VIEWS_DIR)/check/iecc.rpt $(VIEWS_DIR)/check/iecc_chan.rpt

@@ -321,10 +321,11 @@ def at_load(table, load):
     return values[0]
 
 
-def model_value(arcs, clock, kind, edge, load):
+def model_value(arcs, clock, kind, edge, load, transition):
     wanted = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output": "rising_edge"}[kind]
     table = {"setup": f"{edge}_constraint", "hold": f"{edge}_constraint", "clock_to_output": f"cell_{edge}"}[kind]
-    values = [at_load(tables[table], load) for related, timing, tables in arcs
+    point = load if kind == "clock_to_output" else transition
+    values = [at_load(tables[table], point) for related, timing, tables in arcs
               if related == clock and timing == wanted and table in tables]
     return max(values) if values else None
 
@@ -363,6 +364,7 @@ def routed_timing(args, corner, arcs, folder):
         "IECC_SPEF": str(Path(args.spef).resolve()),
         "IECC_SDC": str(Path(args.sdc).resolve()),
         "IECC_LOAD": str(args.load),
+        "IECC_TRANSITION": str(args.transition),
         "IECC_ARCS": " ".join(f"{port} {clock}" for port, clock in arcs),
     }
     log = folder / f"{args.level}_{corner}.log"
@@ -401,8 +403,9 @@ def routed_timing(args, corner, arcs, folder):
 
 
 def check_liberty(args, lef_pins):
-    say(f"Liberty against the routed database (within {CHECK_TOLERANCE_PS} ps on setup and hold, "
-        f"{OUTPUT_TOLERANCE_PS} ps on clock to output at {args.load} fF)")
+    say(f"Liberty against the routed database (within {CHECK_TOLERANCE_PS} ps on setup and hold with the "
+        f"derates at {args.transition:g} ps of input transition, {OUTPUT_TOLERANCE_PS} ps on clock to output at "
+        f"{args.load} fF)")
     arcs = [tuple(item.split(":")) for item in args.arcs]
     say(f"  {'corner':6} {'port':22} {'arc':16} {'edge':4} {'view ps':>9} {'routed ps':>9} {'diff':>6}  rests on")
     table = []
@@ -437,7 +440,8 @@ def check_liberty(args, lef_pins):
             for kind in kinds:
                 for edge in ("rise", "fall"):
                     routed = figures.get((port, kind, edge))
-                    model = model_value(model_arcs, figures.get(("clock", clock)), kind, edge, args.load)
+                    model = model_value(model_arcs, figures.get(("clock", clock)), kind, edge, args.load,
+                                        args.transition)
                     if routed is None or model is None:
                         fail(f"{corner} {port} {kind} {edge}: view {model}, routed {routed}")
                         continue
@@ -476,6 +480,8 @@ def main():
                         help="more Liberty for the routed timing, {corner} for the corner (repeat)")
     parser.add_argument("--arcs", nargs="+", required=True, help="PORT:CLOCK for each port to compare")
     parser.add_argument("--load", type=float, required=True, help="output load in fF, as the SDC sets it")
+    parser.add_argument("--transition", type=float, required=True,
+                        help="input transition in ps for the setup and hold checks, one of the tables' points")
     parser.add_argument("--sides", required=True, help="GLOB=SIDE,... for signal pins, first match wins")
     parser.add_argument("--layer-limit", required=True, help="top routing layer, also the supply pins' layer")
     parser.add_argument("--work", default="build/views/check")

@@ -5,8 +5,9 @@ foreach lib $::env(IECC_LIBERTY) {
 }
 read_db $::env(IECC_ODB)
 
-# The timing model leaves out input drivers, derates and port delays, so we do the same, and time
-# every port from a zero delay on its own clock with no uncertainty.
+# The views leave out input drivers, port delays and uncertainty, so we do the same, and time every
+# port from a zero delay on its own clock. Input checks keep the constraints' derates and are timed
+# at one transition of their tables. Outputs are timed without derates, as their tables are.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 read_sdc $::env(IECC_SDC)
@@ -22,7 +23,6 @@ foreach {port clock} $::env(IECC_ARCS) {
 read_spef $::env(IECC_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
@@ -56,6 +56,15 @@ set ps 1e-12
 foreach clock [lsort -unique [dict values $::env(IECC_ARCS)]] {
   puts "VIEWS clock $clock [get_full_name [get_property [get_clocks $clock] sources]]"
 }
+set inputs {}
+foreach {port clock} $::env(IECC_ARCS) {
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    lappend inputs $port
+  }
+}
+if {[llength $inputs]} {
+  set_input_transition $::env(IECC_TRANSITION) [get_ports $inputs]
+}
 foreach {port clock} $::env(IECC_ARCS) {
   set pin [get_ports $port]
   if {[get_property $pin direction] eq "input"} {
@@ -83,7 +92,12 @@ foreach {port clock} $::env(IECC_ARCS) {
         }
       }
     }
-  } else {
+  }
+}
+unset_timing_derate
+foreach {port clock} $::env(IECC_ARCS) {
+  set pin [get_ports $port]
+  if {[get_property $pin direction] eq "output"} {
     set_output_delay 0 -clock $clock $pin
     foreach edge {rise fall} {
       foreach {kind delay} {clock_to_output max clock_to_output_min min} {

@@ -35,7 +35,8 @@ def cases(missing):
         ("check_views", [python, SCRIPTS / "check_views.py", "--level", "iecc_chan", "--views", missing / "views",
                          "--odb", missing / "final.odb", "--spef", missing / "final.spef",
                          "--sdc", ROOT / "constraints/iecc_chan.flow.sdc", "--arcs", "fab_req_valid:mclk",
-                         "--load", "2.5", "--sides", "*=E", "--layer-limit", "M5", "--work", missing / "check",
+                         "--load", "2.5", "--transition", "40", "--sides", "*=E", "--layer-limit", "M5",
+                         "--work", missing / "check",
                          "--report", missing / "check/report.rpt"], missing / "views/iecc_chan.lef"),
         ("layout_picture", [python, SCRIPTS / "layout_picture.py", "--odb", missing / "final.odb",
                             "--out", missing / "picture.png"], missing / "final.odb"),
@@ -97,7 +98,7 @@ def test_check_views_names_a_missing_gds(tmp_path):
     command = [sys.executable, SCRIPTS / "check_views.py", "--level", "iecc_chan", "--views", views,
                "--odb", tmp_path / "final.odb", "--spef", tmp_path / "final.spef",
                "--sdc", ROOT / "constraints/iecc_chan.flow.sdc", "--arcs", "fab_req_valid:mclk", "--load", "2.5",
-               "--sides", "*=E", "--layer-limit", "M5", "--work", tmp_path / "check", "--report", tmp_path / "report.rpt"]
+               "--transition", "40", "--sides", "*=E", "--layer-limit", "M5", "--work", tmp_path / "check", "--report", tmp_path / "report.rpt"]
     result = subprocess.run([str(part) for part in command], capture_output=True, text=True, timeout=300, cwd=ROOT)
     output = result.stdout + result.stderr
     assert result.returncode != 0, output
