@@ -41,7 +41,8 @@ run, and top-22 at the end of its tree stage and global route, like top-20; top-
 machine during its detailed route. chan-12 and top-23 are read by full sign-off runs, chan-12 also by a release
 run. chan-13 (the flush and spurious-beat repairs) is read by two full sign-off runs and a release run,
 and top-24 at the end of its tree stage, its global route and its repair stage on its own extraction,
-before and after its reroute (the merged constraints), and by the floorplan check on its final database.
+before and after its reroute (the merged constraints), by the floorplan check on its final database, by
+a full sign-off run and by sign-off's slack check on chan-13's rewritten views.
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +275,13 @@ before and after its reroute (the merged constraints), and by the floorplan chec
      - not read
    * - top-24
      - 4df7fea (flow 81925bb, by make from an empty build folder, on chan-13's views)
-     - synthesis to GDS (5,213 hold buffers in the tree stage; 109 hold buffers and 480 drivers swapped at global route; detailed route to 0 violations in 69 minutes; repair stage: 10 setup swaps, 70 hold buffers; the reroute stopped once on DRT-1231 and its second attempt routed to 0 violations); the top's floorplan check passes on the final database; not yet signed off
-     - -87.2 after the tree's repair and -78.5 (global route), the lockup latch's borrowing in the merged constraints only; -0.85 on the routed extraction, +7.68 after the swaps and after the reroute
-     - not read
-     - +15.0 after the global route's hold repair (+3.3 after its slew driver swap); -8.86 on the routed extraction (69 endpoints), +10.08 after the reroute
+     - synthesis to GDS (5,213 hold buffers in the tree stage; 109 hold buffers and 480 drivers swapped at global route; detailed route to 0 violations in 69 minutes; repair stage: 10 setup swaps, 70 hold buffers; the reroute stopped once on DRT-1231 and its second attempt routed to 0 violations); the top's floorplan check passes on the final database; full sign-off run: SIGNOFF OPEN (28 passed, ir open on its tool: row); flat timing fails (func, SS, -20.5 ps on 127 endpoints behind the partitions' rst_n); on chan-13's rewritten views, sign-off's slack check fails (-24.6 ps at u_chan7/fab_rsp_ready)
+     - +7.7 (sign-off, func, SS); -87.2 after the tree's repair and -78.5 (global route), the lockup latch's borrowing in the merged constraints only; -0.85 on the routed extraction, +7.68 after the swaps and after the reroute; flat -20.5
+     - 0 (sign-off); flat -585.4
+     - +10.1 (sign-off, FF); +15.0 after the global route's hold repair (+3.3 after its slew driver swap); -8.86 on the routed extraction (69 endpoints), +10.08 after the reroute
      - 0
-     - 0 router violations after detailed route
-     - not read
+     - 0 router violations after detailed route; sign-off's drc passes
+     - 9,896.2
    * - chan-13
      - 4df7fea (flow 81925bb, by make from an empty build folder)
      - synthesis to GDS and full sign-off run: SIGNOFF PASS (27 checks), again on the bench of 3cc8078 with the same figures; signoff run --release on the same database: SIGNOFF PASS (28 checks)

@@ -394,3 +394,75 @@ not been run on the new partition views either. Against what the top read from t
 new ones are later by up to 5.0 ps at 2.5 fF (at most 1.8 ps on all but ``scan_out[3]``), so the
 top's timing behind the partition outputs will move a little. The hold limit of a single
 clock-to-output table per edge, described above, is unchanged.
+
+Input check tables
+==================
+
+Cause
+-----
+
+Flat timing of top-23 with chan-12 missed setup at SS by 18.5 ps behind ``fab_rsp_ready[1]``, where
+the top's sign-off, reading the partition's slow view, passed the same pin at +11.5 ps. The view's
+setup at ``fab_rsp_ready`` was a scalar 234.2 ps. ``write_timing_model`` times each input check
+with no derate and at an ideal edge on the port, and writes one value per edge. The next level adds
+its own 5% derate to its path up to the pin, but not to the partition's path behind it, and a slow
+edge at the pin costs nothing. On chan-12 the derates were worth about 30 ps of that pin's setup and
+the 61 ps edge that the top delivered another 17.5 ps (runs/top-routing.rst, run top-23).
+
+Fix
+---
+
+Both view writers now source ``flow/input_tables.tcl`` after ``write_timing_model`` and ahead of
+the output tables. It gives every input a zero delay on its own clock, takes off the uncertainty,
+keeps the constraints' derates, and sets each of six transitions (5, 20, 40, 80, 160 and 320 ps) on
+every input in turn. A setup check is the period less the port's own setup slack, and a hold check
+the negative of its hold slack. Each scalar becomes a table over ``constrained_pin_transition``.
+Before writing, the script times the same at an ideal edge without derates and stops if any check
+differs from the model's scalar by more than 1 ps. That holds within 0.003 ps on both levels. The
+top's ``mrst_n`` and ``presetn`` keep the model's arcs, because their bounds are
+``set_max_delay -ignore_clock_latency`` and have no form in Liberty (the timer put 595.7 ps on
+``mrst_n`` where the model has 113.3 ps). A session takes about 2.5 minutes at either level on the
+routed databases.
+
+``scripts/check_views.tcl`` times the input checks of the compared ports with the derates and at one
+point of the tables (``--transition 40`` in mk/views.mk), and the outputs without derates, as the
+writers do. It searches paths one port at a time, where the writer reads the port's slack, so it is
+a second way to the same figure.
+
+Results
+-------
+
+chan-13's final database, at SS (view and routed figures in ps from ``scripts/check_views.py`` with
+the arguments of mk/views.mk). Against the views that chan-13 shipped with, the check fails on 45
+arcs::
+
+  slow   fab_req_valid          setup            rise      70.2     105.7  -35.5  -  FAIL
+  slow   fab_rsp_ready          setup            rise     222.2     260.3  -38.1  -  FAIL
+  slow   fab_rsp_ready          hold             rise      71.7      79.0   -7.3  -  FAIL
+  slow   cb_res_valid           setup            rise     290.2     335.5  -45.3  -  FAIL
+  check_views iecc_chan: FAIL (45 failed)
+
+and on the rewritten ones it passes::
+
+  slow   fab_rsp_ready          setup            rise     260.3     260.3   -0.0  -
+  slow   fab_rsp_ready          hold             rise      79.0      79.0   -0.0  -
+  check_views iecc_chan: PASS (0 failed)
+
+The setup table at ``fab_rsp_ready`` (rise) reads 252.0, 256.3, 260.3, 268.2, 280.5 and 302.7 ps
+at the six transitions, so 264.3 ps at 60 ps, against the model's 222.2 ps. Hold there goes from
+71.7 ps to 86.6 ps at 5 ps and falls with the edge (60.6 ps at 160 ps). Two sessions of the
+writer on the same files gave the same Liberty byte for byte at each corner.
+
+On top-24's final database with chan-13's new views, the top's own views pass the check too
+(``check_views iecc: PASS``, 9 ports at three corners). Sign-off's slack check on top-24 with
+chan-13's new views (``signoff run signoff/iecc.toml --only slack``, a scratch checkout whose
+build folder links top-24's final files and the new views) now finds the miss that flat timing
+finds, where top-24's full sign-off on the old views passed at +7.7 ps::
+
+  FAIL  slack        41 of 42 items passed, 358 s
+          fail setup/func/SS: -0.024615 ns (at least 0), fab_rsp_ready[7] to u_chan7/fab_rsp_ready; 22 of 24528 endpoints miss, by 0.3297 ns in all
+
+The path is the port buffer ``input2581`` (BUFx3 LVT) driving 14.2 fF at 63.7 ps, with 265.0 ps
+of library setup time at the partition's pin. Hold stays at +10.1 ps. The top's flow had placed
+and repaired top-24 against the old views, so this miss is the top's to close in a new run on
+the rewritten views (top-25).

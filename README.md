@@ -27,9 +27,9 @@ partition stages have the same keys as chan-7's, and its full sign-off gave the 
 
 **The partition's RTL changed at commit 4df7fea, so both levels were laid out again from an empty
 build folder by one `make -j 8 -k signoff` (runs chan-13 and top-24). The partition is signed off.
-The top reached its final database, 5 hours 26 minutes after the start, but its sign-off had not
-started when these figures were written (it was queued behind the port-budget script, which held
-the memory lock), so no top figure of the current RTL is signed off.**
+The top is not: its sign-off leaves only the `tool:` IR row open, but flat timing fails by 20.5 ps,
+and the partition's timing views were found to be optimistic at their inputs. The views are now
+rewritten (commit 27d3be4), and the top is being placed and repaired against them (top-25).**
 
 - The RTL: `pm_drained` is held low at an edge that takes a beat on `fab_req` or `cb_mem`, so a
   beat taken as a flush closes the port is part of the flush (specification, sections Sleep and
@@ -42,30 +42,30 @@ the memory lock), so no top figure of the current RTL is signed off.**
   30% of the instances in buffers): `SIGNOFF PASS` (27 checks) with setup +8.0 ps at SS and hold
   +7.8 ps at FF, signed off again on the bench of 3cc8078 with the same figures, and
   `SIGNOFF PASS` under `signoff run --release` (28 checks, record among them).
-- The top, top-24 (same commits, on chan-13's views): tree stage, global route (no overflow),
-  detailed route in 69 minutes to 0 violations, and the repair stage on its own extraction
-  (setup -0.85 ps to +7.68 ps by 10 threshold-voltage swaps, hold -8.86 ps on 69 endpoints, 70
-  hold buffers). Its ECO reroute stopped once on a pin without an access point (DRT-1231), and the
-  second attempt routed to 0 violations in 43 minutes; the extraction after it read setup
-  +7.68 ps and hold +10.08 ps in the flow's merged constraints. The port budgets (`make
-  port-budgets`, top-24 with chan-13) pass. Its sign-off, `--release` run, flat timing, clock report,
-  views check and scan shift are still to come.
+- The top, top-24 (same commits, on chan-13's views): detailed route to 0 violations, the repair
+  stage on its own extraction and one ECO reroute, then a full sign-off that ends `SIGNOFF OPEN`
+  with 28 checks passed and only `ir` open on its `tool:` row (setup +7.7 ps at SS, hold +10.1 ps
+  at FF). The clock report, the port budgets, the scan shift through all 36 chains, `make
+  ir-spread` and the floorplan check of the final database pass. Flat timing fails in the
+  functional mode at SS (-20.5 ps on 127 endpoints, worst from the reset pipeline register into
+  `u_chan2/rst_n` at 134 ps of slew), and `signoff run --release` was not run (runs/top-routing.rst).
+- The partition's timing views: `write_timing_model` writes each input's setup and hold as a
+  scalar, without the derates and at an ideal edge, 35 to 45 ps short at SS. flow/input_tables.tcl
+  now rewrites them as tables over the pin's transition from the derated timing, at both levels,
+  and `make check-views` holds them to the routed timing. With the rewritten views, sign-off's own
+  slack check on top-24 finds setup -24.6 ps at `u_chan7/fab_rsp_ready`, as flat timing does
+  (runs/views.rst, section Input check tables). Every top stage from placement on depends on the
+  views, so the top is laid out again from placement (top-25).
 - The top's floorplan check now runs in `make -k signoff` on the placed and final databases. On
-  top-24's final database every item passes (keep-outs, pin sides and layers, signal routes up to
-  M7, 36 chains through their partitions). On its placed database it fails on the SRAM keep-outs
+  top-24's final database every item passes. On its placed database it fails on the SRAM keep-outs
   only (844 cells inside a halo before legalization, 0 after), a listed miss (signoff/pending,
   runs/floorplan-check.rst).
-- The previous release run, chan-12 and top-23 of commit 1fc6a1b, is recorded in runs/release.rst
-  and runs/top-routing.rst. Its top figures stand in the table below until top-24 is signed off,
-  and they are of the RTL before 4df7fea: there the top's sign-off left only the `tool:` IR row
-  open, and flat timing failed by 18.5 ps at SS in the functional mode (below).
 
 ## Targets and results
 
-Partition figures from chan-13 (commit 4df7fea), top and flat figures from the previous release run
-(chan-12 and top-23, commit 1fc6a1b, the RTL before the repairs), unless a row names another run.
-The clock rows come from top-23's clock report (`clock report: PASS`, run as a second session of
-scripts/clock_report.py beside make's queued one).
+Figures from chan-13 and top-24 (commit 4df7fea, flow of 81925bb, the partition's views before their
+input checks were rewritten), unless a row names another run. The top is not signed off: flat timing
+fails, and its IR drop is open on a `tool:` row.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -75,25 +75,25 @@ scripts/clock_report.py beside make's queued one).
 | partition setup at SS, 1.176 ns (func) | WNS at least 0 | +8.0 ps (chan-12: +4.2 ps) | sign-off of chan-13 (`--release`) |
 | partition hold at FF (func, shift) | at least 0 | +7.8 ps (chan-12: +5.5 ps) | sign-off of chan-13 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | `make check-targets`, chan-12 |
-| partition skew | at most 80 ps | 30.7 ps at SS in the top (u_chan0; 29.7 ps in top-14) | clock report of top-23 |
-| top setup, both modes | WNS at least 0 | +11.1 ps at SS (func); shift +4.61 ns | sign-off of top-23 |
-| top hold, both modes | at least 0 | +10.0 ps at FF (func and shift); +34.6 ps (func) and +13.2 ps (shift) at SS | sign-off of top-23 |
-| flat timing, both levels | WNS at least 0 | func setup -18.5 ps at SS on 191 endpoints inside partition 1 behind `fab_rsp_ready[1]`, a miss; func hold +31.7 ps at SS and +5.5 ps at FF; shift hold +3.0 ps at SS and +5.5 ps at FF | `make flat-timing`, top-23 with chan-12 |
-| insertion to any flop or SRAM | at most 590 ps | 565.5 ps at SS, 391.5 ps at FF | clock report of top-23 |
-| skew across the block | at most 100 ps | 76.8 ps at SS, 65.8 ps at FF | clock report of top-23 |
-| skew inside the top, inside a partition | at most 80 ps | top 76.8 ps at SS and 65.8 ps at FF, partitions 30.7 ps at SS (top-17e: 81.6 ps at the top, a miss then) | clock report of top-23 |
-| port registers against their level's mean | within 30 ps | top +25.1 ps at SS and +15.0 ps at FF, partitions -13.7 ps at SS (top-14: +50.8 ps, a miss then) | clock report of top-23 |
-| trunk arrivals at the nine gates | within 25 ps | 7.8 ps at SS, 12.9 ps at FF | clock report of top-23 |
-| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 510.5 ps, hold 347.2 ps at SS; setup 760.0 ps, hold 202.2 ps at FF, at worst | clock report of top-23 |
+| partition skew | at most 80 ps | 34.3 ps at SS in the top (top-23: 30.7 ps) | clock report of top-24 |
+| top setup, both modes | WNS at least 0 | +7.7 ps at SS (func); shift +4.68 ns; -24.6 ps at SS on the rewritten partition views, a miss | sign-off of top-24; its slack check on chan-13's rewritten views |
+| top hold, both modes | at least 0 | +10.1 ps at FF (func and shift); +33.5 ps (func) and +14.9 ps (shift) at SS | sign-off of top-24 |
+| flat timing, both levels | WNS at least 0 | func setup -20.5 ps at SS on 127 endpoints behind the partitions' `rst_n`, a miss; func hold +31.5 ps at SS and +7.8 ps at FF; shift hold +7.4 ps at SS and +7.8 ps at FF | `make flat-timing`, top-24 with chan-13 |
+| insertion to any flop or SRAM | at most 590 ps | 567.1 ps at SS, 393.1 ps at FF | clock report of top-24 |
+| skew across the block | at most 100 ps | 76.3 ps at SS, 66.5 ps at FF | clock report of top-24 |
+| skew inside the top, inside a partition | at most 80 ps | top 76.3 ps at SS and 66.5 ps at FF, partitions 34.3 ps at SS (top-17e: 81.6 ps at the top, a miss then) | clock report of top-24 |
+| port registers against their level's mean | within 30 ps | top -22.5 ps at SS and +16.6 ps at FF, partitions +16.1 ps at SS and +15.9 ps at FF (top-14: +50.8 ps, a miss then) | clock report of top-24 |
+| trunk arrivals at the nine gates | within 25 ps | 9.1 ps at SS, 13.6 ps at FF | clock report of top-24 |
+| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 528.8 ps, hold 336.6 ps at SS; setup 761.8 ps, hold 194.8 ps at FF, at worst | clock report of top-24 |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1), the frozen outline | flow/floorplan.py |
-| plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-23 |
+| plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-24 |
 | partition cells | 115,000 at most (size check) | 57,895 synthesized, cell area 9,346.4 um2 | sign-off of chan-13 |
-| top's own cells | 122,000 at most (size check) | 65,017 synthesized, 78,678 placed | sign-off of top-23 |
-| static IR drop | 0.5% partition, 2.5% top, 3% sum | partition 0.26% (VDD), 0.27% (VSS) in chan-13; top 3.29% on VDD and 3.33% on VSS as sign-off solves it (the `tool:` row), 1.71% and 1.95% with the partitions' current spread (`make ir-spread`), 1.99% and 2.21% with chan-12's share | sign-off of chan-13 and top-23 |
-| slew at SS | at most 320 ps | no pin over; worst 308.0 ps | sign-off of top-23 |
-| SLVT share | at most 35% of cells | 1.3% at the top, 0% in the partition (the clock's buffers and gates) | `make check-targets`, top-23 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off of chan-13 (335 lines, 169 branches), and of top-23 |
-| power at the workload | reported | partition 21.24 mW; top 266.77 mW, 237.88 mW of it in the SRAMs | sign-off of chan-13 and top-23 |
+| top's own cells | 122,000 at most (size check) | 65,017 synthesized, 78,702 placed | sign-off of top-24 |
+| static IR drop | 0.5% partition, 2.5% top, 3% sum | partition 0.26% (VDD), 0.27% (VSS); top 3.29% on VDD and 3.33% on VSS as sign-off solves it (the `tool:` row), 1.70% and 2.17% with the partitions' current spread (`make ir-spread`), 1.96% and 2.44% with the partition's share | sign-off of chan-13 and top-24, `make ir-spread` |
+| slew at SS | at most 320 ps | no pin over (sign-off's electrical check passes) | sign-off of top-24 |
+| SLVT share | at most 35% of cells | 1.3% at the top, 0% in the partition (the clock's buffers and gates) | `make check-targets`, top-24 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off of chan-13 (335 lines, 169 branches), and of top-24 |
+| power at the workload | reported | partition 21.24 mW; top 266.76 mW, 237.86 mW of it in the SRAMs | sign-off of chan-13 and top-24 |
 
 ## What is closed and what is open
 
@@ -106,60 +106,46 @@ every reset requirement covered, design review section Reset coverage; 100% line
 coverage; mutants; tests/cases/ is among the locked files), constraints for both levels and both
 modes, scan at both levels, the partition signed off (`SIGNOFF PASS` with `--release`, run chan-7;
 `SIGNOFF PASS` again on main's flow, chan-10 to chan-12, and on the repaired RTL in chan-13, under
-`--release` too), in release 1.0's top-14 the top's clock to its insertion, skew, trunk and enable
-targets, in top-23 (the RTL before 4df7fea) the top's setup, hold and slew in every mode and corner
-and every sign-off check but the `tool:` IR row, and the hand-off views of both levels (`make
-views`, `make check-views`). The top's 36 scan chains shift correctly in top-23's final netlist with
-mrst_n and presetn pulsed (`make scan-sim-top`, 36 of 36), and the RTL leaves no control output
-unknown after reset (`make reset-xcheck`).
+`--release` too), in top-24 (the repaired RTL) the top's clock to its insertion, skew, trunk and
+enable targets and every sign-off check but the `tool:` IR row, and the hand-off views of both
+levels (`make views`, `make check-views`; the rewritten input checks were written and checked with
+the same scripts by hand on chan-13 and top-24, runs/views.rst). The top's 36
+scan chains shift correctly in top-24's final netlist with mrst_n and presetn pulsed (`make
+scan-sim-top`, 36 of 36), and the RTL leaves no control output unknown after reset (`make
+reset-xcheck`).
 
 Open, with their figures in signoff/pending (runs named in each row):
-- the top on the repaired RTL: top-24 has its final database, and its sign-off, `--release` run,
-  flat timing, clock report and scan shift had not finished when these figures were written;
-  until they have, no top figure of the current RTL is signed off, and release 1.1 is not declared;
+- the top on the repaired RTL and the rewritten views: top-24 was placed and repaired against the
+  partition's old views, and on the rewritten ones its own sign-off misses setup by 24.6 ps at SS
+  (22 endpoints at the partitions' `fab_rsp_ready` and `rst_n`). It must be laid out again from
+  placement on them (top-25, running). Until a top passes on them, release 1.1 is not declared;
+- flat timing: top-24 with chan-13 misses functional setup at SS by 20.5 ps on 127 endpoints
+  (TNS -585.4 ps), worst from the top's reset pipeline register (`mrst_pipe_q`, placed at x = 143 um
+  by global placement) into `u_chan2/rst_n` at 134 ps of slew, behind which the partition's own
+  reset tree needs about 500 ps of the cycle. The other modes and corners pass. The partition's old
+  views hid it from the top's sign-off, and the rewritten views show it there;
 - the top's floorplan check on its placed database: the SRAM keep-outs fail before legalization
   (844 cells inside a halo, 304 of them the channel pipeline registers that the placement script
   sets 1 um inside the facing data macro), and 0 remain after it;
-- flat timing: on top-23 with chan-12, functional setup at SS misses by 18.5 ps on 191 endpoints
-  inside partition 1 (`u_chan1/u_decode/u_response.out_data[*]`), all behind the top's input
-  `fab_rsp_ready[1]`, whose port buffer (a BUFx2 LVT) drives 9.4 fF at 65.8 ps of slew into the
-  partition's own input buffer (63.2 ps). The top's sign-off, which reads the partition's timing
-  view there, passes the same pin at +11.5 ps. The cause is in the view. Its setup at
-  `fab_rsp_ready` is a scalar 234.2 ps. The partition alone, in the views' constraints with an
-  ideal input edge, needs 263.7 ps (425.7 ps of data to `u_decode/u_response.out_data[26]`, 17.0 ps of
-  setup, less 179.0 ps of clock inside), and the same path taken back through the 5% derates gives 234.0 ps:
-  so the view's check arcs leave out the derates. It also ignores the input's slew: at the 61 ps
-  that the top delivers the path is 17.5 ps longer. Those two account for the 43 ps by which flat
-  timing needs more than the view. The fix, not yet made, is to rewrite each input's check arcs
-  from the partition's own derated timing, over a table of input transitions, as the output tables
-  already are (top-17e: -47.0 ps behind `fab_rsp_ready[4,5,7]`). The functional mode at FF
-  passes (setup +235.1 ps, hold +5.5 ps), and so does the shift mode (hold +3.0 ps at SS and
-  +5.5 ps at FF);
 - the top's IR drop: sign-off's solver joins each partition's whole current at one row of its M5
-  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-23
-  it reads 3.29% and 3.33%, as on top-17e and top-20e; with the current spread (`make ir-spread`)
-  1.71% and 1.95%, which pass 2.5%, and 1.99% and 2.21% with the partition's share, which pass 3%.
+  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-24
+  it reads 3.29% and 3.33% again, with signoff 1.6d; with the current spread (`make ir-spread`)
+  1.70% and 2.17%, which pass 2.5%, and 1.96% and 2.44% with the partition's share, which pass 3%.
   `make check-targets` fails on the drop as sign-off solves it, and on nothing else;
-- the clock: top-23's clock report passes; at SS every figure is inside its target (insertion 565.5 ps, the top's skew 76.8 ps against 80 ps,
-  port registers +25.1 ps against 30 ps, trunk 7.8 ps), and at FF too (insertion 391.5 ps, skew
-  65.8 ps, port registers +15.0 ps), where top-17e missed the skew inside the top (81.6 ps): the
-  report passes. Its clock-path slew item is not checked (no SDC sets a clock-path limit), and the
-  integration notes' generated table still gives top-14's figures;
-- the top's scan chains cross clock regions, so the tree stage puts in 5,252 hold buffers, most of
-  them on scan links, and the merged constraints show a lockup latch's borrowing as a -88 ps setup
-  artefact (+249.1 ps in the functional constraints); stitching by region is the work of release
-  1.2. On the global routes the slew driver swap runs after the hold repair and took the worst hold
-  from +15.0 to +3.0 ps (top-23; +15.0 to +3.3 ps in top-24). The repair stage's hold misses then
-  cost a reroute: one endpoint at -13.2 ps at the APB slave's shift input in top-23 (48 minutes),
-  and 69 endpoints at worst -8.86 ps in top-24 (70 hold buffers), whose reroute stopped once on
-  DRT-1231 and ran again;
+- the clock: top-24's clock report passes at SS and FF. Its clock-path slew item is not checked (no
+  SDC sets a clock-path limit), and the integration notes' generated table still gives top-14's
+  figures;
+- the top's scan chains cross clock regions, so the tree stage puts in about 5,200 hold buffers,
+  most of them on scan links, and the merged constraints show a lockup latch's borrowing as a
+  setup artefact of about -80 ps; stitching by region is the work of release 1.2. On the global
+  routes the slew driver swap runs after the hold repair and took the worst hold from +15.0 to
+  +3.3 ps in top-24, and the repair stage's hold misses then cost a reroute (69 endpoints, 70 hold
+  buffers), which stopped once on DRT-1231 and ran again;
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: sign off top-24 (`make -k signoff` to the end, then `signoff run --release` on the
-top; the build folder of this run may be lost with the machine, in which case the release run is
-made again from an empty folder), then write the partition's views' input check arcs from its derated timing over the
-input's transition and repair the top against them, for release 1.1.
+The next steps: lay the top out again from placement on the rewritten views, close its setup at
+the partitions' inputs, and sign it off with flat timing, for release 1.1.
 
 ## Using it
 
