@@ -45,6 +45,7 @@ TOP_CTS_ODB := $(TOP_DIR)/cts.odb
 TOP_GRT_ODB := $(TOP_DIR)/grt.odb
 TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
 TOP_REPAIR_ODB := $(TOP_DIR)/repair.odb
+TOP_RESET_ODB := $(TOP_DIR)/reset.odb
 TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
 # ORFS runs its stages one at a time even when this make runs several targets side by side.
@@ -72,7 +73,7 @@ FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 TOP_SETTINGS := $(TOP_DONT_USE) $(FLOW_CORES)
 
 .PHONY: FORCE top-sources synth-chan floorplan-chan place-chan early-views-chan cts-chan grt-chan route-chan eco-chan final-chan abstract-chan \
-  timing-chan synth-top floorplan-top place-top cts-top resized-top grt-top route-top repair-top final-top timing-top
+  timing-chan synth-top floorplan-top place-top cts-top resized-top grt-top route-top repair-top reset-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -401,14 +402,52 @@ $(TOP_REPAIR_ODB): $(TOP_DIR)/repair.key $(TOP_ROUTE_ODB)
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt; }
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# The partitions' reset register clocked from higher up its tree, on the repaired top's own extraction
+# (flow/eco_reset.tcl): the partitions' rst_n pins need the reset early, and the register's clock pin
+# sat at the end of the ungated tree's padding. The stage keeps the database when the worst rst_n
+# pin already has TOP_RESET_TARGET (ps) of setup; otherwise it routes the changed nets again in
+# detail (flow/eco_route.tcl, with the repair stage's retries on DRT-1231), extracts and runs the VT
+# swaps once more.
+TOP_RESET_TARGET := 15
+
+reset-top: $(TOP_RESET_ODB)
+
+$(TOP_DIR)/reset.key: $(TOP_DIR)/repair.key FORCE
+	$(call stage_key,$(TOP_DIR)/repair.key flow/eco_reset.tcl,$(TOP_SETTINGS) reset_target=$(TOP_RESET_TARGET))
+
+$(TOP_RESET_ODB): $(TOP_DIR)/reset.key $(TOP_REPAIR_ODB)
+	cp $(TOP_REPAIR_ODB) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_7_reset.spef \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract
+	$(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_7_reset.spef IECC_RESET_TARGET=$(TOP_RESET_TARGET) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reset.tcl RUN_LOG_NAME_STEM=5_7_reset
+	: > $(TOP_WORK)/eco_reset_reroute_cells.txt
+	[ -f $(TOP_RESULTS)/5_7_reset_kept ] || for attempt in 1 2 3 full; do \
+	  full=$$( [ $$attempt = full ] && echo 1 || echo 0 ); \
+	  $(TOP_ECO_ENV) IECC_ECO_REROUTE_FILE=$(CURDIR)/$(TOP_WORK)/eco_reset_reroute_cells.txt IECC_ECO_FULL_REROUTE=$$full \
+	    $(TOP_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_$$attempt \
+	    && break; \
+	  [ $$attempt != full ] || exit 1; \
+	  pin=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(TOP_WORK)/logs/asap7/iecc/base/5_7_route_$$attempt.log \
+	    | head -1 | cut -d' ' -f3); \
+	  [ -n "$$pin" ] || exit 1; \
+	  echo "$${pin%/*}" >> $(TOP_WORK)/eco_reset_reroute_cells.txt; \
+	done
+	[ -f $(TOP_RESULTS)/5_7_reset_kept ] || { \
+	  $(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_8_vt.spef \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract && \
+	  $(TOP_ECO_ENV) $(TOP_ECO_VT_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_8_vt.spef \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_8_vt; }
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
 final-top: $(TOP_FINAL_ODB)
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/repair.key FORCE
-	$(call stage_key,$(TOP_DIR)/repair.key,$(TOP_SETTINGS))
+$(TOP_DIR)/final.key: $(TOP_DIR)/reset.key FORCE
+	$(call stage_key,$(TOP_DIR)/reset.key,$(TOP_SETTINGS))
 
-$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_REPAIR_ODB)
-	cp $(TOP_REPAIR_ODB) $(TOP_RESULTS)/5_route.odb
+$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_RESET_ODB)
+	cp $(TOP_RESET_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
 	for kind in odb gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_DIR)/final.$$kind; done
 
