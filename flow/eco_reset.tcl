@@ -53,6 +53,20 @@ proc worst_path {pin delay} {
   return [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
 }
 
+# The worst slack at a pin, or "" where no path of that kind ends there (the merged constraints
+# leave setup to the scan flops' SI inputs untimed)
+proc worst_slack_to {pin_name delay} {
+  set path_end [worst_path [get_pins $pin_name] $delay]
+  if {$path_end eq ""} {
+    return ""
+  }
+  return [get_property $path_end slack]
+}
+
+proc slack_text {slack} {
+  return [expr {$slack eq "" ? "untimed" : [format "%.2f ps" $slack]}]
+}
+
 # 1. The partitions' reset pins
 set reset_pins [get_pins u_chan*/rst_n]
 if {[llength $reset_pins] != 8} {
@@ -169,8 +183,12 @@ set buffer [odb::dbInst_create $block $clock_master $name]
 set out_net [odb::dbNet_create $block ${name}_out]
 $out_net setSigType CLOCK
 [$buffer findITerm A] connect $feed_net
+[$buffer findITerm Y] connect $out_net
 $clock_iterm disconnect
 $clock_iterm connect $out_net
+if {[$out_net getFirstOutput] eq "NULL" || [[$out_net getFirstOutput] getInst] ne $buffer} {
+  error "eco reset: [$out_net getName] is not driven by $name"
+}
 set location [$feed_driver getLocation]
 $buffer setLocation [lindex $location 0] [lindex $location 1]
 $buffer setPlacementStatus PLACED
@@ -190,8 +208,13 @@ if {!$leaf_loads} {
   odb::dbNet_destroy $leaf_net
 }
 global_connect
-puts [format "eco reset: %s now clocked at %.2f ps in this session (new wire not yet extracted)" \
-  $register [get_property $clock_pin arrival_max_rise]]
+# The register must now be clocked through the new buffer: later than the tapped net and earlier
+# than before. An unclocked register reads 0 ps here, and its paths would drop out of the timing.
+set tapped [get_property $clock_pin arrival_max_rise]
+puts [format "eco reset: %s now clocked at %.2f ps in this session (new wire not yet extracted)" $register $tapped]
+if {$tapped eq "" || $tapped <= $feed_arrival || $tapped >= $now} {
+  error [format "eco reset: %s clocked at %s ps, outside %.2f to %.2f ps" $register $tapped $feed_arrival $now]
+}
 eco_report "after the clock tap"
 
 # 4. Hold at the register's sinks
@@ -203,21 +226,20 @@ foreach path_end [find_timing_paths -from $clock_pin -path_delay min -slack_max 
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set serial 0
 foreach pin_name [lsort -unique $misses] {
-  set pin [get_pins $pin_name]
-  set hold [get_property [worst_path $pin min] slack]
-  set setup [get_property [worst_path $pin max] slack]
-  puts [format "eco reset: hold %.2f ps, setup %.2f ps at %s" $hold $setup $pin_name]
-  if {$setup < $setup_margin + 25} {
+  set hold [worst_slack_to $pin_name min]
+  set setup [worst_slack_to $pin_name max]
+  puts "eco reset: hold [slack_text $hold], setup [slack_text $setup] at $pin_name"
+  if {$setup ne "" && $setup < $setup_margin + 25} {
     puts "eco reset: no room for a delay buffer at $pin_name"
     continue
   }
-  set load [sta::sta_to_db_pin $pin]
+  set load [sta::sta_to_db_pin [get_pins $pin_name]]
   set feed [$load getNet]
   set buffer_name reset_hold_delay_[incr serial]
   insert_buffer -buffer_cell [$delay_master getName] -net [$feed getName] -load_pins [list $pin_name] \
     -buffer_name $buffer_name -net_name ${buffer_name}_net
-  puts [format "eco reset: %s ahead of %s, hold now %.2f ps, setup %.2f ps" $buffer_name $pin_name \
-    [get_property [worst_path $pin min] slack] [get_property [worst_path $pin max] slack]]
+  puts "eco reset: $buffer_name ahead of $pin_name, hold now [slack_text [worst_slack_to $pin_name min]],\
+ setup [slack_text [worst_slack_to $pin_name max]]"
 }
 if {$serial} {
   eco_report "after the delay buffers"
