@@ -46,6 +46,7 @@ TOP_GRT_ODB := $(TOP_DIR)/grt.odb
 TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
 TOP_REPAIR_ODB := $(TOP_DIR)/repair.odb
 TOP_RESET_ODB := $(TOP_DIR)/reset.odb
+TOP_PORT_SWAP_ODB := $(TOP_DIR)/portswap.odb
 TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
 # ORFS runs its stages one at a time even when this make runs several targets side by side.
@@ -73,7 +74,7 @@ FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 TOP_SETTINGS := $(TOP_DONT_USE) $(FLOW_CORES)
 
 .PHONY: FORCE top-sources synth-chan floorplan-chan place-chan early-views-chan cts-chan grt-chan route-chan eco-chan final-chan abstract-chan \
-  timing-chan synth-top floorplan-top place-top cts-top resized-top grt-top route-top repair-top reset-top final-top timing-top
+  timing-chan synth-top floorplan-top place-top cts-top resized-top grt-top route-top repair-top reset-top port-swap-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -440,14 +441,33 @@ $(TOP_RESET_ODB): $(TOP_DIR)/reset.key $(TOP_REPAIR_ODB)
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_8_vt; }
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Input-port paths into the partitions under TOP_PORT_SWAP_TARGET (ps) swapped in place to SLVT
+# (flow/eco_port_swap.tcl), on the routed top's own extraction; no cell moves and no wire changes.
+TOP_PORT_SWAP_TARGET := 5
+
+port-swap-top: $(TOP_PORT_SWAP_ODB)
+
+$(TOP_DIR)/portswap.key: $(TOP_DIR)/reset.key FORCE
+	$(call stage_key,$(TOP_DIR)/reset.key flow/eco_port_swap.tcl,$(TOP_SETTINGS) \
+	  port_swap_target=$(TOP_PORT_SWAP_TARGET) hold_floor=$(TOP_ECO_HOLD_FLOOR))
+
+$(TOP_PORT_SWAP_ODB): $(TOP_DIR)/portswap.key $(TOP_RESET_ODB)
+	cp $(TOP_RESET_ODB) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_9_port.spef \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract
+	$(TOP_ECO_ENV) IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_9_port.spef IECC_PORT_SWAP_TARGET=$(TOP_PORT_SWAP_TARGET) \
+	  IECC_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_swap.tcl RUN_LOG_NAME_STEM=5_9_port_swap
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
 final-top: $(TOP_FINAL_ODB)
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/reset.key FORCE
-	$(call stage_key,$(TOP_DIR)/reset.key,$(TOP_SETTINGS))
+$(TOP_DIR)/final.key: $(TOP_DIR)/portswap.key FORCE
+	$(call stage_key,$(TOP_DIR)/portswap.key,$(TOP_SETTINGS))
 
-$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_RESET_ODB)
-	cp $(TOP_RESET_ODB) $(TOP_RESULTS)/5_route.odb
+$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_PORT_SWAP_ODB)
+	cp $(TOP_PORT_SWAP_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
 	for kind in odb gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_DIR)/final.$$kind; done
 
