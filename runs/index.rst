@@ -42,7 +42,10 @@ machine during its detailed route. chan-12 and top-23 are read by full sign-off 
 run. chan-13 (the flush and spurious-beat repairs) is read by two full sign-off runs and a release run,
 and top-24 at the end of its tree stage, its global route and its repair stage on its own extraction,
 before and after its reroute (the merged constraints), by the floorplan check on its final database, by
-a full sign-off run and by sign-off's slack check on chan-13's rewritten views.
+a full sign-off run and by sign-off's slack check on chan-13's rewritten views. top-25 (from placement
+on the rewritten views) is read by its stages' logs and a full sign-off run, and top-26 (top-25's
+repaired database through the reset and port swap stages) by those stages' logs on its routed
+extraction, by a full sign-off run, flat timing and the clock report.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +276,24 @@ a full sign-off run and by sign-off's slack check on chan-13's rewritten views.
      - 0
      - 0 router violations (before repair)
      - not read
+   * - top-26
+     - 4df7fea (flow 98eaa18; top-25's repaired database through the reset stage of 5f6d375 and the port swap stage, on chan-13's rewritten views)
+     - routed database: reset stage (mrst_pipe_q clocked from clock_ungated_tap0_pad_6's net by a buffer of its own, one delay buffer on its scan link, 5 nets routed again in 39.2 minutes to 0 violations), port swap stage (8 fab_rsp_ready input buffers to SLVT in place), final; full sign-off run: SIGNOFF OPEN (28 passed, ir open on its tool: row); flat timing passes; the clock report fails on the top's skew at SS (80.0 ps against 80); port budgets fail (-27.3 ps at u_chan3/fab_rsp_ready, shift SS, against -15 ps); the top's floorplan check passes on the final database
+     - +4.2 (sign-off, func, SS); -0.13 in the merged constraints after the reset stage's reroute, +4.12 after the port swap; flat +8.0 (func, SS)
+     - 0 (sign-off)
+     - +10.0 (sign-off, FF); +10.00 in the merged constraints after the reset stage
+     - 0
+     - 0 router violations after the reset stage's reroute; sign-off's drc passes
+     - 9,898.9
+   * - top-25
+     - 4df7fea (flow 27d3be4, top placed again on chan-13's rewritten views)
+     - placement to GDS (mrst_pipe_q placed at x = 83 um; 5,240 hold buffers in the tree stage; 207 hold buffers and 507 drivers swapped at global route; detailed route to 0 violations in 65.9 minutes; repair stage: 12 setup swaps, 41 hold buffers, reroute to 0 violations in 39.2 minutes); full sign-off run: SIGNOFF FAIL (27 passed, slack failed, ir open on its tool: row); port budgets fail (-24.1 ps)
+     - -41.1 (sign-off, func, SS, u_chan7/rst_n; five partitions' rst_n under 0); -184.65 after the tree's repair; -64.88 at global route; -41.05 on the routed extraction
+     - -0.130 on the routed extraction (merged constraints)
+     - +9.8 (sign-off, shift, SS); +10.01 on the routed extraction after the reroute
+     - 0
+     - 0 router violations after detailed route; sign-off's drc passes
+     - 9,898.9
    * - top-24
      - 4df7fea (flow 81925bb, by make from an empty build folder, on chan-13's views)
      - synthesis to GDS (5,213 hold buffers in the tree stage; 109 hold buffers and 480 drivers swapped at global route; detailed route to 0 violations in 69 minutes; repair stage: 10 setup swaps, 70 hold buffers; the reroute stopped once on DRT-1231 and its second attempt routed to 0 violations); the top's floorplan check passes on the final database; full sign-off run: SIGNOFF OPEN (28 passed, ir open on its tool: row); flat timing fails (func, SS, -20.5 ps on 127 endpoints behind the partitions' rst_n); on chan-13's rewritten views, sign-off's slack check fails (-24.6 ps at u_chan7/fab_rsp_ready)
@@ -525,7 +546,8 @@ The records of the runs that decided something:
   the clock leaves (top-10 to top-12), the repair stage on the routed extraction, the sign-off of
   top-12e with flat timing, the clock report and the scan shift with pulsed resets, the SRAM clock
   pads and the ECO route's retries (top-13, top-13b); also the top's drop solved with the
-  partitions' current spread.
+  partitions' current spread, and the top placed again on the rewritten views with its reset and
+  port swap stages (top-25, top-26).
 - clock-report.rst: the clock report's regions on top-13h, found by walking the clock network, and
   the estimate on its clock-tree database against the routed figures.
 - release.rst: the release runs of chan-7 and top-14.

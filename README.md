@@ -8,7 +8,7 @@ decode and correction, read-modify-write merge) sit under the top (`iecc`: an EC
 bank of two SRAMs per channel and an eight-entry miss buffer, the APB3 registers, and the clock control
 with a trunk to nine regional gates).
 
-![Routed top on the repaired RTL with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-24, final database, not yet signed off)](runs/top24_routed.png)
+![Routed top on the repaired RTL with its eight partitions (blue) and sixteen SRAMs (orange), cells by density (run top-26, final database, SIGNOFF OPEN on the tool: IR row only)](runs/top26_routed.png)
 
 ## Release 1.0
 
@@ -25,11 +25,12 @@ partition stages have the same keys as chan-7's, and its full sign-off gave the 
 
 ## Since release 1.0: the flush and spurious-beat repairs, laid out again
 
-**The partition's RTL changed at commit 4df7fea, so both levels were laid out again from an empty
-build folder by one `make -j 8 -k signoff` (runs chan-13 and top-24). The partition is signed off.
-The top is not: its sign-off leaves only the `tool:` IR row open, but flat timing fails by 20.5 ps,
-and the partition's timing views were found to be optimistic at their inputs. The views are now
-rewritten (commit 27d3be4), and the top is being placed and repaired against them (top-25).**
+**The partition's RTL changed at commit 4df7fea, so both levels were laid out again (runs chan-13,
+top-24, then top-25 and top-26 on the partition's rewritten views). The partition is signed off.
+The top, top-26 (commit 98eaa18), ends `SIGNOFF OPEN` with 28 checks passed and only `ir` open on its
+`tool:` row, and flat timing across both levels passes. The clock report misses the top's skew
+limit by 0.02 ps at SS, the project's port-budget script fails, and `signoff run
+--release` has not been run on top-26, so release 1.1 is not declared.**
 
 - The RTL: `pm_drained` is held low at an edge that takes a beat on `fab_req` or `cb_mem`, so a
   beat taken as a flush closes the port is part of the flush (specification, sections Sleep and
@@ -42,30 +43,37 @@ rewritten (commit 27d3be4), and the top is being placed and repaired against the
   30% of the instances in buffers): `SIGNOFF PASS` (27 checks) with setup +8.0 ps at SS and hold
   +7.8 ps at FF, signed off again on the bench of 3cc8078 with the same figures, and
   `SIGNOFF PASS` under `signoff run --release` (28 checks, record among them).
-- The top, top-24 (same commits, on chan-13's views): detailed route to 0 violations, the repair
-  stage on its own extraction and one ECO reroute, then a full sign-off that ends `SIGNOFF OPEN`
-  with 28 checks passed and only `ir` open on its `tool:` row (setup +7.7 ps at SS, hold +10.1 ps
-  at FF). The clock report, the port budgets, the scan shift through all 36 chains, `make
-  ir-spread` and the floorplan check of the final database pass. Flat timing fails in the
-  functional mode at SS (-20.5 ps on 127 endpoints, worst from the reset pipeline register into
-  `u_chan2/rst_n` at 134 ps of slew), and `signoff run --release` was not run (runs/top-routing.rst).
 - The partition's timing views: `write_timing_model` writes each input's setup and hold as a
   scalar, without the derates and at an ideal edge, 35 to 45 ps short at SS. flow/input_tables.tcl
-  now rewrites them as tables over the pin's transition from the derated timing, at both levels,
-  and `make check-views` holds them to the routed timing. With the rewritten views, sign-off's own
-  slack check on top-24 finds setup -24.6 ps at `u_chan7/fab_rsp_ready`, as flat timing does
-  (runs/views.rst, section Input check tables). Every top stage from placement on depends on the
-  views, so the top is laid out again from placement (top-25).
-- The top's floorplan check now runs in `make -k signoff` on the placed and final databases. On
-  top-24's final database every item passes. On its placed database it fails on the SRAM keep-outs
-  only (844 cells inside a halo before legalization, 0 after), a listed miss (signoff/pending,
+  (commit 27d3be4) rewrites them as tables over the pin's transition from the derated timing, at both
+  levels, and `make check-views` holds them to the routed timing (runs/views.rst, section Input check
+  tables). top-24, placed against the old views, missed setup by 24.6 ps on the new ones.
+- The top, top-25 (commit 27d3be4, from placement on the rewritten views): routed and repaired to
+  0 violations; its sign-off failed setup by 41.1 ps at SS from the reset pipeline register
+  `mrst_pipe_q`, placed near the west edge, into five partitions' `rst_n`.
+- The top, top-26 (commit 98eaa18: top-25's database through two new ECO stages on the routed
+  design). The reset stage (`make reset-top`, flow/eco_reset.tcl) gives `mrst_pipe_q` a clock
+  buffer of its own higher up the ungated tree, inside the top's spread of clock arrivals, and one
+  delay buffer for its scan link's hold; the register's clock arrives 67 ps earlier (491.1 ps at
+  SS) and the worst `rst_n` keeps +16.1 ps. The port swap stage (`make port-swap-top`,
+  flow/eco_port_swap.tcl) then puts the eight `fab_rsp_ready` input buffers on their SLVT twins in
+  place, 4.2 ps faster, which took the last path from -0.01 to +4.2 ps. Its sign-off ends `SIGNOFF
+  OPEN` (28 passed, `ir` open on its `tool:` row) with setup +4.2 ps at SS and hold +10.0 ps at FF.
+  The scan shift (36 of 36 chains), the views check, `make ir-spread`, and the floorplan check of
+  the final database pass, and so does flat timing; the clock report misses the skew inside the top at SS by 0.02 ps (80.0 ps against 80 ps), and the port-budget script fails (runs/top-routing.rst, section Runs top-25 and top-26).
+- The reset stage's first version left the new buffer's output unconnected, so the register was
+  unclocked and the stage's own timing looked mended; the scan shift simulation caught it (chain
+  `scan_in[32]`, 2,770 wrong bits), and the stage now checks the connection and the arrival.
+- The top's floorplan check runs in `make -k signoff` on the placed and final databases. The
+  final database of top-26 passes all 75 items; the placed database fails on the SRAM keep-outs
+  only (862 cells inside a halo before legalization, 0 after), a listed miss (signoff/pending,
   runs/floorplan-check.rst).
 
 ## Targets and results
 
-Figures from chan-13 and top-24 (commit 4df7fea, flow of 81925bb, the partition's views before their
-input checks were rewritten), unless a row names another run. The top is not signed off: flat timing
-fails, and its IR drop is open on a `tool:` row.
+Figures from chan-13 (commit 4df7fea, flow of 81925bb) and top-26 (commit 98eaa18, on chan-13's
+rewritten views), unless a row names another run. The top is not signed off: its IR drop is open on
+a `tool:` row, and the port-budget script fails.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -75,25 +83,25 @@ fails, and its IR drop is open on a `tool:` row.
 | partition setup at SS, 1.176 ns (func) | WNS at least 0 | +8.0 ps (chan-12: +4.2 ps) | sign-off of chan-13 (`--release`) |
 | partition hold at FF (func, shift) | at least 0 | +7.8 ps (chan-12: +5.5 ps) | sign-off of chan-13 |
 | partition starting utilization | 62% | 62.01% with the scan flops in the frozen 48.2 x 275.9 um die | `make check-targets`, chan-12 |
-| partition skew | at most 80 ps | 34.3 ps at SS in the top (top-23: 30.7 ps) | clock report of top-24 |
-| top setup, both modes | WNS at least 0 | +7.7 ps at SS (func); shift +4.68 ns; -24.6 ps at SS on the rewritten partition views, a miss | sign-off of top-24; its slack check on chan-13's rewritten views |
-| top hold, both modes | at least 0 | +10.1 ps at FF (func and shift); +33.5 ps (func) and +14.9 ps (shift) at SS | sign-off of top-24 |
-| flat timing, both levels | WNS at least 0 | func setup -20.5 ps at SS on 127 endpoints behind the partitions' `rst_n`, a miss; func hold +31.5 ps at SS and +7.8 ps at FF; shift hold +7.4 ps at SS and +7.8 ps at FF | `make flat-timing`, top-24 with chan-13 |
-| insertion to any flop or SRAM | at most 590 ps | 567.1 ps at SS, 393.1 ps at FF | clock report of top-24 |
-| skew across the block | at most 100 ps | 76.3 ps at SS, 66.5 ps at FF | clock report of top-24 |
-| skew inside the top, inside a partition | at most 80 ps | top 76.3 ps at SS and 66.5 ps at FF, partitions 34.3 ps at SS (top-17e: 81.6 ps at the top, a miss then) | clock report of top-24 |
-| port registers against their level's mean | within 30 ps | top -22.5 ps at SS and +16.6 ps at FF, partitions +16.1 ps at SS and +15.9 ps at FF (top-14: +50.8 ps, a miss then) | clock report of top-24 |
-| trunk arrivals at the nine gates | within 25 ps | 9.1 ps at SS, 13.6 ps at FF | clock report of top-24 |
-| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 528.8 ps, hold 336.6 ps at SS; setup 761.8 ps, hold 194.8 ps at FF, at worst | clock report of top-24 |
+| partition skew | at most 80 ps | 34.3 ps at SS, 32.7 ps at FF, in the top | clock report of top-26 |
+| top setup, both modes | WNS at least 0 | +4.2 ps at SS (func, `u_chan7/fab_rsp_ready`), +159.6 ps at TT, +239.5 ps at FF; shift +4.62 ns at SS (top-25: -41.1 ps at `u_chan7/rst_n`, a miss) | sign-off of top-26 |
+| top hold, both modes | at least 0 | +10.0 ps at FF (func and shift); +33.1 ps (func) and +10.4 ps (shift) at SS | sign-off of top-26 |
+| flat timing, both levels | WNS at least 0 | func setup +8.0 ps at SS (inside the partitions' read tracker) and +239.9 ps at FF, hold +31.5 ps at SS and +7.8 ps at FF; shift hold +1.9 ps at SS (`scan_in[32]` to `u_apb/prdata_q[3]/SI`) and +7.8 ps at FF (top-24: func setup -20.5 ps at the partitions' `rst_n`, a miss then) | `make flat-timing`, top-26 with chan-13 |
+| insertion to any flop or SRAM | at most 590 ps | 572.2 ps at SS, 402.0 ps at FF | clock report of top-26 |
+| skew across the block | at most 100 ps | 80.0 ps at SS (451.0 to 531.1 ps), 74.7 ps at FF | clock report of top-26 |
+| skew inside the top, inside a partition | at most 80 ps | top 80.0 ps at SS, 0.02 ps over the limit, a miss (an SRAM clock pin at 451.0 ps to `u_regs/fail_addr_q[279]` at 531.1 ps), 74.7 ps at FF; partitions 34.3 ps at SS (top-24: 76.3 ps at the top; top-17e: 81.6 ps at the top, a miss then) | clock report of top-26 |
+| port registers against their level's mean | within 30 ps | top -22.0 ps at SS and +20.0 ps at FF, partitions +16.1 ps at SS and +15.9 ps at FF (top-14: +50.8 ps, a miss then) | clock report of top-26 |
+| trunk arrivals at the nine gates | within 25 ps | 8.9 ps at SS, 14.5 ps at FF | clock report of top-26 |
+| gate enables, clock-gating setup and hold | at least 0 at SS and FF | setup 547.2 ps, hold 337.0 ps at SS; setup 776.1 ps, hold 194.1 ps at FF, at worst | clock report of top-26 |
 | top outline | about twice as wide as tall | die 556.0 x 288.9 um (1.92 to 1), the frozen outline | flow/floorplan.py |
-| plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-24 |
+| plain channels and west strip | at most 10 um | west strip 9.72 um, plain channels 6.46 um | `make check-targets`, top-26 |
 | partition cells | 115,000 at most (size check) | 57,895 synthesized, cell area 9,346.4 um2 | sign-off of chan-13 |
-| top's own cells | 122,000 at most (size check) | 65,017 synthesized, 78,702 placed | sign-off of top-24 |
-| static IR drop | 0.5% partition, 2.5% top, 3% sum | partition 0.26% (VDD), 0.27% (VSS); top 3.29% on VDD and 3.33% on VSS as sign-off solves it (the `tool:` row), 1.70% and 2.17% with the partitions' current spread (`make ir-spread`), 1.96% and 2.44% with the partition's share | sign-off of chan-13 and top-24, `make ir-spread` |
-| slew at SS | at most 320 ps | no pin over (sign-off's electrical check passes) | sign-off of top-24 |
-| SLVT share | at most 35% of cells | 1.3% at the top, 0% in the partition (the clock's buffers and gates) | `make check-targets`, top-24 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off of chan-13 (335 lines, 169 branches), and of top-24 |
-| power at the workload | reported | partition 21.24 mW; top 266.76 mW, 237.86 mW of it in the SRAMs | sign-off of chan-13 and top-24 |
+| top's own cells | 122,000 at most (size check) | 65,017 synthesized, 78,651 placed | sign-off of top-26 |
+| static IR drop | 0.5% partition, 2.5% top, 3% sum | partition 0.26% (VDD), 0.27% (VSS); top 3.29% on VDD and 3.33% on VSS as sign-off solves it (the `tool:` row), 1.72% and 2.00% with the partitions' current spread (`make ir-spread`), 1.98% and 2.27% with the partition's share | sign-off of chan-13 and top-26, `make ir-spread` |
+| slew at SS | at most 320 ps | no pin over (sign-off's electrical check passes) | sign-off of top-26 |
+| SLVT share | at most 35% of cells | 1.3% at the top (1,037 of 78,651 cells: the clock's buffers and gates, and the eight swapped `fab_rsp_ready` input buffers), 0% in the partition | `make check-targets`, top-26 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off of chan-13 (335 lines, 169 branches), and of top-26 |
+| power at the workload | reported | partition 21.24 mW; top 266.82 mW, 237.85 mW of it in the SRAMs | sign-off of chan-13 and top-26 |
 
 ## What is closed and what is open
 
@@ -106,46 +114,54 @@ every reset requirement covered, design review section Reset coverage; 100% line
 coverage; mutants; tests/cases/ is among the locked files), constraints for both levels and both
 modes, scan at both levels, the partition signed off (`SIGNOFF PASS` with `--release`, run chan-7;
 `SIGNOFF PASS` again on main's flow, chan-10 to chan-12, and on the repaired RTL in chan-13, under
-`--release` too), in top-24 (the repaired RTL) the top's clock to its insertion, skew, trunk and
-enable targets and every sign-off check but the `tool:` IR row, and the hand-off views of both
-levels (`make views`, `make check-views`; the rewritten input checks were written and checked with
-the same scripts by hand on chan-13 and top-24, runs/views.rst). The top's 36
-scan chains shift correctly in top-24's final netlist with mrst_n and presetn pulsed (`make
-scan-sim-top`, 36 of 36), and the RTL leaves no control output unknown after reset (`make
-reset-xcheck`).
+`--release` too), in top-26 (the repaired RTL, on the rewritten views) every sign-off check but the
+`tool:` IR row, flat timing across both levels, the clock's insertion, block skew, trunk, enable and
+port-register targets, and the hand-off views of both levels (`make views`, `make check-views`,
+which passes on top-26's views; runs/views.rst). The top's 36 scan chains shift correctly in
+top-26's final netlist with mrst_n and presetn pulsed (`make scan-sim-top`, 36 of 36), and the RTL
+leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending (runs named in each row):
-- the top on the repaired RTL and the rewritten views: top-24 was placed and repaired against the
-  partition's old views, and on the rewritten ones its own sign-off misses setup by 24.6 ps at SS
-  (22 endpoints at the partitions' `fab_rsp_ready` and `rst_n`). It must be laid out again from
-  placement on them (top-25, running). Until a top passes on them, release 1.1 is not declared;
-- flat timing: top-24 with chan-13 misses functional setup at SS by 20.5 ps on 127 endpoints
-  (TNS -585.4 ps), worst from the top's reset pipeline register (`mrst_pipe_q`, placed at x = 143 um
-  by global placement) into `u_chan2/rst_n` at 134 ps of slew, behind which the partition's own
-  reset tree needs about 500 ps of the cycle. The other modes and corners pass. The partition's old
-  views hid it from the top's sign-off, and the rewritten views show it there;
+- release 1.1: top-26 has not been through `signoff run --release` (the one started ran beside the
+  whole of `make -k signoff` on the reset stage's first, faulty database and was ended by the
+  out-of-memory killer), and the integration notes still describe release 1.0 (top-14 and chan-7),
+  with top-14's generated clock table;
+- the port budgets (`make port-budgets`): top-26 delivers the fabric inputs as early as -27.3 ps
+  at `u_chan3/fab_rsp_ready` (shift, SS) and the controller inputs as early as -19.8 ps at
+  `u_chan3/ctl_req_ready` (shift, FF), against the partition's minimum budget of -15 ps (398 and 294
+  pins at FF in shift). top-24 passed; the top is now repaired against the rewritten views, whose
+  hold tables ask less than the budget, and the SLVT swap at `fab_rsp_ready` made those pins 3.3 ps
+  earlier. Sign-off's own levels check passes. Either the top's hold repair is held to the
+  budgets, or the partition is closed on -30 ps and -25 ps, which the script says it allows;
 - the top's floorplan check on its placed database: the SRAM keep-outs fail before legalization
-  (844 cells inside a halo, 304 of them the channel pipeline registers that the placement script
-  sets 1 um inside the facing data macro), and 0 remain after it;
+  (862 cells inside a halo in top-25's placement, the channel pipeline registers that the placement
+  script sets 1 um inside the facing data macro among them), and 0 remain after it;
 - the top's IR drop: sign-off's solver joins each partition's whole current at one row of its M5
-  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-24
+  pins (a `tool:` row, with an excerpt of the solver's own files in runs/top-grid.rst). On top-26
   it reads 3.29% and 3.33% again, with signoff 1.6d; with the current spread (`make ir-spread`)
-  1.70% and 2.17%, which pass 2.5%, and 1.96% and 2.44% with the partition's share, which pass 3%.
+  1.72% and 2.00%, which pass 2.5%, and 1.98% and 2.27% with the partition's share, which pass 3%.
   `make check-targets` fails on the drop as sign-off solves it, and on nothing else;
-- the clock: top-24's clock report passes at SS and FF. Its clock-path slew item is not checked (no
-  SDC sets a clock-path limit), and the integration notes' generated table still gives top-14's
-  figures;
+- the clock: top-26's clock report fails one item, the skew inside the top at SS: 80.0 ps (80.02)
+  against 80 ps, from an SRAM clock pin at 451.0 ps to `u_regs/fail_addr_q[279]` at 531.1 ps. Every
+  other item passes at SS and FF. top-25 had no clock report, so whether the reset stage's tap on the
+  ungated branch's padding net added the last hundredths was not measured. The clock-path slew item
+  is not checked (no SDC sets a clock-path limit), and the integration notes' generated table still
+  gives top-14's figures;
+- the top's setup margins are thin: +4.2 ps at the fabric inputs into the partitions, where the
+  port swap stage's SLVT buffers are the last step, and the reset register's arrival rests on an
+  ECO tap outside the tree builder's balance (flow/eco_reset.tcl), which `make` repeats on a new
+  layout only where the reset pins miss;
 - the top's scan chains cross clock regions, so the tree stage puts in about 5,200 hold buffers,
   most of them on scan links, and the merged constraints show a lockup latch's borrowing as a
   setup artefact of about -80 ps; stitching by region is the work of release 1.2. On the global
-  routes the slew driver swap runs after the hold repair and took the worst hold from +15.0 to
-  +3.3 ps in top-24, and the repair stage's hold misses then cost a reroute (69 endpoints, 70 hold
-  buffers), which stopped once on DRT-1231 and ran again;
+  routes the slew driver swap runs after the hold repair, and the repair stage's hold misses then
+  cost a reroute (41 hold buffers in top-25);
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: lay the top out again from placement on the rewritten views, close its setup at
-the partitions' inputs, and sign it off with flat timing, for release 1.1.
+The next steps: run `signoff run --release` on top-26 by itself, cover the port budgets, and declare
+release 1.1 with the integration notes regenerated from top-26; in a later layout, place the reset
+register where the partitions' reset pins need it, rather than mend it by ECO.
 
 ## Using it
 
@@ -159,7 +175,7 @@ top's supply network in `make ir-spread`.
 |---|---|
 | `make ci` | the test command: reference-model tests, sign-off lock, design, bench and coverage at both levels, mutants, the partition through global placement with scan, early sign-off of both levels, the floorplan check of the placed partition (the top is checked only in `make signoff`) |
 | `make -j 8 -k signoff RUN=NAME` | both levels to GDS from a clean checkout, full sign-off of the partition (beside the top's flow) and then the top, and the project's own scripts (flat timing, clock report, targets, port budgets, scan shift, four-state reset, the top's floorplan check on its placed and final databases) once their inputs are built; a sign-off reruns only when its key changes, and the top's sign-off, flat timing and the clock report run one at a time (`build/memory.lock`). Each flow stage runs on 8 threads (`FLOW_CORES`), each detailed route on 12 (`DRT_CORES`, one at a time, up to 27 GB), the partition's sign-off on `-j 6` beside the top's flow, the top's on `-j 8`, and flat timing, the clock report, views and scan simulations on 4 threads each (runs/build-times.rst) |
-| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through an ECO on the routed database: at the partition a buffer at each port that meets logic directly (`make eco-chan`), at the top those port buffers and the repair of hold in both modes on the routed design's own extraction (`make repair-top`; slew and capacitance too with `TOP_ECO_REPAIR_DESIGN=1`) |
+| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through ECOs on the routed database: at the partition a buffer at each port that meets logic directly (`make eco-chan`); at the top those port buffers and the repair of hold in both modes on the routed design's own extraction (`make repair-top`; slew and capacitance too with `TOP_ECO_REPAIR_DESIGN=1`), then the partitions' reset register clocked higher up its tree where their `rst_n` pins miss (`make reset-top`), and the input-port paths under 5 ps swapped in place to SLVT (`make port-swap-top`) |
 | `make top-sources` | the top's bump feed points for sign-off (flow/bumps.py), which must equal signoff/iecc.power.toml |
 | `make views`, `make check-views` | both levels' hand-off views under build/views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, manifest), and their check against the routed layout and timing (runs/views.rst) |
 | `make check-floorplan`, `make check-floorplan-top-placed`, `make check-floorplan-top` | the floorplan and scan targets (utilization, halos and keep-outs, SRAM orientation, pin sides and layers, channel widths, chains, routing layers) on the partition's placed database and on the top's placed and final ones (scripts/check_floorplan.py) |
