@@ -34,16 +34,16 @@ set_load 8 [get_ports {cb_* err_* pm_* scan_out*} -filter "direction == output"]
 # The scan ports carry no functional data; they get the cache-side budget so that every port is timed.
 #
 # Minimum budgets count from the same mean, one a side of each interface, and are the same in both
-# modes (specification, section Port budgets). They come from what the top delivers at the partition's
-# pins at FF and SS in both modes (scripts/port_budgets.py, run top-15 at global route), each the
-# smallest figure less 5 ps, rounded down to 5 ps: fabric and controller inputs arrive up to 6.4 ps
-# before the mean, and the top's hold checks behind the cache-side outputs need them no earlier than
-# 79.8 ps after it (the SRAMs' 50 ps hold, the ungated region's late registers). A budget that the
-# top's delivery already covers stays at 0 ps. The scan ports have budgets of their own, since
-# scan_out leaves the last flop of a chain for the top's next chain (its figure: +40.1 ps).
-set min_budget(fabric_in) -15
+# modes (specification, section Port budgets). They come from what the routed top delivers at the
+# partition's pins at FF and SS in both modes (scripts/port_budgets.py), each the smallest figure less
+# 5 ps, rounded down to 5 ps: fabric inputs arrive up to 27.3 ps and controller inputs up to 19.8 ps
+# before the mean (run top-26), and the top's hold checks behind the cache-side outputs need them no
+# earlier than 79.8 ps after it (run top-15; the SRAMs' 50 ps hold, the ungated region's late
+# registers). A budget that the top's delivery already covers stays where it is. The scan ports have
+# budgets of their own, since scan_out leaves the last flop of a chain for the top's next chain.
+set min_budget(fabric_in) -35
 set min_budget(fabric_out) 0
-set min_budget(controller_in) -15
+set min_budget(controller_in) -25
 set min_budget(controller_out) 0
 set min_budget(cache_in) 0
 set min_budget(cache_out) -85

@@ -35,9 +35,9 @@ set_output_delay {*}$scan_outside -max 2000 $timed_outputs
 
 # Minimum budgets, the same as in functional mode (constraints/iecc_chan.func.sdc and the
 # specification, section Port budgets), one a side of each interface
-set min_budget(fabric_in) -15
+set min_budget(fabric_in) -35
 set min_budget(fabric_out) 0
-set min_budget(controller_in) -15
+set min_budget(controller_in) -25
 set min_budget(controller_out) 0
 set min_budget(cache_in) 0
 set min_budget(cache_out) -85

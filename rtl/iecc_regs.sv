@@ -257,9 +257,9 @@ module iecc_regs (
   end
 
   // Flush sequence
-  // The delays skip pm_drained until it reflects pm_flush_req (two register stages, one
-  // more if the partition has to wake first), and skip flush_busy in the cycle the bank
-  // is still taking flush_start.
+  // The delays skip pm_drained for the two cycles (two register stages) that it takes
+  // to reflect pm_flush_req, and skip flush_busy in the cycle the bank is still taking
+  // flush_start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_state_q <= {8{FLUSH_IDLE}};

@@ -24,12 +24,12 @@ sdc = ["constraints/iecc_chan.shift.sdc"]
 
 # Partition port budgets, derived from the top's in doc/plan.rst (section Port budgets)
 # The minimum budgets are those of the specification (section Port budgets, Minimum budgets): the
-# fabric and controller inputs may arrive 15 ps before the partition's mean, and the cache-side
-# outputs must leave no earlier than 85 ps after it.
+# fabric inputs may arrive 35 ps and the controller inputs 25 ps before the partition's mean, and the
+# cache-side outputs must leave no earlier than 85 ps after it.
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.620]
+input_ns = [-0.035, 0.620]
 output_ns = [0.0, 0.620]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.5
@@ -37,7 +37,7 @@ load_ff = 2.5
 [[timing.port]]
 name = ["ctl_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.500]
+input_ns = [-0.025, 0.500]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.5
@@ -61,9 +61,17 @@ load_ff = 8
 
 # Shift: the tester's 2 ns outside every port of the 10 ns shift cycle
 [[timing.port]]
-name = ["fab_*", "ctl_*"]
+name = ["fab_*"]
 modes = ["shift"]
-input_ns = [-0.015, 2.0]
+input_ns = [-0.035, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.5
+
+[[timing.port]]
+name = ["ctl_*"]
+modes = ["shift"]
+input_ns = [-0.025, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.5
