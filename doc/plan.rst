@@ -1216,7 +1216,7 @@ partitions. The budget is that figure less 5 ps, rounded down to 5 ps; the 5 ps 
 which reads a partition's hold a few ps worse than the partition alone. A budget that the figure
 already covers stays where it is, because loosening it would only ask more of the top.
 
-.. list-table:: Minimum budgets, from top-15 at global route with chan-7's views
+.. list-table:: Minimum budgets, from the routed top-26 with chan-13's views
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -1225,36 +1225,36 @@ already covers stays where it is, because loosening it would only ask more of th
      - where
      - budget
    * - fabric inputs
-     - -6.4 ps
-     - shift, FF, ``u_chan1/fab_req_wdata[125]``
-     - -15 ps
+     - -27.3 ps
+     - shift, SS, ``u_chan3/fab_rsp_ready``
+     - -35 ps
    * - controller inputs
-     - -6.3 ps
-     - shift, FF, ``u_chan1/ctl_req_ready``
-     - -15 ps
+     - -19.8 ps
+     - shift, FF, ``u_chan3/ctl_req_ready``
+     - -25 ps
    * - cache-side inputs
-     - +30.2 ps
-     - func, FF, ``u_chan6/cb_res_check[58]``
+     - +16.0 ps
+     - shift, FF, ``u_chan4/cb_res_check[51]``
      - 0 ps
    * - fabric outputs
-     - +18.5 ps
-     - func, FF, ``u_chan4/fab_rsp_rdata[67]``
+     - +21.7 ps
+     - func, FF, ``u_chan7/fab_rsp_rdata[126]``
      - 0 ps
    * - controller outputs
-     - +20.4 ps
-     - func, FF, ``u_chan4/ctl_req_wdata[120]``
+     - +23.5 ps
+     - func, FF, ``u_chan7/ctl_req_wdata[52]``
      - 0 ps
    * - cache-side outputs
-     - -79.8 ps
-     - shift, SS, ``u_chan5/err_fail_kind[0]``
+     - -77.3 ps
+     - func, SS, ``u_chan1/err_fail_kind[0]``
      - -85 ps
    * - scan inputs
-     - +29.4 ps
-     - shift, FF, ``u_chan1/scan_in[1]``
+     - +32.4 ps
+     - shift, FF, ``u_chan1/scan_in[2]``
      - 0 ps
    * - scan outputs
-     - +40.1 ps
-     - func, FF, ``u_chan2/scan_out[3]``
+     - +45.0 ps
+     - func, FF, ``u_chan1/scan_out[0]``
      - 0 ps
 
 On the inputs the figures are the port's reference taken early (5% below the mean) and the
@@ -1267,8 +1267,11 @@ top's next chain and needs no delay, and under the cache-side budget it would be
 The cache-side budget moves the SRAMs' hold from the top into the partition; once the top clocks its
 SRAMs ahead, as the clock plan intends, the figure rises and the budget with it.
 
-The figures were read before routing, on global-route parasitics of the top; the routed top is read
-again with its extracted parasitics by the same script, which fails where a budget is not covered.
+The figures were read on the routed top with its extracted parasitics. The fabric and controller
+inputs are earlier there than the first estimate at global route (-6.4 ps and -6.3 ps in top-15),
+because the top's hold repair now works against the partition views' input tables, which ask less
+hold at these pins than the budgets do, and leaves the port paths as they are. Each later layout of
+the top is read again by the same script, which fails where a budget is not covered.
 
 Tag read to decision
 --------------------
