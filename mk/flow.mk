@@ -164,15 +164,30 @@ $(CHAN_ROUTE_ODB): $(CHAN_DIR)/route.key $(CHAN_GRT_ODB)
 	cp $(CHAN_RESULTS)/5_route.odb $@
 
 # Partition ECO on the routed database: a buffer at each port that meets logic directly
-# (flow/eco_port_buffers.tcl), which reads and writes the flow's 5_route.odb.
+# (flow/eco_port_buffers.tcl), then threshold-voltage swaps in place on the paths under the setup
+# target (flow/eco_vt_swap.tcl, as in the top's repair stage) on the partition's own extraction.
+# Each reads and writes the flow's 5_route.odb. The partition's routed setup at SS comes out a few ps
+# either side of zero from run to run (chan-13 +8.0 ps, chan-14 -2.9 ps in sign-off at one endpoint).
+CHAN_ECO_SETUP_TARGET := 5
+CHAN_ECO_HOLD_TARGET := 2
+CHAN_ECO_HOLD_FLOOR := 10
+CHAN_ECO_VT_ROUNDS := 5
+CHAN_ECO_ENV = IECC_ECO_SPEF=$(CURDIR)/$(CHAN_RESULTS)/5_4_vt.spef IECC_ECO_SDC=$(CURDIR)/constraints/iecc_chan.flow.sdc \
+  IECC_ECO_SETUP_TARGET=$(CHAN_ECO_SETUP_TARGET) IECC_ECO_HOLD_TARGET=$(CHAN_ECO_HOLD_TARGET) \
+  IECC_ECO_HOLD_FLOOR=$(CHAN_ECO_HOLD_FLOOR) IECC_ECO_VT_ROUNDS=$(CHAN_ECO_VT_ROUNDS)
+
 eco-chan: $(CHAN_ECO_ODB)
 
 $(CHAN_DIR)/eco.key: $(CHAN_DIR)/route.key FORCE
-	$(call stage_key,$(CHAN_DIR)/route.key flow/eco_port_buffers.tcl,$(FLOW_SETTINGS) drt_cores=$(DRT_CORES))
+	$(call stage_key,$(CHAN_DIR)/route.key flow/eco_port_buffers.tcl flow/eco_extract.tcl flow/eco_vt_swap.tcl,$(FLOW_SETTINGS) \
+	  drt_cores=$(DRT_CORES) setup_target=$(CHAN_ECO_SETUP_TARGET) hold_target=$(CHAN_ECO_HOLD_TARGET) \
+	  hold_floor=$(CHAN_ECO_HOLD_FLOOR) vt_rounds=$(CHAN_ECO_VT_ROUNDS))
 
 $(CHAN_ECO_ODB): $(CHAN_DIR)/eco.key $(CHAN_ROUTE_ODB)
 	cp $(CHAN_ROUTE_ODB) $(CHAN_RESULTS)/5_route.odb
 	$(CHAN_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(CHAN_ECO_ENV) $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(CHAN_ECO_ENV) $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt
 	cp $(CHAN_RESULTS)/5_route.odb $@
 
 # Partition final database, netlist, parasitics and GDS
