@@ -22,9 +22,7 @@
 #      that buffer's input wire, about the same length as the new hop), gains the missing slack;
 #      the pick must stay at or after the earliest arrival at any top register or SRAM clock pin;
 #   3. gives the register a clock buffer of its own on that net, beside the net's driver, and takes
-#      out the leaf buffer if nothing else hangs on it. The tapped net also clocks every sink below
-#      it, so the new buffer is the smallest that drives one register over a few tens of microns: on
-#      top-25 a BUFx12f (2.3 fF at its input) made the ungated tree's sinks 0.4 ps later;
+#      out the leaf buffer if nothing else hangs on it;
 #   4. puts a delay buffer ahead of any sink of the register whose hold then falls under
 #      IECC_ECO_HOLD_MARGIN, where its setup keeps IECC_ECO_SETUP_MARGIN;
 #   5. legalizes only the new cells, clears the wires of the nets whose pins changed, routes them
@@ -179,7 +177,7 @@ foreach inst [$block getInsts] {
 set touched_nets [list [$leaf_net getName]]
 
 # 3. The register's own clock buffer
-set clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set name reset_register_clock
 set buffer [odb::dbInst_create $block $clock_master $name]
 set out_net [odb::dbNet_create $block ${name}_out]
