@@ -47,6 +47,7 @@ TOP_ROUTE_ODB := $(TOP_DIR)/route.odb
 TOP_REPAIR_ODB := $(TOP_DIR)/repair.odb
 TOP_RESET_ODB := $(TOP_DIR)/reset.odb
 TOP_PORT_SWAP_ODB := $(TOP_DIR)/portswap.odb
+TOP_CLOCK_TRIM_ODB := $(TOP_DIR)/trim.odb
 TOP_FINAL_ODB := $(TOP_DIR)/final.odb
 
 # ORFS runs its stages one at a time even when this make runs several targets side by side.
@@ -74,7 +75,7 @@ FLOW_SETTINGS := $(FLOW_DONT_USE) $(FLOW_CORES)
 TOP_SETTINGS := $(TOP_DONT_USE) $(FLOW_CORES)
 
 .PHONY: FORCE top-sources synth-chan floorplan-chan place-chan early-views-chan cts-chan grt-chan route-chan eco-chan final-chan abstract-chan \
-  timing-chan synth-top floorplan-top place-top cts-top resized-top grt-top route-top repair-top reset-top port-swap-top final-top timing-top
+  timing-chan synth-top floorplan-top place-top cts-top resized-top grt-top route-top repair-top reset-top port-swap-top clock-trim-top final-top timing-top
 FORCE:
 
 # Partition synthesis
@@ -475,14 +476,42 @@ $(TOP_PORT_SWAP_ODB): $(TOP_DIR)/portswap.key $(TOP_RESET_ODB)
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_swap.tcl RUN_LOG_NAME_STEM=5_9_port_swap
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# The spread of the top's own clock arrivals at SS trimmed to TOP_CLOCK_TRIM_TARGET (ps) by swapping
+# the early sinks' leaf buffers in place to a slower twin, on the same extraction as the port swap
+# stage, whose swaps change no wire either: a session at SS alone plans the swaps
+# (flow/clock_trim_plan.tcl), one with both corners and modes applies them under the setup and hold
+# guards (flow/eco_clock_trim.tcl), and a third measures the spread again. The target leaves 4 ps of
+# the specification's 80 ps.
+TOP_CLOCK_TRIM_TARGET := 76
+
+clock-trim-top: $(TOP_CLOCK_TRIM_ODB)
+
+$(TOP_DIR)/trim.key: $(TOP_DIR)/portswap.key FORCE
+	$(call stage_key,$(TOP_DIR)/portswap.key flow/clock_trim_plan.tcl flow/eco_clock_trim.tcl \
+	  constraints/iecc.func.sdc,$(TOP_SETTINGS) \
+	  clock_trim_target=$(TOP_CLOCK_TRIM_TARGET) hold_floor=$(TOP_ECO_HOLD_FLOOR))
+
+TOP_TRIM_ENV = IECC_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_9_port.spef IECC_CLOCK_TRIM_TARGET=$(TOP_CLOCK_TRIM_TARGET)
+
+$(TOP_CLOCK_TRIM_ODB): $(TOP_DIR)/trim.key $(TOP_PORT_SWAP_ODB)
+	$(TOP_TRIM_ENV) IECC_ODB=$(CURDIR)/$(TOP_PORT_SWAP_ODB) IECC_CLOCK_TRIM_PLAN=$(CURDIR)/$(TOP_WORK)/clock_trim_plan.txt \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_trim_plan.tcl RUN_LOG_NAME_STEM=5_10_trim_plan
+	cp $(TOP_PORT_SWAP_ODB) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ECO_ENV) $(TOP_TRIM_ENV) IECC_CLOCK_TRIM_PLAN=$(CURDIR)/$(TOP_WORK)/clock_trim_plan.txt \
+	  IECC_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_trim.tcl RUN_LOG_NAME_STEM=5_10_trim
+	$(TOP_TRIM_ENV) IECC_ODB=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_trim_plan.tcl RUN_LOG_NAME_STEM=5_10_trim_check
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Top final database, netlist, parasitics and GDS with the partitions' and SRAMs' layouts merged
 final-top: $(TOP_FINAL_ODB)
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/portswap.key FORCE
-	$(call stage_key,$(TOP_DIR)/portswap.key,$(TOP_SETTINGS))
+$(TOP_DIR)/final.key: $(TOP_DIR)/trim.key FORCE
+	$(call stage_key,$(TOP_DIR)/trim.key,$(TOP_SETTINGS))
 
-$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_PORT_SWAP_ODB)
-	cp $(TOP_PORT_SWAP_ODB) $(TOP_RESULTS)/5_route.odb
+$(TOP_FINAL_ODB): $(TOP_DIR)/final.key $(TOP_CLOCK_TRIM_ODB)
+	cp $(TOP_CLOCK_TRIM_ODB) $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
 	for kind in odb gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_DIR)/final.$$kind; done
 
