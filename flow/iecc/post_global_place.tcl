@@ -120,4 +120,75 @@ for {set channel 0} {$channel < 8} {incr channel} {
 }
 puts "port reset synchronizers: 16 flops and their gates placed beside the partitions' clock pins"
 
+# Reset pipeline register
+# mrst_pipe_q drives the synchronous resets of the whole block: the eight partitions' rst_n pins,
+# whose input tables ask for about 518 ps of setup at SS because rst_n fans out inside the partition
+# as well, and the register file's and banks' flops in and near the west strip. Left beside the reset
+# synchronizer near the west edge (565 um from u_chan7/rst_n in top-25), it reached that pin 41.1 ps
+# late in top-25 and 53.7 ps late in top-27. We put it at the rst_n pins' height and at x = 140 um.
+# Read after the placement repair with ideal clocks and placement parasitics (run top-28, against
+# top-27), the register file's worst reset sink (a flop path, which ideal clocks read about as
+# routed) keeps +145.5 ps there against +156.7 ps before, and u_chan7/rst_n gains 168.6 ps. Beside u_chan3/rst_n (x = 224 um), nearer the
+# centroid of the eight pins, u_chan7/rst_n gained 300 ps but that sink fell to -52.3 ps.
+set reset_register_x 140.0
+set reset_register ""
+foreach inst [$block getInsts] {
+  if {[string match {mrst_pipe_q*} [$inst getName]]} {
+    if {$reset_register ne ""} {
+      error "reset pipeline: more than one cell named mrst_pipe_q"
+    }
+    set reset_register $inst
+  }
+}
+if {$reset_register eq ""} {
+  error "reset pipeline: no cell mrst_pipe_q"
+}
+set pin_y [expr {([[[[$block findInst u_chan0] findITerm rst_n] getBBox] yMin] + \
+  [[[[$block findInst u_chan0] findITerm rst_n] getBBox] yMax]) / 2}]
+set x [expr {round($reset_register_x * $dbu)}]
+$reset_register setLocation $x $pin_y
+puts [format "reset pipeline: %s placed at (%.1f, %.1f) um" [$reset_register getName] \
+  [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+
+# Global placement has already buffered the reset net toward the register's old place. Those
+# buffers go, on both sides of the inverter that roots the reset net, and the inverter moves beside
+# the register, so that the placement repair builds the reset tree out from the new place. Cells past
+# the root inverter other than buffers are the reset's logic and stay where they are.
+set reset_buffers {}
+set reset_inverters {}
+set front [list [list $reset_register 0]]
+set seen [dict create]
+for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
+  set next {}
+  foreach entry $front {
+    lassign $entry cell inverted
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $seen [$inst getName]]} continue
+        if {[string match BUF* $master]} {
+          dict set seen [$inst getName] 1
+          lappend reset_buffers [$inst getName]
+          lappend next [list $inst $inverted]
+        } elseif {!$inverted && [regexp {^(INV|CKINV)} $master]} {
+          dict set seen [$inst getName] 1
+          lappend reset_inverters $inst
+          lappend next [list $inst 1]
+        }
+      }
+    }
+  }
+  set front $next
+}
+foreach inst $reset_inverters {
+  $inst setLocation $x [expr {$pin_y + 2 * $sync_row}]
+}
+if {[llength $reset_buffers]} {
+  remove_buffers {*}$reset_buffers
+}
+puts "reset pipeline: [llength $reset_buffers] buffers taken out and [llength $reset_inverters] inverters moved beside it"
+
 source $::env(IECC_FLOW)/scan_stitch.tcl
