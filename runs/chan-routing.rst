@@ -132,3 +132,60 @@ The clock insertion at SS is 204.9 to 239.0 ps (mean 223.5 ps, 34.2 ps of skew).
 shift through the final netlist (``make scan-sim-chan``: 4 passed, 0 failed). Hold at FF has 6.7 ps,
 which is about what flat timing can take away inside a block: flat timing at the top will tell.
 The picture ``chan_routed.png`` is drawn from chan-7's final database.
+
+Run chan-14: the new minimum budgets, and setup mended in place
+===============================================================
+
+chan-14 is the partition laid out by ``make`` from an empty build folder (commit f65639f, then the
+ECO stage of c6bc0d1) on the minimum budgets that the specification now derives from top-26
+(fabric inputs -35 ps, controller inputs -25 ps; section Port budgets, Minimum budgets), with the
+register file's comment on the flush drain wait corrected, which leaves both netlists as they were.
+Synthesis to the final database took about 1 hour 15 minutes (21:45 to 22:58 UTC; detailed route
+22.5 minutes at 12 threads, 21.2 GB at its peak).
+
+Its first sign-off missed setup at one endpoint::
+
+  fail setup/func/SS: -0.002885 ns (at least 0), u_read_tracker/count[4]$_SDFFE_PN0P_/QN to u_issue/u_request.out_data[137]$_DFFE_PP_/D; 1 of 20678 endpoints miss, by 0.002885 ns in all
+
+chan-13 had kept +8.0 ps on the same flow; the partition's routed setup comes out a few ps either
+side of zero from one layout to the next. The path carries eight RVT cells. The partition's ECO stage
+now extracts its routed database and runs the top's in-place VT swap (``flow/eco_vt_swap.tcl``) on
+paths under 5 ps, with the hold guard, so no cell moves and no wire changes. On the partition's
+own extraction, which read the same -2.89 ps as sign-off::
+
+  eco vt: setup round 1: 8 cells on the failing paths, 8 swapped to LVT, worst setup 9.25 ps
+  eco vt: after 8 setup and 0 hold swaps: worst setup 9.25 ps (TNS 0.00), worst hold 9.45 ps (TNS 0.00)
+
+The full sign-off run (``-j 6 --record``) then ended ``SIGNOFF PASS iecc_chan: 27 passed`` and
+``signoff run signoff/iecc_chan.toml -j 4 --release`` on the same database ended
+``SIGNOFF PASS iecc_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+faults`` with record passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chan-13
+     - chan-14
+   * - setup at SS (func)
+     - +8.0 ps
+     - +9.3 ps
+   * - hold at FF (func and shift)
+     - +7.8 ps
+     - +9.5 ps
+   * - cell area
+     - 9,346.4 um2
+     - 9,372.5 um2
+   * - wire length
+     - 367,820 um
+     - 371,368 um
+   * - power at the workload (TT)
+     - 21.24 mW
+     - 21.31 mW
+   * - static drop (VDD)
+     - 0.26%
+     - 0.29%
+
+The partition now meets hold at its fabric and controller inputs against inputs 35 and 25 ps before
+its mean, with the flow's own hold repair. How many of its hold buffers the new budgets added was
+not counted.

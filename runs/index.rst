@@ -45,7 +45,13 @@ before and after its reroute (the merged constraints), by the floorplan check on
 a full sign-off run and by sign-off's slack check on chan-13's rewritten views. top-25 (from placement
 on the rewritten views) is read by its stages' logs and a full sign-off run, and top-26 (top-25's
 repaired database through the reset and port swap stages) by those stages' logs on its routed
-extraction, by a full sign-off run, flat timing and the clock report.
+extraction, by a full sign-off run, flat timing and the clock report. top-26r (top-26's repair
+database through the reset stage with a BUFx4 for the register's clock) and top-26t (top-26's port
+swap database through the clock trim stage) are read by their stages' logs and by
+``scripts/clock_estimate.py`` on their own extraction. chan-14 (the new minimum budgets) is read by a
+full sign-off run and a release run, top-27 (the top on chan-14) by its stages' logs up to the
+reset stage, where it stopped, and top-28 (the reset register's new placement) after its placement
+repair with ideal clocks and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +282,51 @@ extraction, by a full sign-off run, flat timing and the clock report.
      - 0
      - 0 router violations (before repair)
      - not read
+   * - top-28
+     - f65639f (flow 4f15050 and its placement hook's earlier trials; top-27's floorplan)
+     - placement and placement repair only, with mrst_pipe_q moved after global placement; read with ideal clocks and placement parasitics
+     - -164.3 (u_chan7/rst_n, ideal clocks; top-27 read -332.9 the same way and -53.7 routed)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - top-27
+     - f65639f (flow 78ad41c, by make from an empty build folder, on chan-14's views)
+     - synthesis to the routed repair stage (5,236 hold buffers in the tree stage; 190 hold buffers and 514 drivers swapped at global route; detailed route to 0 violations in 45.0 minutes; repair stage: 24 setup swaps, 28 hold buffers, reroute to 0 violations in 27.7 minutes); the reset stage stopped: 68.7 ps to gain at mrst_pipe_q, more than the top's spread of clock arrivals allows
+     - -53.7 (routed extraction, merged constraints, u_chan7/rst_n; four partitions' rst_n under 0)
+     - -0.455 (routed extraction)
+     - +10.15 (routed extraction, after the reroute)
+     - 0
+     - 0 router violations after the repair stage's reroute
+     - not read
+   * - top-26t
+     - 4df7fea (flow 86cde23 and later; top-26's port swap database)
+     - clock trim stage only: 5 clock buffers swapped to a slower twin in place; skew inside the top at SS 80.02 to 74.95 ps, 72.7 ps at FF (clock estimate on the extraction)
+     - +4.12 (merged constraints, unchanged)
+     - 0
+     - +10.00 (merged constraints, unchanged)
+     - 0
+     - no wire changed
+     - not read
+   * - top-26r
+     - 4df7fea (flow 1932a52; top-26's repair database)
+     - reset stage again with a BUFx4 for the register's clock; 5 nets routed again to 0 violations (6 threads); skew inside the top at SS 80.02 ps, as in top-26
+     - -0.20 (merged constraints, after the stage); mrst_pipe_q clocked 6.7 ps later than in top-26
+     - 0
+     - +9.90 (merged constraints)
+     - 0
+     - 0 router violations
+     - not read
+   * - chan-14
+     - f65639f (flow c6bc0d1, by make from an empty build folder; minimum budgets -35 ps fabric, -25 ps controller)
+     - synthesis to GDS, the ECO stage's VT swaps (8 cells), full sign-off run: SIGNOFF PASS (27 checks); signoff run --release: SIGNOFF PASS (28 checks); the first sign-off, before the VT swaps, failed setup at one endpoint (-2.9 ps)
+     - +9.3 (sign-off, func, SS); -2.89 before the VT swaps
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off's drc passes
+     - 9,372.5
    * - top-26
      - 4df7fea (flow 98eaa18; top-25's repaired database through the reset stage of 5f6d375 and the port swap stage, on chan-13's rewritten views)
      - routed database: reset stage (mrst_pipe_q clocked from clock_ungated_tap0_pad_6's net by a buffer of its own, one delay buffer on its scan link, 5 nets routed again in 39.2 minutes to 0 violations), port swap stage (8 fab_rsp_ready input buffers to SLVT in place), final; full sign-off run: SIGNOFF OPEN (28 passed, ir open on its tool: row); flat timing passes; the clock report fails on the top's skew at SS (80.0 ps against 80); port budgets fail (-27.3 ps at u_chan3/fab_rsp_ready, shift SS, against -15 ps); the top's floorplan check passes on the final database

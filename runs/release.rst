@@ -83,3 +83,18 @@ figures. ``signoff run signoff/iecc_chan.toml -j 4 --release`` on the same datab
 top's repair stage: ``SIGNOFF PASS``, 28 checks passed, record among them; not applicable: frozen,
 macros, antenna, rebuilt, levels, faults. The top, top-24, had not reached its sign-off when this
 was written (runs/top-routing.rst).
+
+The new minimum budgets (chan-14)
+=================================
+
+chan-14 is the partition on the minimum budgets of -35 ps (fabric inputs) and -25 ps (controller
+inputs), by ``make`` from an empty build folder (commit f65639f, the ECO stage of c6bc0d1), signed
+off with ``--record``. ``signoff run signoff/iecc_chan.toml -j 4 --release`` on the same database,
+beside the top's flow, read::
+
+  PASS  record       17 of 17 items passed, 0 s
+  figures: ... cell_area_um2=9372.5 wire_length_um=3.7137e+05 power_mw=21.311 period_ns=1.176 setup_slack_ns=0.009253 hold_slack_ns=0.009452 ...
+  SIGNOFF PASS iecc_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+No top built on chan-14 has reached its sign-off yet (runs/top-routing.rst, run top-27), so release
+1.1 is not declared.

@@ -18,15 +18,15 @@ iecc,wire_length_um,952267
 iecc_chan,bench_hit_read_cycles,4
 iecc_chan,bench_throughput_gbps,108.844
 iecc_chan,bench_wake_cycles,2
-iecc_chan,cell_area_um2,9346.42
+iecc_chan,cell_area_um2,9372.46
 iecc_chan,core_area_um2,12942.6
 iecc_chan,die_area_um2,13291.5
 iecc_chan,excepted_endpoints,0
 iecc_chan,exceptions,2
-iecc_chan,hold_slack_ns,0.007834
+iecc_chan,hold_slack_ns,0.009452
 iecc_chan,period_ns,1.176
-iecc_chan,power_mw,21.2356
-iecc_chan,setup_slack_ns,0.007987
+iecc_chan,power_mw,21.3109
+iecc_chan,setup_slack_ns,0.009253
 iecc_chan,synth_cells,57895
 iecc_chan,timed_endpoints,42580
-iecc_chan,wire_length_um,367820
+iecc_chan,wire_length_um,371368

@@ -69,6 +69,39 @@ limit by 0.02 ps at SS, the project's port-budget script fails, and `signoff run
   only (862 cells inside a halo before legalization, 0 after), a listed miss (signoff/pending,
   runs/floorplan-check.rst).
 
+## In progress: the layout on the partition's new budgets
+
+**The table below still gives chan-13 and top-26, the last pair laid out to a final database and
+signed off together. The partition has been laid out again as chan-14 and is signed off; the top on
+it, top-27, stopped in its reset stage, so no top after top-26 has a final database yet.**
+
+- The port budgets: the specification's rule, applied to what top-26 delivers at the partition's
+  pins, gives minimum budgets of -35 ps for the fabric inputs and -25 ps for the controller inputs
+  (specification, section Port budgets, Minimum budgets). The partition's SDCs and sign-off
+  configuration now use them. chan-14 (commit f65639f, flow c6bc0d1) is closed on them:
+  `SIGNOFF PASS` (27 checks) with setup +9.3 ps at SS and hold +9.5 ps at FF, and `SIGNOFF PASS`
+  under `signoff run --release` (28 checks). Its first sign-off missed setup by 2.9 ps at one
+  endpoint, and the partition's ECO stage now swaps RVT cells on paths under 5 ps to LVT in place
+  (runs/chan-routing.rst, run chan-14). `make port-budgets` has not yet run on a top built on
+  chan-14.
+- The skew inside the top: on top-26 the tree stage left 79.8 ps at SS, and the reset stage's ECO
+  route re-routed a net of the ungated root branch that it had not touched, which made that
+  branch's latest sink 0.4 ps later (80.02 ps). A clock trim stage after the last route
+  (`make clock-trim-top`) now swaps the leaf buffers of the earliest sinks in place to a slower twin
+  while the spread is over 76 ps, with setup and hold guarded. On top-26's database it gives 75.0 ps
+  at SS and 72.7 ps at FF, setup and hold unchanged (runs/top-routing.rst, section The skew inside
+  the top on top-26, and the clock trim stage). The clock report of a layout built with it has not
+  been run.
+- top-27, the top on chan-14, routed and repaired to 0 violations with hold +10.15 ps, but its
+  partitions' `rst_n` pins miss by up to 53.7 ps at SS, more than the reset stage can mend inside the
+  top's clock spread, and the stage stopped. The placement hook now puts the reset pipeline register
+  `mrst_pipe_q` at x = 140 um on the partitions' `rst_n` row, rather than near the west edge, and
+  has the placement repair rebuild its reset net from there. Read after placement with ideal clocks
+  (run top-28), `u_chan7/rst_n` gains 168.6 ps over top-27 and the register file's worst reset sink
+  keeps +145.5 ps (runs/top-routing.rst, runs top-27 and top-28).
+- The register file's comment on the flush drain wait now gives the fixed two-cycle delay; both
+  netlists are unchanged by it.
+
 ## Targets and results
 
 Figures from chan-13 (commit 4df7fea, flow of 81925bb) and top-26 (commit 98eaa18, on chan-13's
@@ -122,17 +155,16 @@ top-26's final netlist with mrst_n and presetn pulsed (`make scan-sim-top`, 36 o
 leaves no control output unknown after reset (`make reset-xcheck`).
 
 Open, with their figures in signoff/pending (runs named in each row):
-- release 1.1: top-26 has not been through `signoff run --release` (the one started ran beside the
-  whole of `make -k signoff` on the reset stage's first, faulty database and was ended by the
-  out-of-memory killer), and the integration notes still describe release 1.0 (top-14 and chan-7),
-  with top-14's generated clock table;
-- the port budgets (`make port-budgets`): top-26 delivers the fabric inputs as early as -27.3 ps
-  at `u_chan3/fab_rsp_ready` (shift, SS) and the controller inputs as early as -19.8 ps at
-  `u_chan3/ctl_req_ready` (shift, FF), against the partition's minimum budget of -15 ps (398 and 294
-  pins at FF in shift). top-24 passed; the top is now repaired against the rewritten views, whose
-  hold tables ask less than the budget, and the SLVT swap at `fab_rsp_ready` made those pins 3.3 ps
-  earlier. Sign-off's own levels check passes. Either the top's hold repair is held to the
-  budgets, or the partition is closed on -30 ps and -25 ps, which the script says it allows;
+- release 1.1: no top after the repaired RTL has been through `signoff run --release`; top-26 is
+  not the release candidate any more, since the partition's budgets changed after it. The
+  integration notes still describe release 1.0 (top-14 and chan-7), with top-14's generated clock
+  table;
+- the port budgets (`make port-budgets`): top-26 delivered the fabric inputs as early as -27.3 ps
+  and the controller inputs as early as -19.8 ps against the then minimum budget of -15 ps. The
+  budgets are now -35 ps and -25 ps, the partition (chan-14) is signed off on them, and the script
+  has not yet run on a top built on chan-14;
+- the top on chan-14: top-27 stopped in the reset stage (the partitions' `rst_n` up to 53.7 ps
+  late); the reset register's new placement has to be laid out to the end and signed off;
 - the top's floorplan check on its placed database: the SRAM keep-outs fail before legalization
   (862 cells inside a halo in top-25's placement, the channel pipeline registers that the placement
   script sets 1 um inside the facing data macro among them), and 0 remain after it;
@@ -141,12 +173,10 @@ Open, with their figures in signoff/pending (runs named in each row):
   it reads 3.29% and 3.33% again, with signoff 1.6d; with the current spread (`make ir-spread`)
   1.72% and 2.00%, which pass 2.5%, and 1.98% and 2.27% with the partition's share, which pass 3%.
   `make check-targets` fails on the drop as sign-off solves it, and on nothing else;
-- the clock: top-26's clock report fails one item, the skew inside the top at SS: 80.0 ps (80.02)
-  against 80 ps, from an SRAM clock pin at 451.0 ps to `u_regs/fail_addr_q[279]` at 531.1 ps. Every
-  other item passes at SS and FF. top-25 had no clock report, so whether the reset stage's tap on the
-  ungated branch's padding net added the last hundredths was not measured. The clock-path slew item
-  is not checked (no SDC sets a clock-path limit), and the integration notes' generated table still
-  gives top-14's figures;
+- the clock: top-26's clock report fails one item, the skew inside the top at SS, 80.02 ps against
+  80 ps; every other item passes at SS and FF. The clock trim stage mends it on top-26's database
+  (75.0 ps by the stage's own reading), and the clock report of a layout built with it has not been
+  run. The clock-path slew item is not checked (no SDC sets a clock-path limit);
 - the top's setup margins are thin: +4.2 ps at the fabric inputs into the partitions, where the
   port swap stage's SLVT buffers are the last step, and the reset register's arrival rests on an
   ECO tap outside the tree builder's balance (flow/eco_reset.tcl), which `make` repeats on a new
@@ -159,9 +189,10 @@ Open, with their figures in signoff/pending (runs named in each row):
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: run `signoff run --release` on top-26 by itself, cover the port budgets, and declare
-release 1.1 with the integration notes regenerated from top-26; in a later layout, place the reset
-register where the partitions' reset pins need it, rather than mend it by ECO.
+The next steps: lay the top out again on chan-14 with the reset register's new placement and the
+clock trim stage, run `make -k signoff` on it (clock report and port budgets included), then
+`signoff run --release` on both levels, and declare release 1.1 with the integration notes
+regenerated from that result.
 
 ## Using it
 
@@ -175,7 +206,7 @@ top's supply network in `make ir-spread`.
 |---|---|
 | `make ci` | the test command: reference-model tests, sign-off lock, design, bench and coverage at both levels, mutants, the partition through global placement with scan, early sign-off of both levels, the floorplan check of the placed partition (the top is checked only in `make signoff`) |
 | `make -j 8 -k signoff RUN=NAME` | both levels to GDS from a clean checkout, full sign-off of the partition (beside the top's flow) and then the top, and the project's own scripts (flat timing, clock report, targets, port budgets, scan shift, four-state reset, the top's floorplan check on its placed and final databases) once their inputs are built; a sign-off reruns only when its key changes, and the top's sign-off, flat timing and the clock report run one at a time (`build/memory.lock`). Each flow stage runs on 8 threads (`FLOW_CORES`), each detailed route on 12 (`DRT_CORES`, one at a time, up to 27 GB), the partition's sign-off on `-j 6` beside the top's flow, the top's on `-j 8`, and flat timing, the clock report, views and scan simulations on 4 threads each (runs/build-times.rst) |
-| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through ECOs on the routed database: at the partition a buffer at each port that meets logic directly (`make eco-chan`); at the top those port buffers and the repair of hold in both modes on the routed design's own extraction (`make repair-top`; slew and capacitance too with `TOP_ECO_REPAIR_DESIGN=1`), then the partitions' reset register clocked higher up its tree where their `rst_n` pins miss (`make reset-top`), and the input-port paths under 5 ps swapped in place to SLVT (`make port-swap-top`) |
+| `make final-chan`, `make final-top` | one level to its final database, netlist, SPEF and GDS under build/, through ECOs on the routed database: at the partition a buffer at each port that meets logic directly (`make eco-chan`); at the top those port buffers and the repair of hold in both modes on the routed design's own extraction (`make repair-top`; slew and capacitance too with `TOP_ECO_REPAIR_DESIGN=1`), then the partitions' reset register clocked higher up its tree where their `rst_n` pins miss (`make reset-top`), the input-port paths under 5 ps swapped in place to SLVT (`make port-swap-top`), and the top's clock spread trimmed in place (`make clock-trim-top`); the partition's ECO stage also swaps RVT cells on paths under 5 ps to LVT in place |
 | `make top-sources` | the top's bump feed points for sign-off (flow/bumps.py), which must equal signoff/iecc.power.toml |
 | `make views`, `make check-views` | both levels' hand-off views under build/views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, manifest), and their check against the routed layout and timing (runs/views.rst) |
 | `make check-floorplan`, `make check-floorplan-top-placed`, `make check-floorplan-top` | the floorplan and scan targets (utilization, halos and keep-outs, SRAM orientation, pin sides and layers, channel widths, chains, routing layers) on the partition's placed database and on the top's placed and final ones (scripts/check_floorplan.py) |
