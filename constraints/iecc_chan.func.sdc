@@ -27,7 +27,10 @@ set_load 8 [get_ports {cb_* err_* pm_* scan_out*} -filter "direction == output"]
 # Port budgets
 # The top budgets 590 ps outside its fabric pins and 470 ps outside its controller pins. Between a top
 # pin and the partition pin sit the top's port buffer and two short wires across the port strip, which
-# we take as 30 ps at SS, so the partition sees 620 ps and 500 ps.
+# we take as 30 ps at SS, so the partition sees 620 ps and 500 ps. The fabric inputs get 665 ps, the
+# maximum budget of the specification (section Port budgets, Maximum budgets), because the top times
+# them from its reference register's late edge to the partition pin's early edge, which costs them up
+# to 40 ps more than the partition alone sees.
 # The cache-side interfaces (cb_, cfg_, err_, pm_) join registers of mclk on both sides. The bank's
 # outputs leave flops and cross at most 40 um, and the partition's outputs also leave flops and enter
 # the bank's op, fill and merge logic, so we give the top 400 ps on inputs and 600 ps on outputs.
@@ -55,7 +58,7 @@ set mclk_outside [at_mean_arrival mclk]
 
 set fabric_inputs [get_ports {fab_*} -filter "direction == input"]
 set fabric_outputs [get_ports {fab_*} -filter "direction == output"]
-set_input_delay {*}$mclk_outside -max 620 $fabric_inputs
+set_input_delay {*}$mclk_outside -max 665 $fabric_inputs
 set_input_delay {*}$mclk_outside -min $min_budget(fabric_in) $fabric_inputs
 set_output_delay {*}$mclk_outside -max 620 $fabric_outputs
 set_output_delay {*}$mclk_outside -min $min_budget(fabric_out) $fabric_outputs

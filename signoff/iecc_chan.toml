@@ -25,11 +25,12 @@ sdc = ["constraints/iecc_chan.shift.sdc"]
 # Partition port budgets, derived from the top's in doc/plan.rst (section Port budgets)
 # The minimum budgets are those of the specification (section Port budgets, Minimum budgets): the
 # fabric inputs may arrive 35 ps and the controller inputs 25 ps before the partition's mean, and the
-# cache-side outputs must leave no earlier than 85 ps after it.
+# cache-side outputs must leave no earlier than 85 ps after it. The fabric inputs' maximum of 665 ps
+# is that of the section Port budgets, Maximum budgets.
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func"]
-input_ns = [-0.035, 0.620]
+input_ns = [-0.035, 0.665]
 output_ns = [0.0, 0.620]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.5
