@@ -1133,8 +1133,8 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the registers on port paths, so insertion is not
 charged to them (design review, row R11). The top gives the partition what is left of the period
-after the outside delay, the top's buffer and hop, and an allowance for the partition's mean against
-the top's mean.
+after the outside delay and the top's buffer and hop. The fabric inputs get more, by the rule of the
+section Maximum budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -1152,24 +1152,18 @@ the top's mean.
    * - outside the block, from the top's budget
      - 590 ps
      - 470 ps
-   * - top port buffer, or the reset AND on outbound valids and readies
-     - 25 ps
-     - 25 ps
-   * - port strip wire, at most 10 um
-     - 5 ps
-     - 5 ps
-   * - partition mean against top mean
-     - 25 ps
-     - 25 ps
-   * - spare
-     - 5 ps
-     - 5 ps
-   * - partition input and output delay in its SDC
-     - 650 ps
-     - 530 ps
-   * - left inside the partition
-     - 491 ps
-     - 611 ps
+   * - top port buffer and port strip wires, at most 10 um
+     - 30 ps
+     - 30 ps
+   * - partition output delay in its SDC
+     - 620 ps
+     - 500 ps
+   * - partition input delay in its SDC (maximum budget)
+     - 665 ps
+     - 500 ps
+   * - left inside the partition, inputs
+     - 476 ps
+     - 641 ps
 
 Inside the partition a port path is a clock-to-output or a setup into an edge register at the edge,
 with a few microns of wire, so both budgets keep over 350 ps. At the top level the registers on port
@@ -1188,6 +1182,53 @@ the west strip had to reach the farthest channel across the die and missed its t
 placement by 240 ps. It sits at the partition's clock pin, at mid-height, so that it is clocked at
 the top's mean, and the AND gates are about half the die's height away (run record Top: clock, the
 ungated region).
+
+Maximum budgets
+~~~~~~~~~~~~~~~
+
+The top times a partition input from the late edge of its own reference register to the early edge
+of the partition's clock pin, and the shared trunk gets no reconvergence credit, because the launch
+is an input delay on a reference pin. A partition input therefore has less slack at the top than in
+the partition alone, by up to 40 ps at SS, even where the top's hop is within its 30 ps. For each
+partition input pin we read
+
+.. math::
+
+   b_\text{needed} = b_\text{now} + s_\text{partition} - s_\text{top}
+
+where both slacks are the setup slack at that pin at SS in ``func``, the partition timed alone in its
+own constraints and the top with the partition's view. The budget is the largest figure of an
+interface over the eight partitions plus 5 ps, rounded up to 5 ps. A budget whose pins already keep a
+positive slack at the top stays where it is.
+
+.. list-table:: Maximum budgets, from the routed top-29 (after its repair stage) with chan-14's views
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - interface
+     - largest figure
+     - where
+     - budget
+   * - fabric inputs
+     - 659.6 ps
+     - ``u_chan0/fab_req_addr[16]`` (top -22.0 ps, partition +17.5 ps against 620 ps)
+     - 665 ps
+   * - controller inputs
+     - covered
+     - ``u_chan0/ctl_req_ready`` keeps +41.2 ps at the top
+     - 500 ps
+   * - fabric outputs
+     - covered
+     - ``u_chan2/fab_req_ready`` keeps +231.4 ps at the top
+     - 620 ps
+   * - controller outputs
+     - covered
+     - ``u_chan3/ctl_rsp_ready`` keeps +317.7 ps at the top
+     - 500 ps
+
+The inputs that set the fabric figure carry the partition's hold buffers for the minimum budget
+below, so the two budgets of a fabric input leave a window of 476 ps at SS against the hold that
+its minimum asks for at FF.
 
 Minimum budgets
 ~~~~~~~~~~~~~~~
