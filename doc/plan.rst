@@ -1189,8 +1189,8 @@ Maximum budgets
 The top times a partition input from the late edge of its own reference register to the early edge
 of the partition's clock pin, and the shared trunk gets no reconvergence credit, because the launch
 is an input delay on a reference pin. A partition input therefore has less slack at the top than in
-the partition alone, by up to 40 ps at SS, even where the top's hop is within its 30 ps. For each
-partition input pin we read
+the partition alone, by about 40 ps at SS on the pins that bind, even where the top's hop is within
+its 30 ps. For each partition pin we read
 
 .. math::
 
@@ -1198,8 +1198,10 @@ partition input pin we read
 
 where both slacks are the setup slack at that pin at SS in ``func``, the partition timed alone in its
 own constraints and the top with the partition's view. The budget is the largest figure of an
-interface over the eight partitions plus 5 ps, rounded up to 5 ps. A budget whose pins already keep a
-positive slack at the top stays where it is.
+interface over the eight partitions plus 5 ps, rounded up to 5 ps. A budget stays where it is while
+every pin of its interface keeps at least 5 ps of setup at the top. ``scripts/port_budgets.py`` reads
+these figures at SS and FF beside the minimum ones (``make port-budgets``), with the top's hold
+buffers left in, and fails where an interface meets neither condition.
 
 .. list-table:: Maximum budgets, from the routed top-29 (after its repair stage) with chan-14's views
    :header-rows: 1
@@ -1210,20 +1212,20 @@ positive slack at the top stays where it is.
      - where
      - budget
    * - fabric inputs
-     - 659.6 ps
-     - ``u_chan0/fab_req_addr[16]`` (top -22.0 ps, partition +17.5 ps against 620 ps)
+     - 659.7 ps
+     - ``u_chan0/fab_rsp_ready`` (partition +37.6 ps against 620 ps); 40 pins under 5 ps at the top, worst -21.3 ps at ``u_chan0/fab_req_addr[16]`` (figure 658.8 ps)
      - 665 ps
    * - controller inputs
      - covered
-     - ``u_chan0/ctl_req_ready`` keeps +41.2 ps at the top
+     - every pin keeps at least +41.9 ps at the top (``u_chan0/ctl_req_ready``)
      - 500 ps
    * - fabric outputs
      - covered
-     - ``u_chan2/fab_req_ready`` keeps +231.4 ps at the top
+     - at least +230.6 ps (``u_chan2/fab_req_ready``)
      - 620 ps
    * - controller outputs
      - covered
-     - ``u_chan3/ctl_rsp_ready`` keeps +317.7 ps at the top
+     - at least +317.0 ps (``u_chan3/ctl_rsp_ready``)
      - 500 ps
 
 The inputs that set the fabric figure carry the partition's hold buffers for the minimum budget

@@ -35,11 +35,11 @@ flat-timing: $(SIGNOFF_REPORTS)
 	$(MEMORY_LOCK) python3 scripts/flat_timing.py --top-dir $(TOP_SIGNOFF_DIR) --chan-dir $(CHAN_SIGNOFF_DIR) \
 	  --out $(FLAT_TIMING_DIR) --threads $(STA_THREADS) --memory-gb $(STA_MEMORY_GB)
 
-# The partition's minimum port budgets against what the routed top delivers at its pins
+# The partition's minimum and maximum port budgets against what the routed top delivers at its pins
 # (specification, section Port budgets): fails where a budget is not covered.
 PORT_BUDGETS_DIR ?= build/port_budgets
 port-budgets: $(TOP_FINAL_ODB) $(CHAN_FINAL_ODB) $(CHAN_VIEWS) scripts/port_budgets.py scripts/port_budgets_top.tcl \
-  scripts/port_budgets_chan.tcl
+  scripts/port_budgets_chan.tcl scripts/port_budgets_setup.tcl signoff/iecc_chan.toml
 	$(MEMORY_LOCK) python3 scripts/port_budgets.py --top-odb $(TOP_FINAL_ODB) --top-spef $(TOP_DIR)/final.spef \
 	  --chan-odb $(CHAN_FINAL_ODB) --chan-spef $(CHAN_DIR)/final.spef --chan-views $(CHAN_DIR) \
 	  --out $(PORT_BUDGETS_DIR) --threads $(STA_THREADS)

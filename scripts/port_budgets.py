@@ -14,12 +14,24 @@ is the largest budget that the top's paths allow at that pin. The report gives t
 of each interface over the eight partitions, both modes and both corners, and the budget it allows
 after a margin (specification, section Port budgets). It also gives each level's mean clock arrival
 and the partitions' clk pin arrivals, to show where the figures come from.
+
+The maximum budgets of the fabric and controller ports are read the same way from setup in the
+functional mode, with the top's hold buffers left in (scripts/port_budgets_setup.tcl):
+
+    figure = partition's budget + partition's own slack - top's slack
+
+is the smallest budget with which a partition that just meets it still leaves the top its slack. An
+interface is covered where every pin keeps the margin at the top, or where its budget is at least
+the largest figure of the pins that do not, plus the margin (specification, section Port budgets,
+Maximum budgets).
 """
 
 import argparse
+import fnmatch
 import json
 import math
 import sys
+import tomllib
 from pathlib import Path
 
 from flat_timing import CORNERS, FLOW_HOME, MODES, ROOT, liberty, run_sta
@@ -37,6 +49,15 @@ INTERFACES = [
     ("scan inputs", "input", ("scan_in",), "scan_in"),
     ("scan outputs", "output", ("scan_out",), "scan_out"),
 ]
+# Interfaces whose maximum budgets are read from setup in the functional mode, with the port pattern
+# of their [[timing.port]] entry in signoff/iecc_chan.toml, where the budgets stand.
+MAX_INTERFACES = [
+    ("fabric inputs", "input", "fab_*"),
+    ("fabric outputs", "output", "fab_*"),
+    ("controller inputs", "input", "ctl_*"),
+    ("controller outputs", "output", "ctl_*"),
+]
+MAX_MODE = "func"
 # Held constant by case analysis in both of the top's modes, so the top times nothing through it.
 CONSTANT_PINS = ("scan_en",)
 PARTITIONS = 8
@@ -97,9 +118,67 @@ def parse_top(log):
     return found, problems
 
 
+def parse_setup(log):
+    """[(inst, port, dir, setup slack)], problems."""
+    pins = []
+    problems = []
+    ended = False
+    for line in Path(log).read_text(errors="replace").splitlines():
+        if not line.startswith("SETUP "):
+            if line.startswith(("Error", "[ERROR")):
+                problems.append(line.strip())
+            continue
+        words = line.split()
+        try:
+            if words[1] == "pin":
+                pins.append((words[2], words[3], words[4], number(words[5])))
+            elif words[1] == "end":
+                ended = True
+            else:
+                problems.append(f"unparsed line: {line.strip()}")
+        except (IndexError, ValueError):
+            problems.append(f"unparsed line: {line.strip()}")
+    if not ended:
+        problems.append(f"the session did not reach its end; see {log}")
+    if not pins:
+        problems.append("no partition pin timed")
+    return pins, problems
+
+
+def max_budgets(configuration):
+    """{interface: ps}, the maximum input or output delay of each MAX_INTERFACES entry, and problems."""
+    found = {}
+    problems = []
+    entries = tomllib.loads(Path(configuration).read_text()).get("timing", {}).get("port", [])
+    for name, direction, pattern in MAX_INTERFACES:
+        key = "input_ns" if direction == "input" else "output_ns"
+        matches = [entry for entry in entries
+                   if pattern in entry.get("name", []) and MAX_MODE in entry.get("modes", [MAX_MODE])]
+        if len(matches) != 1 or key not in matches[0]:
+            problems.append(f"{configuration}: no single [[timing.port]] entry with {key} for {pattern}")
+            continue
+        found[name] = matches[0][key][1] * 1000.0
+    return found, problems
+
+
+def max_figures(pins, chan, budgets):
+    """{interface: [(figure, top slack, partition slack, instance, port)]}."""
+    by_interface = {name: [] for name, *_ in MAX_INTERFACES}
+    for instance, port, direction, slack in pins:
+        for name, kind, pattern in MAX_INTERFACES:
+            if kind != direction or not fnmatch.fnmatchcase(port, pattern):
+                continue
+            own = chan["setup"].get(port)
+            if slack is None or own is None or name not in budgets:
+                break
+            by_interface[name].append((budgets[name] + own - slack, slack, own, instance, port))
+            break
+    return by_interface
+
+
 def parse_chan(log):
-    """{'mean': ps, 'budget': {key: ps}, 'slack': {port: ps or None}}, problems."""
-    found = {"mean": None, "budget": {}, "slack": {}}
+    """{'mean': ps, 'budget': {key: ps}, 'slack': {port: ps or None}, 'setup': {port: ps or None}}, problems."""
+    found = {"mean": None, "budget": {}, "slack": {}, "setup": {}}
     problems = []
     ended = False
     for line in Path(log).read_text(errors="replace").splitlines():
@@ -111,10 +190,13 @@ def parse_chan(log):
         try:
             if words[1] == "chan_mean":
                 found["mean"] = float(words[3])
+            elif words[1] == "max_budget":
+                found.setdefault("max_budget", {})[(words[2], words[3])] = float(words[4])
             elif words[1] == "min_budget":
                 found["budget"][words[2]] = float(words[3])
             elif words[1] == "port":
                 found["slack"][words[2]] = number(words[4])
+                found["setup"][words[2]] = number(words[5])
             elif words[1] == "end":
                 ended = True
             else:
@@ -176,6 +258,8 @@ def main():
                         help="ps kept below the smallest figure (flat timing reads a partition's hold a few ps "
                              "worse than the partition alone)")
     parser.add_argument("--step", type=float, default=5.0, help="budgets are multiples of this (ps)")
+    parser.add_argument("--chan-config", default=str(ROOT / "signoff/iecc_chan.toml"),
+                        help="the partition's sign-off configuration, which holds its maximum budgets")
     parser.add_argument("--out", default="build/port_budgets")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--memory-gb", type=float, default=16)
@@ -194,6 +278,9 @@ def main():
             problems.append(f"missing {path}")
 
     results = {}
+    setup_results = {}
+    maxima, found_problems = max_budgets(args.chan_config)
+    problems += found_problems
     if not problems:
         for mode in MODES:
             for corner, stem in CORNERS.items():
@@ -201,11 +288,16 @@ def main():
                 common = {"IECC_MODE": mode, "PLATFORM_DIR": FLOW_HOME / "platforms/asap7"}
                 chan_log = folder / f"chan_{mode}_{stem}.log"
                 code = run_sta(ROOT / "scripts/port_budgets_chan.tcl",
-                               common | {"IECC_ODB": Path(args.chan_odb).resolve(),
+                               common | {"IECC_MAX_BUDGETS": " ".join(f"{pattern} {kind} {maxima[name]:g}"
+                                                                      for name, kind, pattern in MAX_INTERFACES
+                                                                      if name in maxima),
+                                         "IECC_ODB": Path(args.chan_odb).resolve(),
                                          "IECC_SPEF": Path(args.chan_spef).resolve(),
                                          "IECC_LIBERTY": " ".join(str(Path(lib).resolve()) for lib in libs)},
                                chan_log, args.threads, args.memory_gb, program="openroad")
                 chan, found_problems = parse_chan(chan_log)
+                if mode == MAX_MODE and len(chan.get("max_budget", {})) != len(maxima):
+                    found_problems.append("the partition's session did not set every maximum budget")
                 if code:
                     found_problems.append(f"openroad ended with code {code}; see {chan_log}")
                 top_log = folder / f"top_{mode}_{stem}.log"
@@ -223,6 +315,21 @@ def main():
                     problems.append(f"{mode} {stem}: {problem}")
                 if found_problems:
                     continue
+                if mode == MAX_MODE:
+                    setup_log = folder / f"setup_{mode}_{stem}.log"
+                    code = run_sta(ROOT / "scripts/port_budgets_setup.tcl",
+                                   common | {"IECC_ODB": Path(args.top_odb).resolve(),
+                                             "IECC_SPEF": Path(args.top_spef).resolve() if args.top_spef else "",
+                                             "IECC_LIBERTY": " ".join(str(Path(lib).resolve())
+                                                                      for lib in libs + [view])},
+                                   setup_log, args.threads, args.memory_gb, program="openroad")
+                    pins, setup_problems = parse_setup(setup_log)
+                    if code:
+                        setup_problems.append(f"openroad ended with code {code}; see {setup_log}")
+                    for problem in setup_problems:
+                        problems.append(f"{mode} {stem} setup: {problem}")
+                    if not setup_problems:
+                        setup_results[stem] = max_figures(pins, chan, maxima)
                 by_interface, left_out = figures(found, chan)
                 for pin in left_out["in no interface"]:
                     problems.append(f"{mode} {stem}: pin in no interface: {pin}")
@@ -286,12 +393,43 @@ def main():
             if not held:
                 problems.append(f"{name}: the top delivers {value:+.1f} ps at {pin} ({mode} {stem}), below the "
                                 f"partition's budget")
+    maximum = {}
+    if setup_results:
+        lines.append("")
+        lines.append(f"Maximum budgets ({MAX_MODE}, setup; figure = budget + partition's slack - top's slack)")
+        for name, *_ in MAX_INTERFACES:
+            rows = [(row, stem) for stem, by_interface in setup_results.items() for row in by_interface[name]]
+            if not rows:
+                problems.append(f"no pin of {name} checked for setup at both levels")
+                continue
+            (_, worst, _, worst_instance, worst_port), worst_stem = min(rows, key=lambda item: item[0][1])
+            now = maxima[name]
+            # Only the pins that the top cannot meet with the margin set the figure: elsewhere the figure
+            # follows the top's own wire to the pin (fab_req_valid also feeds its enable flop) and asks
+            # nothing of the partition.
+            short = [(row, stem) for row, stem in rows if row[1] < args.margin]
+            if not short:
+                maximum[name] = now
+                lines.append(f"  {name:20s} {len(rows):5d} pins; worst top slack {worst:+.1f} ps ({worst_stem}, "
+                             f"{worst_instance}/{worst_port}); budget now {now:.0f} ps (covered)")
+                continue
+            (figure, _, own, instance, port), stem = max(short)
+            needed = math.ceil((figure + args.margin) / args.step) * args.step
+            covered = now >= needed
+            maximum[name] = max(now, needed)
+            lines.append(f"  {name:20s} {len(rows):5d} pins, {len(short)} under {args.margin:g} ps at the top; largest "
+                         f"figure {figure:7.1f} ps ({stem}, {instance}/{port}, partition {own:+.1f} ps); worst top "
+                         f"slack {worst:+.1f} ps ({worst_stem}, {worst_instance}/{worst_port}); budget now {now:.0f} "
+                         f"ps, figure and margin ask {needed:.0f} ps ({'covered' if covered else 'NOT covered'})")
+            if not covered:
+                problems.append(f"{name}: the top keeps {worst:+.1f} ps at {worst_instance}/{worst_port} "
+                                f"({worst_stem}) and the budget of {now:.0f} ps is below {needed:.0f} ps")
     for problem in problems:
         lines.append(f"FAIL {problem}")
     lines.append(f"port budgets: {'FAIL' if problems or not results else 'PASS'}")
     report = folder / "port_budgets.txt"
     report.write_text("\n".join(lines) + "\n")
-    (folder / "port_budgets.json").write_text(json.dumps(budgets, indent=2) + "\n")
+    (folder / "port_budgets.json").write_text(json.dumps({"minimum": budgets, "maximum": maximum}, indent=2) + "\n")
     print("\n".join(lines))
     print(f"report: {report}")
     sys.exit(1 if problems or not results else 0)

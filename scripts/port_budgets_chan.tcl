@@ -1,5 +1,5 @@
 # The partition alone in one mode at one corner (OpenROAD): its own mean clock arrival, from which its
-# port budgets count (constraints/iecc_chan.*.sdc), and the worst hold slack at each port
+# port budgets count (constraints/iecc_chan.*.sdc), and the worst hold and setup slack at each port
 # (scripts/port_budgets.py).
 
 set mode $::env(IECC_MODE)
@@ -48,10 +48,29 @@ proc earliest {values} {
   }
   return [tcl::mathfunc::min {*}$kept]
 }
+# The maximum budgets of the sign-off configuration (IECC_MAX_BUDGETS: pattern direction ps ...), set
+# here again over the SDC's, so that the setup slacks below are read against the budgets that
+# scripts/port_budgets.py counts from.
+if {$mode eq "func"} {
+  foreach {pattern direction budget} $::env(IECC_MAX_BUDGETS) {
+    set ports [get_ports $pattern -filter "direction == $direction"]
+    if {![llength $ports]} {
+      error "no $direction port matches $pattern"
+    }
+    if {$direction eq "input"} {
+      set_input_delay {*}$::mclk_outside -max $budget $ports
+    } else {
+      set_output_delay {*}$::mclk_outside -max $budget $ports
+    }
+    puts "BUDGET max_budget $pattern $direction $budget"
+  }
+}
+
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name eq "clk" || [string match V* $name]} continue
   set slack [earliest [list [value $port slack_min_rise] [value $port slack_min_fall]]]
-  puts "BUDGET port $name [get_property $port direction] $slack"
+  set setup [earliest [list [value $port slack_max_rise] [value $port slack_max_fall]]]
+  puts "BUDGET port $name [get_property $port direction] $slack $setup"
 }
 puts "BUDGET end"
