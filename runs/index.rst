@@ -51,7 +51,9 @@ swap database through the clock trim stage) are read by their stages' logs and b
 ``scripts/clock_estimate.py`` on their own extraction. chan-14 (the new minimum budgets) is read by a
 full sign-off run and a release run, top-27 (the top on chan-14) by its stages' logs up to the
 reset stage, where it stopped, and top-28 (the reset register's new placement) after its placement
-repair with ideal clocks and placement parasitics.
+repair with ideal clocks and placement parasitics. top-29 (the top on chan-14 to its final
+database) is read by its stages' logs on its routed extraction and, at SS alone, by an OpenSTA
+session and scripts/port_budgets.py on its repaired database.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +283,15 @@ repair with ideal clocks and placement parasitics.
      - -9.2 (global route, SS); -159.2 (extracted, before repair)
      - 0
      - 0 router violations (before repair)
+     - not read
+   * - top-29
+     - f65639f (flow 605637e, by make from an empty build folder on a new machine, on chan-14's views)
+     - synthesis to the final database: tree stage 5,204 hold buffers; global route 260 hold buffers, 506 drivers swapped; detailed route 54.2 minutes to 0 violations; repair stage 16 LVT swaps and 45 hold buffers, reroute to 0; reset stage (rst_n +12.1 ps at worst before it; one tap, one delay buffer, 0 violations); port swap stage (39 input buffers to SLVT); clock trim stage (6 swaps, spread inside the top 83.1 to 75.0 ps at SS); setup misses at the partitions' fabric inputs
+     - -16.25 (routed extraction, merged constraints, u_chan0/fab_req_addr[16], after the port swap); -22.0 at SS alone after the repair stage
+     - -0.169 (routed extraction, after the port swap)
+     - +10.04 (routed extraction)
+     - 0
+     - 0 router violations after the reset stage's reroute
      - not read
    * - top-28
      - f65639f (flow 4f15050 and its placement hook's earlier trials; top-27's floorplan)

@@ -96,5 +96,13 @@ beside the top's flow, read::
   figures: ... cell_area_um2=9372.5 wire_length_um=3.7137e+05 power_mw=21.311 period_ns=1.176 setup_slack_ns=0.009253 hold_slack_ns=0.009452 ...
   SIGNOFF PASS iecc_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-No top built on chan-14 has reached its sign-off yet (runs/top-routing.rst, run top-27), so release
-1.1 is not declared.
+chan-14 was built again from an empty build folder on a new machine as the first half of top-29's
+``make -k -j 3 signoff`` (commit 605637e). Its sign-off gave the same figures, and ``signoff run
+signoff/iecc_chan.toml -j 4 --release`` on that database, beside the top's route, read::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS iecc_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top on it, top-29, misses setup at the partitions' fabric inputs (runs/top-routing.rst, run
+top-29), and the partition is being laid out again on the fabric inputs' new maximum budget, so
+release 1.1 is not declared.

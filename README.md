@@ -69,38 +69,38 @@ limit by 0.02 ps at SS, the project's port-budget script fails, and `signoff run
   only (862 cells inside a halo before legalization, 0 after), a listed miss (signoff/pending,
   runs/floorplan-check.rst).
 
-## In progress: the layout on the partition's new budgets
+## In progress: the top on chan-14, and the fabric inputs' maximum budget
 
-**The table below still gives chan-13 and top-26, the last pair laid out to a final database and
-signed off together. The partition has been laid out again as chan-14 and is signed off; the top on
-it, top-27, stopped in its reset stage, so no top after top-26 has a final database yet.**
+**The table below still gives chan-13 and top-26, the last pair signed off together apart from the
+listed misses. No top on chan-14 is signed off. top-29, the top on chan-14, reached its final
+database, but it misses setup at SS at the partitions' fabric inputs (-16.25 ps at
+`u_chan0/fab_req_addr[16]` after the port swap stage), so the partition is being laid out again on
+a new maximum budget for those inputs (chan-15) and the top will follow it.**
 
-- The port budgets: the specification's rule, applied to what top-26 delivers at the partition's
-  pins, gives minimum budgets of -35 ps for the fabric inputs and -25 ps for the controller inputs
-  (specification, section Port budgets, Minimum budgets). The partition's SDCs and sign-off
-  configuration now use them. chan-14 (commit f65639f, flow c6bc0d1) is closed on them:
-  `SIGNOFF PASS` (27 checks) with setup +9.3 ps at SS and hold +9.5 ps at FF, and `SIGNOFF PASS`
-  under `signoff run --release` (28 checks). Its first sign-off missed setup by 2.9 ps at one
-  endpoint, and the partition's ECO stage now swaps RVT cells on paths under 5 ps to LVT in place
-  (runs/chan-routing.rst, run chan-14). `make port-budgets` has not yet run on a top built on
-  chan-14.
-- The skew inside the top: on top-26 the tree stage left 79.8 ps at SS, and the reset stage's ECO
-  route re-routed a net of the ungated root branch that it had not touched, which made that
-  branch's latest sink 0.4 ps later (80.02 ps). A clock trim stage after the last route
-  (`make clock-trim-top`) now swaps the leaf buffers of the earliest sinks in place to a slower twin
-  while the spread is over 76 ps, with setup and hold guarded. On top-26's database it gives 75.0 ps
-  at SS and 72.7 ps at FF, setup and hold unchanged (runs/top-routing.rst, section The skew inside
-  the top on top-26, and the clock trim stage). The clock report of a layout built with it has not
-  been run.
-- top-27, the top on chan-14, routed and repaired to 0 violations with hold +10.15 ps, but its
-  partitions' `rst_n` pins miss by up to 53.7 ps at SS, more than the reset stage can mend inside the
-  top's clock spread, and the stage stopped. The placement hook now puts the reset pipeline register
-  `mrst_pipe_q` at x = 140 um on the partitions' `rst_n` row, rather than near the west edge, and
-  has the placement repair rebuild its reset net from there. Read after placement with ideal clocks
-  (run top-28), `u_chan7/rst_n` gains 168.6 ps over top-27 and the register file's worst reset sink
-  keeps +145.5 ps (runs/top-routing.rst, runs top-27 and top-28).
-- The register file's comment on the flush drain wait now gives the fixed two-cycle delay; both
-  netlists are unchanged by it.
+- The partition's minimum budgets are -35 ps for the fabric inputs and -25 ps for the controller
+  inputs (specification, section Port budgets, Minimum budgets). chan-14 (commit f65639f, flow
+  c6bc0d1) is closed on them: `SIGNOFF PASS` (27 checks) with setup +9.3 ps at SS and hold +9.5 ps
+  at FF, and `SIGNOFF PASS` under `signoff run --release` (28 checks), in its first build and again
+  in top-29's build from an empty folder, with the same figures (runs/chan-routing.rst, run chan-14).
+- top-29 (commit 605637e, `make -k signoff` from an empty build folder) routed and repaired to 0
+  violations with hold +10.04 ps. The reset register's new place works: every partition's `rst_n`
+  met setup before the reset stage (+12.1 ps at worst; top-27: -53.7 ps). The clock trim stage
+  took the spread inside the top at SS from 83.1 ps to 75.0 ps on the routed extraction
+  (runs/top-routing.rst, run top-29). The reset stage still acted, to take the worst `rst_n` from
+  +12.1 ps to its 15 ps target, and the long wire from its clock tap to the register's new place
+  breaks sign-off's clock slew limit at that one pin (74.6 ps at TT against 60 ps); the stage does
+  not yet check clock slew.
+- The fabric inputs: 38 partition pins missed setup after the repair stage, worst -22.0 ps at
+  `u_chan0/fab_req_addr[16]`, which chan-14 alone meets with +17.5 ps against its 620 ps. The top
+  times a partition input from its reference register's late edge to the partition clock pin's
+  early edge, with no reconvergence credit on the shared trunk, and reads it up to 40 ps worse than
+  the partition alone. The hold buffers that the -35 ps minimum budget asks for used the margin
+  that had hidden this. The specification now derives a maximum budget from the routed top
+  (section Port budgets, Maximum budgets), `make port-budgets` checks it beside the minimum ones,
+  and the fabric inputs' maximum is 665 ps in the partition's SDC and sign-off configuration. The
+  controller inputs and all outputs keep their budgets.
+- The specification's budget table gave 650 ps and 530 ps for the partition's port delays, which
+  the partition's SDC never carried (620 ps and 500 ps); it now gives the SDCs' figures.
 
 ## Targets and results
 
@@ -159,12 +159,13 @@ Open, with their figures in signoff/pending (runs named in each row):
   not the release candidate any more, since the partition's budgets changed after it. The
   integration notes still describe release 1.0 (top-14 and chan-7), with top-14's generated clock
   table;
-- the port budgets (`make port-budgets`): top-26 delivered the fabric inputs as early as -27.3 ps
-  and the controller inputs as early as -19.8 ps against the then minimum budget of -15 ps. The
-  budgets are now -35 ps and -25 ps, the partition (chan-14) is signed off on them, and the script
-  has not yet run on a top built on chan-14;
-- the top on chan-14: top-27 stopped in the reset stage (the partitions' `rst_n` up to 53.7 ps
-  late); the reset register's new placement has to be laid out to the end and signed off;
+- the port budgets (`make port-budgets`): on top-29's repaired database the minimum budgets of
+  -35 ps and -25 ps are covered (the top delivers -25.3 ps and -18.6 ps at the earliest), and the
+  fabric inputs ask for a maximum budget of 665 ps, which the partition's SDC now sets. chan-15,
+  the partition on it, is being laid out, and no top has been built on it yet;
+- the top on chan-14, top-29, misses setup at SS at the fabric inputs of its partitions (-16.25 ps
+  at `u_chan0/fab_req_addr[16]` on the routed extraction, after the port swap stage), so it is not
+  a release candidate; the top has to be laid out again on chan-15 and signed off;
 - the top's floorplan check on its placed database: the SRAM keep-outs fail before legalization
   (862 cells inside a halo in top-25's placement, the channel pipeline registers that the placement
   script sets 1 um inside the facing data macro among them), and 0 remain after it;
@@ -174,13 +175,13 @@ Open, with their figures in signoff/pending (runs named in each row):
   1.72% and 2.00%, which pass 2.5%, and 1.98% and 2.27% with the partition's share, which pass 3%.
   `make check-targets` fails on the drop as sign-off solves it, and on nothing else;
 - the clock: top-26's clock report fails one item, the skew inside the top at SS, 80.02 ps against
-  80 ps; every other item passes at SS and FF. The clock trim stage mends it on top-26's database
-  (75.0 ps by the stage's own reading), and the clock report of a layout built with it has not been
-  run. The clock-path slew item is not checked (no SDC sets a clock-path limit);
-- the top's setup margins are thin: +4.2 ps at the fabric inputs into the partitions, where the
-  port swap stage's SLVT buffers are the last step, and the reset register's arrival rests on an
-  ECO tap outside the tree builder's balance (flow/eco_reset.tcl), which `make` repeats on a new
-  layout only where the reset pins miss;
+  80 ps; every other item passes at SS and FF. In top-29 the clock trim stage took the spread
+  inside the top from 83.1 ps to 75.0 ps at SS by its own reading on the routed extraction; the
+  clock report of top-29 had not ended when this was written. The clock-path slew item is not
+  checked (no SDC sets a clock-path limit);
+- the top's setup margins at the fabric inputs rest on the port swap stage's SLVT buffers, and the
+  reset register's arrival on an ECO tap outside the tree builder's balance (flow/eco_reset.tcl),
+  which `make` repeats on a new layout only where the reset pins have less than 15 ps;
 - the top's scan chains cross clock regions, so the tree stage puts in about 5,200 hold buffers,
   most of them on scan links, and the merged constraints show a lockup latch's borrowing as a
   setup artefact of about -80 ps; stitching by region is the work of release 1.2. On the global
@@ -189,10 +190,10 @@ Open, with their figures in signoff/pending (runs named in each row):
 - two surviving mutants at the top that no bench test can reach, and one equivalent mutant in the
   partition (runs/mutants.rst).
 
-The next steps: lay the top out again on chan-14 with the reset register's new placement and the
-clock trim stage, run `make -k signoff` on it (clock report and port budgets included), then
-`signoff run --release` on both levels, and declare release 1.1 with the integration notes
-regenerated from that result.
+The next steps: finish chan-15 (the partition on the fabric inputs' maximum budget of 665 ps) and
+sign it off, lay the top out on it with `make -k signoff` (clock report, port budgets and flat
+timing included), then run `signoff run --release` on both levels and declare release 1.1 with
+the integration notes regenerated from that result.
 
 ## Using it
 
@@ -212,7 +213,7 @@ top's supply network in `make ir-spread`.
 | `make check-floorplan`, `make check-floorplan-top-placed`, `make check-floorplan-top` | the floorplan and scan targets (utilization, halos and keep-outs, SRAM orientation, pin sides and layers, channel widths, chains, routing layers) on the partition's placed database and on the top's placed and final ones (scripts/check_floorplan.py) |
 | `make scan-sim-chan`, `make scan-sim-top`, `make reset-xcheck` | scan shift through every chain of a final netlist, and the four-state reset check |
 | `make flat-timing`, `make clock-report RUN=NAME`, `make check-targets` | the project's own measurements on the full sign-off runs; the clock report also writes the hand-off table of trunk arrivals, enable slack and insertion by region, named after the run |
-| `make port-budgets` | the partition's minimum budgets against what the routed top delivers at its pins, at SS and FF in both modes (specification, section Port budgets); fails where a budget is not covered |
+| `make port-budgets` | the partition's minimum budgets against what the routed top delivers at its pins, at SS and FF in both modes, and its maximum budgets against the top's setup at the same pins in the functional mode (specification, section Port budgets); fails where a budget is not covered |
 | `make clock-estimate ODB=FILE` | the clock report's region, insertion, skew, trunk, enable and port-register figures on a top clock-tree database by placement estimate, at SS and FF |
 | `make model` | the Murphi models (outside CI) |
 
