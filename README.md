@@ -89,7 +89,11 @@ a new maximum budget for those inputs (chan-15) and the top will follow it.**
   (runs/top-routing.rst, run top-29). The reset stage still acted, to take the worst `rst_n` from
   +12.1 ps to its 15 ps target, and the long wire from its clock tap to the register's new place
   breaks sign-off's clock slew limit at that one pin (74.6 ps at TT against 60 ps); the stage does
-  not yet check clock slew.
+  not yet check clock slew. The reset net that the placement repair builds again from the
+  register's new place ends in one BUFx24 net of 111 register file pins, 27 of which break the
+  data slew limit at FF (337.7 ps against 320 ps). top-29's sign-off ends `SIGNOFF FAIL` on these
+  three (setup -17.6 ps at SS, clock slew, data slew), with `ir` open on its `tool:` row and hold
+  +9.9 ps at FF.
 - The fabric inputs: 38 partition pins missed setup after the repair stage, worst -22.0 ps at
   `u_chan0/fab_req_addr[16]`, which chan-14 alone meets with +17.5 ps against its 620 ps. The top
   times a partition input from its reference register's late edge to the partition clock pin's
@@ -163,9 +167,11 @@ Open, with their figures in signoff/pending (runs named in each row):
   -35 ps and -25 ps are covered (the top delivers -25.3 ps and -18.6 ps at the earliest), and the
   fabric inputs ask for a maximum budget of 665 ps, which the partition's SDC now sets. chan-15,
   the partition on it, is being laid out, and no top has been built on it yet;
-- the top on chan-14, top-29, misses setup at SS at the fabric inputs of its partitions (-16.25 ps
-  at `u_chan0/fab_req_addr[16]` on the routed extraction, after the port swap stage), so it is not
-  a release candidate; the top has to be laid out again on chan-15 and signed off;
+- the top on chan-14, top-29, ends `SIGNOFF FAIL`: setup -17.6 ps at SS at `u_chan0/fab_req_addr[16]`
+  (28 partition fabric inputs), the clock slew at `mrst_pipe_q` (74.6 ps at TT against 60 ps) and
+  the data slew on its reset net in the register file (27 pins, 337.7 ps at FF against 320 ps). It
+  is not a release candidate. The top has to be laid out again on chan-15, with the reset net and
+  the reset stage's tap mended, and signed off;
 - the top's floorplan check on its placed database: the SRAM keep-outs fail before legalization
   (862 cells inside a halo in top-25's placement, the channel pipeline registers that the placement
   script sets 1 um inside the facing data macro among them), and 0 remain after it;
